@@ -14,3 +14,14 @@ proc foretell_extraction {rules} {
 
 # Repair antennas on detailed routes with diodes alone at first
 set routed_antenna_options {-diode_only}
+
+# Repair on the extracted wires of a routed stage with the tool's own loop: each round repairs limits,
+# setup and hold, routes the changed nets in detail, repairs their antennas, extracts again and is
+# taken back if it made the design worse
+proc repair_on_extraction {rules} {
+  repair_routed_timing -rounds 3 -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    -design_args [list {*}$::repair_design_options -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin] \
+    -hold_args [list -max_buffer_percent $::hold_buffer_percent] \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]]
+}

@@ -92,7 +92,7 @@ HOLD_STAGE          ?= 4_route
 hold_stages_3_cts    := 3_cts
 hold_stages_4_route  := 3_cts 4_route
 hold_stages_5_finish := 3_cts 4_route
-hold_stages_6_eco    := 3_cts 4_route 6_eco_1 6_eco_2 6_eco
+hold_stages_6_eco    := 3_cts 4_route 6_eco
 HOLD_LOGS            = $(foreach stage,$(hold_stages_$(HOLD_STAGE)),$(LAYOUT_DIR)/$(stage).log)
 HOLD_CASE           := tests/cases/hold_share_bad
 
