@@ -74,7 +74,7 @@ test: model-test library test-cell-check test-clock-check test-check-floorplan t
 
 # Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
 SIGNOFF_FLAGS ?=
-STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco_1 6_eco_2 6_eco,$(LAYOUT_DIR)/$(stage).def)
+STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco,$(LAYOUT_DIR)/$(stage).def)
 
 signoff: finish views
 	@failed=""; \

@@ -15,9 +15,10 @@ set_routing
 pad_cells
 set block [ord::get_db_block]
 
-# Time the routed design as extracted after the stage before
+# Time the routed design as extracted after the stage before, and hold data pins to the ECO's slew limit
 read_parasitics $input
 set_macro_hold_uncertainty
+set_max_transition $eco_max_transition [current_design]
 
 # Note where each cell stands and which pins each net joins
 proc cell_states {block} {
@@ -57,14 +58,19 @@ set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 
 # Apply each change script, then repair limits, setup and hold on the extracted wires
+# Where the tool has a loop of its own that routes and extracts after each repair, the repair is left
+# to that loop below, and this round only applies and routes the change scripts.
+set own_loop [llength [info procs repair_on_extraction]]
 global_route -start_incremental
 foreach script $::env(ECO_SCRIPTS) {
   puts "eco: applying $script"
   source $script
 }
-repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {!$own_loop} {
+  repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 
 # Legalize the new and changed cells only, with every other cell held where it stands
 set changed_cells {}
@@ -117,6 +123,13 @@ global_route -end_incremental
 # Repairing antennas on the global routes here would put jumpers into nets that are already routed.
 if {[llength $changed_cells] || $unwired} {
   route_in_detail $output
+}
+
+# Repair in rounds that each route and extract again, and keep only rounds that gain
+if {$own_loop} {
+  report_misses
+  repair_on_extraction $::env(RCX_RULES)
+  puts "$output: [check_antennas] antenna faults after the repair on extracted wires"
 }
 
 # Fill the rows again

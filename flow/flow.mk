@@ -40,12 +40,8 @@ $(LAYOUT_DIR)/4_route.sum: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SETUP)
   flow/route.tcl flow/antenna.tcl
 $(LAYOUT_DIR)/5_finish.sum: $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   $(RCX_RULES) $(RCX_RULES_FAST) flow/finish.tcl
-$(LAYOUT_DIR)/6_eco_1.sum: $(LAYOUT_DIR)/5_finish.def $(LAYOUT_DIR)/5_finish_slow.spef $(LAYOUT_DIR)/5_finish_fast.spef \
+$(LAYOUT_DIR)/6_eco.sum: $(LAYOUT_DIR)/5_finish.def $(LAYOUT_DIR)/5_finish_slow.spef $(LAYOUT_DIR)/5_finish_fast.spef \
   $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) flow/eco.tcl flow/antenna.tcl $(ECO_SCRIPTS)
-$(LAYOUT_DIR)/6_eco_2.sum: $(LAYOUT_DIR)/6_eco_1.def $(LAYOUT_DIR)/6_eco_1_slow.spef $(LAYOUT_DIR)/6_eco_1_fast.spef \
-  $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) flow/eco.tcl flow/antenna.tcl
-$(LAYOUT_DIR)/6_eco.sum: $(LAYOUT_DIR)/6_eco_2.def $(LAYOUT_DIR)/6_eco_2_slow.spef $(LAYOUT_DIR)/6_eco_2_fast.spef \
-  $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) flow/eco.tcl flow/antenna.tcl
 
 # Rewrite a stage's sums only when the content of its inputs changes
 # The stage depends on its sums alone, so a touched but unchanged input rebuilds nothing.
@@ -75,16 +71,9 @@ $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sum
 $(LAYOUT_DIR)/5_finish.odb: $(LAYOUT_DIR)/5_finish.sum
 	$(call layout_stage,5_finish,flow/finish.tcl)
 
-# The ECO runs three times, each round on the extraction of the one before, and applies the change
-# scripts in eco/ in the first round only
-$(LAYOUT_DIR)/6_eco_1.odb: $(LAYOUT_DIR)/6_eco_1.sum
-	ECO_INPUT=5_finish ECO_OUTPUT=6_eco_1 ECO_SCRIPTS="$(ECO_SCRIPTS)" $(call layout_stage,6_eco_1,flow/eco.tcl)
-
-$(LAYOUT_DIR)/6_eco_2.odb: $(LAYOUT_DIR)/6_eco_2.sum
-	ECO_INPUT=6_eco_1 ECO_OUTPUT=6_eco_2 ECO_SCRIPTS="" $(call layout_stage,6_eco_2,flow/eco.tcl)
-
+# The ECO applies the change scripts in eco/ to the finished stage and repairs on its extraction
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sum
-	ECO_INPUT=6_eco_2 ECO_OUTPUT=6_eco ECO_SCRIPTS="" $(call layout_stage,6_eco,flow/eco.tcl)
+	ECO_INPUT=5_finish ECO_OUTPUT=6_eco ECO_SCRIPTS="$(ECO_SCRIPTS)" $(call layout_stage,6_eco,flow/eco.tcl)
 
 $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb flow/merge_gds.py $(GDS_FILES)
 	$(call layout_gds,$*)

@@ -124,6 +124,11 @@ set eco_hold_margin 0.02
 set eco_slew_margin 15
 set eco_cap_margin 15
 
+# Slew limit of data pins that the ECO holds the design to, under the constraints' 1.0 ns
+# The sign-off read up to 6.5% more slew than the ECO's own extraction on the same wires (1.035
+# against 0.972 ns), and a repair on extracted wires runs only where a limit is broken.
+set eco_max_transition 0.90
+
 # Hold uncertainty at the SRAM clock pins
 # The SRAM clocks come late through the bank clock gates, and the sign-off read their hold up to
 # 0.16 ns worse than the flow did, so the tree, routing and ECO stages repair these pins with
