@@ -81,6 +81,7 @@ signoff: finish views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-cells CELL_CHECK_NETLISTS="$(SYNTH_NETLIST) $(STAGE_DEFS)" || failed="$$failed check-cells"; \
 	$(MAKE) --no-print-directory hold-share-check HOLD_STAGE=$(FINAL_STAGE) || failed="$$failed hold-share-check"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=$(FINAL_STAGE) || failed="$$failed scan-check"; \
 	$(MAKE) --no-print-directory reset-x-check || failed="$$failed reset-x-check"; \
 	$(MAKE) --no-print-directory clock-check || failed="$$failed clock-check"; \
