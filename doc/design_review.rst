@@ -7,8 +7,9 @@ through it and reported only faults that they could show. The plan was then
 fixed. A second set of cases, found by reading the plan and the requirements,
 followed (S1 to S5). Every row stays open until its test or run exists and
 passes. The fifth column names it, and the last gives its result at release
-1.0: run F5 (``make signoff`` on commit 638d66b), whose testbench runs,
-one-lane runs, floorplan check, LVS and routing all passed.
+1.1: run F7 (``make signoff`` on commit 06584c5), whose testbench runs,
+one-lane runs, LVS and routing all passed, and whose floorplan and placement
+passed the floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
      - Failing case
      - Fix
      - Test or run
-     - Result at 1.0
+     - Result at 1.1
    * - R1
      - high
      - While codes 0 to 2 run, software loads code 3. The APB write to
@@ -34,7 +35,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        running code's replica during its product phase); ring writes against
        the load in ``+test=workload``. The block has two lanes;
        ``make bench-one-lane`` runs every case on a one-lane copy of the top.
-     - pass in run F5
+     - pass in run F7
    * - R2
      - high
      - Code 0's window ends at 102,300 on channel 0. The block starting at
@@ -46,7 +47,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
      - ``+test=window_edges`` (peaks in a window's last 128 lags on every
        channel phase, a re-ping 50 samples after a window ends), against the
        model.
-     - pass in run F5
+     - pass in run F7
    * - R3
      - high
      - The kit LEFs put port 0 address and control pins on the left edge and
@@ -58,7 +59,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
      - The floorplan check (macro orientation, pin sides, channels), global
        route of the tie nets at the first placement, LVS opens in the first
        full pass.
-     - pass in run F5
+     - pass in run F7
    * - R4
      - medium
      - Code 0 pings at 0 with channel 2's delay at 1,000. A prediction of
@@ -69,7 +70,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
      - ``+test=window_edges`` (depth event inside an open window) and
        ``+test=meetings`` (every channel's depth moved while its block is in
        flight), against the model.
-     - pass in run F5
+     - pass in run F7
    * - R5
      - medium
      - ``rst_n`` pulses for 120 ns during a write. The request is still high
@@ -80,7 +81,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        holding registers have no reset.
      - ``+test=reset_apb`` and ``+test=reset_both``: each reset at its
        minimum length in every cycle of the handshake.
-     - pass in run F5
+     - pass in run F7
    * - R6
      - medium
      - Both counters stand at 10,000,000 when ``rst_n`` pulses alone. The
@@ -88,7 +89,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
      - ``SAMPLE_COUNT`` lets software realign the sequencer. After ``rst_n``
        every ping is cleared and every code is disabled.
      - ``+test=reset_core``.
-     - pass in run F5
+     - pass in run F7
    * - R7
      - medium
      - ``res_tready`` falls for one cycle while beat A is shown. An egress
@@ -98,7 +99,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
      - ``+test=streams`` (random ``res_tready`` with single-cycle drops,
        stream assertions on every link); ``+test=result_stall`` (paced and
        held result stream, nine blocks waiting or running).
-     - pass in run F5
+     - pass in run F7
    * - R8
      - medium
      - An outline sized on the synthesized netlist at 48% reaches 72 to 77%
@@ -108,7 +109,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        check reports local density after every stage.
      - The floorplan check's figures, the density map and global-route
        overflow at the first placement (runs/).
-     - pass in run F5
+     - pass in run F7
    * - R9
      - medium
      - A row of three 512x32 macros is about 2,150 um wide, which needs at
@@ -117,7 +118,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        arrangement changes, never the netlist.
      - The outline calculation of the floorplan stage against the first
        synthesis area (runs/).
-     - pass in run F5
+     - pass in run F7
    * - S1
      - high
      - Code 0's old window is 500 to 3,000 and the next ping's window starts
@@ -129,7 +130,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        start; its peak record leaves at that lag, before any record of the
        new window, and the running peak is cleared.
      - ``+test=window_overlap``, against the model.
-     - pass in run F5
+     - pass in run F7
    * - S2
      - medium
      - After ``rst_n`` in mid-frame the first beat is channel 4's, so the two
@@ -141,7 +142,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        samples.
      - ``+test=reset_core`` (reset in mid-frame, first beat of another
        channel).
-     - pass in run F5
+     - pass in run F7
    * - S3
      - medium
      - With two lanes a replica write waits up to 137 cycles. A ``presetn``
@@ -152,7 +153,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        abandon and the acknowledge's return to low.
      - ``+test=reset_apb`` (``presetn`` cuts replica writes that wait behind
        both lanes).
-     - pass in run F5
+     - pass in run F7
    * - S4
      - medium
      - A ping stamped in the old time base arrives after ``rst_n`` and before
@@ -162,7 +163,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        realigns the sequencer before it enables any code.
      - ``+test=stale_ping``; ``+test=meetings`` (events judged against the
        enable bits when the scheduler takes them).
-     - pass in run F5
+     - pass in run F7
    * - S5
      - medium
      - ``rst_n`` falls while an APB write to a replica is at the macro's
@@ -171,7 +172,7 @@ one-lane runs, floorplan check, LVS and routing all passed.
        code's replica before enabling it. The reset test reloads them.
      - ``+test=reset_core`` (replicas reloaded after the reset, against the
        model).
-     - pass in run F5
+     - pass in run F7
 
 One-lane runs
 -------------

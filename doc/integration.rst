@@ -5,11 +5,11 @@ The correlator is one flat hardened block, ``pulse_correlator``, of 2,178.56
 by 1,653.76 um with ten SRAM macros inside. You place it as a macro and time it
 at the SoC top from its Liberty views, or flat from its netlist and
 parasitics. ``make views`` writes every view into build/views/ from the layout
-stage that ``make signoff`` judges, which is the last ECO round (``6_eco``). No view needs the sign-off command or the block's build folder.
+stage that ``make signoff`` judges, which is the ECO stage (``6_eco``). No view needs the sign-off command or the block's build folder.
 
-The block is not signed off yet. Run F5 (commit 638d66b) left 10 pins over the
-1.0 ns slew limit and one over its capacitance limit at ss, and 6 over the slew
-limit at tt. Setup, hold, antennas, clocks, DRC and LVS pass.
+The block is signed off: run F7 (``make signoff`` on commit 06584c5) gave
+SIGNOFF PASS in both modes at every corner. The figures below come from that
+run.
 
 Views
 -----
@@ -119,8 +119,8 @@ are connected to the same nets inside the block.
 Join every strap at both its west and its east end with the top's met5, for
 example with the top's own straps on the block's tracks, continued over the
 block or stopped at its edges. The block's drop was judged fed at exactly
-those points. Run F5 read 0.32% (5.8 mV) on the worst rail, at 132 mW for the
-whole block, of which the macros draw 74.6 mW. The drop limit is 3% for each
+those points. Run F7 read 0.32% (5.8 mV) on the worst rail, at 131.6 mW for
+the whole block, of which the macros draw 74.6 mW. The drop limit is 3% for each
 rail, and the block's and the top's drops add, so the top's grid up to the
 strap ends may drop at most 2.68%. The power and the drop rest on the SRAMs'
 typical-only views and on 8 mW for each 512x32 macro and 6 mW for each 256x32
@@ -133,7 +133,7 @@ Drive ``clk`` at 76.8 MHz and ``pclk`` at 25 MHz from unrelated sources in
 use, and both at 20 MHz from one source in scan shift. The block builds its own
 trees. The table gives their insertion delay from each clock pin to the
 block's registers, and the skew between those registers, as ``make
-clock-check`` measured them on the ``6_eco`` stage of run F5 (commit 638d66b).
+clock-check`` measured them on the ``6_eco`` stage of run F7 (commit 06584c5).
 
 .. list-table::
    :header-rows: 1
@@ -144,31 +144,31 @@ clock-check`` measured them on the ``6_eco`` stage of run F5 (commit 638d66b).
      - ``pclk`` insertion, min / mean / max
      - ``pclk`` skew
    * - ss_100C_1v60
-     - 6.663 / 6.869 / 7.132 ns
-     - 0.468 ns
+     - 6.654 / 6.865 / 7.117 ns
+     - 0.463 ns
      - 1.569 / 1.609 / 1.640 ns
      - 0.071 ns
    * - tt_025C_1v80
-     - 3.583 / 3.706 / 3.845 ns
-     - 0.261 ns
+     - 3.580 / 3.704 / 3.837 ns
+     - 0.257 ns
      - 0.850 / 0.874 / 0.891 ns
      - 0.041 ns
    * - ff_n40C_1v95
-     - 2.334 / 2.418 / 2.498 ns
-     - 0.164 ns
+     - 2.333 / 2.417 / 2.494 ns
+     - 0.161 ns
      - 0.559 / 0.579 / 0.587 ns
      - 0.029 ns
 
 Every port budget counts from the mean clock arrival at the block's registers,
-and the port registers lie within 0.239 ns of that mean (run F5). You must
+and the port registers lie within 0.245 ns of that mean (run F7). You must
 therefore clock the block's clock pins early by the mean insertion delay, so
 that the block's registers are clocked together with the top's own. The
 Liberty views give the insertion delay as the clock tree path of ``clk`` and
 ``pclk``, which a clock tree builder can balance against (in OpenROAD,
 ``clock_tree_synthesis -insertion_delay``).
 The table and the views come from the flow's own extraction. Sign-off, on its
-own extraction, read the mean ``clk`` arrival at the registers as 6.69 ns at ss
-(run F5), 0.18 ns below the table's mean, which also counts the clock port's
+own extraction, read the mean ``clk`` arrival at the port registers as 6.68 ns
+at ss (run F7), 0.18 ns below the table's mean, which also counts the clock port's
 driving cell. Cover that difference in the top's clock uncertainty.
 
 Resets
@@ -229,7 +229,7 @@ before the next edge.
 The chains hold all 9,468 registers, 134 of them on ``pclk``. The lockup latch
 is open while ``pclk`` is low, so it holds the last ``pclk`` flop's bit for
 half a period and the shift crosses into ``clk`` without a hold race. ``make scan-check`` shifted patterns through every
-chain of run F5's ``6_eco`` stage without a mismatch.
+chain of run F7's ``6_eco`` stage without a mismatch.
 
 The chains leave untested:
 

@@ -1,12 +1,19 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 hands the pulse correlator to chip integration from the layout of run F5: ``make
-signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit 638d66b with an empty build
-folder, judged on the last ECO round (``6_eco``). It is **not signed off**: the sign-off command gave
-SIGNOFF FAIL on ``electrical`` and passed every other check.
+Release 1.1 hands the pulse correlator to chip integration from the layout of run F7: ``make
+signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit 06584c5 with an empty build
+folder, judged on the ECO stage ``6_eco``. It is **signed off**: the sign-off command gave SIGNOFF
+PASS with 29 checks passed, and its release bars (``signoff run signoff/pulse_correlator.toml
+--release``) on the same build gave SIGNOFF PASS with 30, ``record`` among them. ``signoff/pending``
+is empty.
 
-What 1.0 holds
+Release 1.1 differs from release 1.0 in the ECO stage alone: RTL, netlist, floorplan, placement,
+clock tree and routing are those of 1.0, and the ECO's repair loop on extracted wires cleared the
+slew and capacitance pins that 1.0 left open (run records *ECO runs* and *Sign-off run
+F7*).
+
+What 1.1 holds
 --------------
 
 ``make views`` writes the hand-off from ``6_eco`` into build/views/, as the integration notes list
@@ -29,13 +36,13 @@ The exit criteria
    :header-rows: 1
 
    * - Criterion
-     - Result in run F5
+     - Result in run F7
    * - Setup and hold close in both modes at every target
-     - met: setup +0.308 ns (``func``, ss), +22.84 ns (``shift``, ss); hold +0.050 ns worst (ff),
+     - met: setup +0.164 ns (``func``, ss), +22.84 ns (``shift``, ss); hold +0.042 ns worst (ff),
        sign-off on extracted parasitics with 5% OCV
    * - No banned master in any stage's netlist
      - met: 0 in the synthesized netlist and in the DEF of every stage from the floorplan to the
-       last ECO round
+       ECO stage
    * - At most 3,600 cycles per four-code block, no sample owned by two codes
      - met: 2,625 cycles and 0 shared samples in the sustained workload
 
@@ -48,31 +55,20 @@ What is open
    * - Item
      - Figure
      - Cause
-   * - Slew
-     - 10 pins over 1.0 ns at ss (worst 1.918 ns at ``load_slew14004/A``), 6 at tt
-     - repair buffers of the last ECO round on long nets, two of them in the channel at the east
-       end of the bank row, and two antenna diodes on nets that their capacitance put over
-   * - Capacitance
-     - 1 pin at ss (``load_slew14003/X``, 415.6 fF against 353.4 fF)
-     - the same buffers
    * - Global routing overflow
-     - the routing stage's global route ends with overflow after the repair on global routes
+     - 15 gcell edges short at the first global route of the routing stage, 1,563 after its repairs
      - crossing wires through the bank-row channels and the engine's local demand in the read
-       band; the detailed router clears it (0 violations), and sign-off does not judge it
+       band, raised by the repair's incremental sessions; the detailed router clears it (0
+       violations), and sign-off does not judge it (run record *Congestion runs*)
 
-Each open item stands in ``signoff/pending`` with its figure. The run records ``runs/eco.rst``,
-``runs/signoff_f5.rst`` and ``runs/congestion.rst`` give their causes and the next changes. The
-release bars of the sign-off command were run on F5's build with the pending list of this release
-(``signoff run signoff/pulse_correlator.toml --release``) and do not hold while these items are
-open:
+Release 1.0
+-----------
 
-.. code-block:: text
-
-   FAIL  electrical   13 of 19 items passed
-   PASS  record       17 of 17 items passed
-   SIGNOFF FAIL pulse_correlator (not signed off): 29 passed; failed: electrical
-
-The release goes ahead from the best routed database, as the requirements allow.
+Release 1.0 came from run F5 (commit 638d66b) and was not signed off: the sign-off command gave
+SIGNOFF FAIL on ``electrical`` alone, with 10 slew pins over 1.0 ns at ss (worst 1.918 ns at
+``load_slew14004/A``), 6 at tt and one capacitance pin at ss, all on repair buffers and diodes of
+the last of three hand-made ECO rounds. Its release bars gave 29 checks passed, ``record`` among
+them, and ``electrical`` failed as listed in its ``signoff/pending``.
 
 Figures that rest on the SRAMs' typical-only views (the SRAM read paths, the macro power and the IR
 drop) are estimates.

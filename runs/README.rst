@@ -8,7 +8,9 @@ figures from the flow use estimated wires before routing; rows marked
 *sign-off* come from the sign-off command on extracted parasitics. SRAM paths
 rest on typical-only views and are estimates. Rows G1 to G9 and K1 to K9 ran the commit they name with the change
 that each row names applied by hand; the changes that were kept landed in commit 9a0f1ba. Figures of the
-K rows are the flow's own, on its extraction.
+K rows are the flow's own, on its extraction. Rows G10 to G14, E3 and E4 ran scratch copies of the
+flow of the commit they name with the change applied by hand; of these only the repair loop of E3
+and E4 landed, in commits e352d37 and 06584c5, which rows E5, E6 and F7 ran as committed.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +226,56 @@ K rows are the flow's own, on its extraction.
      -
      -
      - congestion.rst
+   * - G10
+     - 0f3e32e
+     - routing, placement repair on extraction-rule estimates
+     - -
+     - -
+     - -
+     - 12, 1,638 and 1,723 edges short
+     - -
+     - -
+     - congestion.rst
+   * - G11
+     - 0f3e32e
+     - routing, first repair without hold, without setup, fresh global route
+     - -2.33 to -0.70 (global routes)
+     - -
+     - +0.02 to +0.07
+     - 280; 790; 333 edges short
+     - -
+     - -
+     - congestion.rst
+   * - G12
+     - 0f3e32e
+     - routing, antenna repair diodes only, 10% margin, none
+     - -
+     - -
+     - -
+     - 1,576; 1,598; 1,570 edges short
+     - -
+     - -
+     - congestion.rst
+   * - G13
+     - 0f3e32e
+     - routing, bank row flush east, draws 1 and 2
+     - +0.37, -0.32 (global routes)
+     - -
+     - +0.06
+     - 766 to 998; 1,752 to 7,541
+     - -
+     - -
+     - congestion.rst
+   * - G14
+     - 0f3e32e
+     - routing, narrow row pieces removed, draws 1 and 2
+     - -
+     - -
+     - -
+     - 334 to 4,764; 969 to 6,703
+     - -
+     - -
+     - congestion.rst
    * - K1
      - 2c372c8
      - finish, clock-path limit 0.15 ns
@@ -354,3 +406,53 @@ K rows are the flow's own, on its extraction.
      - 988 (router)
      - -
      - signoff_f5.rst
+   * - E3
+     - 0f3e32e
+     - repair loop on F5's 6_eco, sign-off --only
+     - +0.308 (sign-off)
+     - 0
+     - +0.050
+     - -
+     - 0
+     - -
+     - eco.rst
+   * - E4
+     - 0f3e32e
+     - repair loop on F5's 5_finish, 10% margins
+     - +0.139 (sign-off)
+     - 0
+     - +0.050
+     - -
+     - 0
+     - -
+     - eco.rst
+   * - E5
+     - e352d37
+     - ECO stage with the loop on F5's 5_finish
+     - +0.191 (sign-off)
+     - 0
+     - +0.050
+     - -
+     - 0
+     - -
+     - eco.rst
+   * - E6
+     - 06584c5
+     - as E5, data pins held to 0.90 ns
+     - +0.164 (sign-off)
+     - 0
+     - +0.042
+     - -
+     - 0
+     - -
+     - eco.rst
+   * - F7
+     - 06584c5
+     - clean make signoff, 6_eco, whole sign-off: SIGNOFF PASS
+     - +0.164 (sign-off)
+     - 0
+     - +0.042
+     - kept, closed by the router
+     - 0
+     - 606,638
+     - signoff_f7.rst

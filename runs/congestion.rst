@@ -100,3 +100,71 @@ bank row, or a repair ahead of the clock tree on wires estimated as the global r
    :width: 60%
 
 The second picture is the last global route of the routing stage on G9's placement.
+
+Runs G10 to G14
+---------------
+
+Runs G10 to G14 look again at the rise after the repair on global routes. They ran scratch copies
+of the flow of commit 0f3e32e with the change that each row names, and were judged at global route
+(placement, clock tree and the routing stage up to detailed routing, under five minutes each).
+Figures are edges short after the first global route, after the first repair, and after the antenna
+repair and the second repair; run F7's flow, on the same first placement draw, gives 15, 321 and
+1,563.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Edges short
+   * - G10
+     - placement's repair on wires estimated from the extraction rules, with the routing stage's 20%
+       margins, and a repair after the tree: the placement repair found 2,398 slew pins in place of
+       176, and the routing stage's 126 in place of 2,737
+     - 12, 1,638, 1,723
+   * - G11
+     - the routing stage's first repair without hold repair; without setup repair; with a fresh
+       global route in place of the incremental update
+     - 280; 790; 333 (after the first repair)
+   * - G12
+     - antenna repair on global routes with diodes alone; with a 10% margin; none
+     - 1,576; 1,598; 1,570 (after the second repair)
+   * - G13
+     - bank row flush with the east edge of the core, its end channel's width given to the others;
+       placement draws 1 and 2 (F7's floorplan: 15 to 321, and 1,423 to 4,713)
+     - 766 to 998; 1,752 to 7,541
+   * - G14
+     - row pieces under 20 um wide taken out with their taps, so that the bank row's east channel
+       carries wires alone; draws 1 and 2
+     - 334, 3,497, 4,764; 969, 6,553, 6,703
+
+What they show:
+
+* The overflow after the repair sits at the bank row's east end (x = 2,125 um) and in the three
+  channels between the banks. On F7's placement that east channel, 21 um wide, holds 108 result
+  egress registers (``entry_record``, ``res_tdata``) with their multiplexers and 49 buffers after the
+  tree, and 189 buffers after the routing stage.
+* Neither the repair's volume nor its kind sets the rise: G10 cut the routing stage's slew repair
+  twentyfold and G11 left out hold or setup repair, and the count stayed within the spread of the
+  draws. G12 shows that the step from about 320 to about 1,570 comes from the second incremental
+  session itself (163 buffers, then rerouting around the crowded edges), not from the antenna repair.
+* Closing the east channel to cells or to both cells and wires (G13, G14) made the first global
+  route worse on both draws: the 37 wires that cross the row there and the egress logic then crowd
+  the channel between banks 0 and 1 (picture below, G14 draw 1).
+
+.. image:: images/congestion_g14_route.png
+   :width: 60%
+
+The picture below is the last global route of run F7, the flow as it stands:
+
+.. image:: images/congestion_f7_route.png
+   :width: 60%
+
+Global routing therefore still ends with overflow, and the routing stage keeps it; the detailed
+router has closed it with no violation in every run since R2, F7 included. Every attempt of runs G1
+to G14 on floorplan, placement and the repair has missed, so the item stays open with its best figure (15
+edges short at the first global route, 1,563 after the repairs) and what limits it: the bank row
+leaves about 560 tracks for about 600 wires between the bands, and the repair's incremental sessions
+raise the count in the channels. The next change would be at the source of the crossing: placement
+regions that hold the engine's read side and the egress in the read band, or macro rows that face
+each work bank's two ports to one band.

@@ -1,5 +1,5 @@
-ECO runs: two rounds on the routed database
-============================================
+ECO runs: repair on the routed database
+=======================================
 
 Run R3's ECO stage lost 1.22 ns of setup: its repair buffers were legalized into the channel between
 banks 0 and 1, and the router brought their nets back far longer than planned. The stage is now a
@@ -114,3 +114,53 @@ antenna repair rerouting nets around the crowded east end of the bank row. Three
 would close the rest is a repair that keeps its buffers out of the narrow channels without moving
 them after the fact, such as a placement blockage over those channels during the repair's own
 legalization with the routes held, which the router here would read as closed to wires too.
+
+A repair loop that routes and extracts after each round
+--------------------------------------------------------
+
+Runs E3 to E6 replace the hand-made rounds by the router's own loop on extracted wires (the
+``repair_on_extraction`` hook, see the tools guide): each round repairs slew, capacitance, setup
+and hold on the extraction of the round before, routes the changed nets in detail, repairs their
+antennas and extracts again, and a round that makes the design worse is taken back. New repeaters
+go where the routed wire actually runs, not where a Steiner estimate puts it, which is what the
+last hand-made rounds lacked at the east end of the bank row. E3 and E4 ran a scratch script with
+the loop on run F5's databases; E5 and E6 ran ``flow/eco.tcl`` as committed in e352d37 and 06584c5
+on F5's ``5_finish``. Sign-off ran ``--only electrical,slack,antenna,clocks,routing`` on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start
+     - Loop settings
+     - Flow after the loop
+     - Sign-off
+   * - E3
+     - F5 ``6_eco`` (10 slew, 1 capacitance pins)
+     - slew and capacitance margin 10%, setup 0.05 ns
+     - 0 pins over, setup +0.189 ns, one round, under a minute
+     - electrical, slack, antenna, routing and clocks pass; setup +0.308, hold +0.050 ns
+   * - E4
+     - F5 ``5_finish`` (37 slew, 2 capacitance pins, setup -0.658 ns)
+     - as E3
+     - 0 pins over, setup +0.120 ns, two rounds kept
+     - 5 slew pins at 1.013 ns (``antload1/A``, ``u_bank_3.pin_write_data[10]`` and three more)
+   * - E5
+     - as E4
+     - margins 15%, setup 0.10 ns (the flow's ECO settings)
+     - 0 pins over, setup +0.143 ns
+     - 5 slew pins at 1.035 ns (``load_slew13535/A``, read 0.972 ns by the flow)
+   * - E6
+     - as E4
+     - as E5, data pins held to 0.90 ns in the ECO session
+     - 0 pins over, setup +0.142 ns, hold +0.062 ns, three rounds kept, 0 antenna faults
+     - all five checks pass; setup +0.164, hold +0.042 ns
+
+E4 and E5 show why the margin alone did not serve: the loop calls its slew repair only where a limit
+is broken, so a net that a late round rerouted to 0.97 ns stayed as it was, and the sign-off read
+that net up to 6.5% slower than the flow's extraction did. The ECO therefore holds data pins to
+0.90 ns (``eco_max_transition`` in ``flow/settings.tcl``) in its own session; the constraints that are
+handed off keep 1.0 ns. E6 is the ECO of commit 06584c5, which makes the ECO one stage on
+``5_finish`` in place of three rounds. The clean run F7 on that commit repeated E6's figures to the
+picosecond and gave SIGNOFF PASS (run record *Sign-off run F7*). The stage takes about two minutes,
+where the three rounds took 75.
