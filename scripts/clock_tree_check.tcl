@@ -9,6 +9,13 @@ proc fail {message} {
   exit 1
 }
 
+proc setting {name} {
+  if {[info exists ::env($name)]} {
+    return [string trim $::env($name)]
+  }
+  return ""
+}
+
 # Read the netlist and this corner's views
 foreach lib $::env(CLOCK_LIBERTY) {
   read_liberty $lib
@@ -34,8 +41,8 @@ rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 
 # Take the limit from the SDC unless an override is given
-if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
-  set limit $::env(CLOCK_SLEW_LIMIT)
+if {[setting CLOCK_SLEW_LIMIT] ne ""} {
+  set limit [setting CLOCK_SLEW_LIMIT]
   puts "$tag slew limit $limit ns from the override (the SDC gives [expr {[llength $sdc_limits] ? [join $sdc_limits ,] : "none"}])"
 } elseif {[llength $sdc_limits]} {
   set limit [tcl::mathfunc::min {*}$sdc_limits]
@@ -48,6 +55,34 @@ if {![string is double -strict $limit] || $limit <= 0} {
 }
 if {![llength [all_clocks]]} {
   fail "$::env(CLOCK_SDC) defines no clock"
+}
+
+# Take the insertion and skew targets, which hold for one clock in one mode and corner
+set target_clock [setting CLOCK_TARGET_CLOCK]
+set targets [dict create]
+foreach {measure variable} {insertion CLOCK_INSERTION_MAX_NS skew CLOCK_SKEW_MAX_NS} {
+  set value [setting $variable]
+  if {$value eq ""} continue
+  if {![string is double -strict $value] || $value <= 0} {
+    fail "$variable '$value' is not a positive number"
+  }
+  dict set targets $measure $value
+}
+if {$target_clock eq "" && [dict size $targets]} {
+  fail "an insertion or skew target is set without CLOCK_TARGET_CLOCK"
+}
+if {$target_clock ne "" && ![dict size $targets]} {
+  fail "CLOCK_TARGET_CLOCK $target_clock has no insertion or skew target"
+}
+if {$target_clock ne "" && ([setting CLOCK_TARGET_MODE] eq "" || [setting CLOCK_TARGET_CORNER] eq "")} {
+  fail "CLOCK_TARGET_CLOCK $target_clock has no CLOCK_TARGET_MODE or CLOCK_TARGET_CORNER"
+}
+set judged [expr {$target_clock ne "" && $mode eq [setting CLOCK_TARGET_MODE] && $corner eq [setting CLOCK_TARGET_CORNER]}]
+if {$judged} {
+  if {$target_clock ni [lmap clock [all_clocks] {get_name $clock}]} {
+    fail "target clock $target_clock is not defined in $::env(CLOCK_SDC)"
+  }
+  puts "$tag $target_clock: targets [join [lmap {measure value} $targets {format "%s at most %s ns" $measure $value}] {, }]"
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -82,6 +117,7 @@ foreach line [split $annotation "\n"] {
 }
 
 # Write one row per clock
+set verdicts {}
 set table [open $::env(CLOCK_TABLE) w]
 puts $table [format "%-6s %-13s %-5s %6s %8s %8s %8s %7s %7s %6s %5s  %s" \
   mode corner clock sinks min_ns mean_ns max_ns skew_ns slew_ns limit over worst_slew_pin]
@@ -156,8 +192,11 @@ foreach clock [all_clocks] {
   # arrival at each sink. Skew is the spread of those delays over every sink of the clock, macros included, and
   # is not the skew of any one timing path, which the timer takes with pessimism removed.
   set delays [lmap sink $sinks { rise_arrival $sink $source }]
-  set low [tcl::mathfunc::min {*}$delays]
-  set high [tcl::mathfunc::max {*}$delays]
+  set order [lsort -real -indices $delays]
+  set low [lindex $delays [lindex $order 0]]
+  set high [lindex $delays [lindex $order end]]
+  set early_sink [get_full_name [lindex $sinks [lindex $order 0]]]
+  set late_sink [get_full_name [lindex $sinks [lindex $order end]]]
   set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 
   # Compare every pin's slew with the limit
@@ -191,10 +230,40 @@ foreach clock [all_clocks] {
   }
   puts $table [format "%-6s %-13s %-5s %6d %8.3f %8.3f %8.3f %7.3f %7.3f %6.3f %5d  %s" \
     $mode $corner $name [llength $sinks] $low $mean $high [expr {$high - $low}] $worst_slew $limit $over $worst_pin]
+
+  # Judge the insertion and skew targets
+  if {!$judged || $name ne $target_clock} continue
+  dict for {measure value} $targets {
+    if {$measure eq "insertion"} {
+      set figure $high
+      set where "at $late_sink"
+    } else {
+      set figure [expr {$high - $low}]
+      set where "from $early_sink to $late_sink"
+    }
+    set verdict [expr {[format %.3f $figure] > $value ? "FAIL" : "PASS"}]
+    puts [format "%s %s: %s %.3f ns %s, target at most %s ns: %s" $tag $name $measure $figure $where $value $verdict]
+    lappend verdicts "$name $measure at most $value ns $verdict"
+  }
 }
 close $table
 
-if {$total_over} {
-  fail "$total_over clock-network pins over $limit ns"
+if {$judged && ![llength $verdicts]} {
+  fail "target clock $target_clock has no source to measure from"
 }
-puts "$tag every clock-network pin within $limit ns: PASS"
+
+# Give the slew verdict, then sum up the session where targets are judged
+if {$total_over} {
+  puts "$tag $total_over clock-network pins over $limit ns: FAIL"
+  set verdicts [linsert $verdicts 0 "slew within $limit ns FAIL"]
+} else {
+  puts "$tag every clock-network pin within $limit ns: PASS"
+  set verdicts [linsert $verdicts 0 "slew within $limit ns PASS"]
+}
+set failed [lsearch -all -glob $verdicts "* FAIL"]
+if {$judged} {
+  puts "$tag [join $verdicts {, }]: [expr {[llength $failed] ? "FAIL" : "PASS"}]"
+}
+if {[llength $failed]} {
+  exit 1
+}
