@@ -31,6 +31,7 @@ include tools/views.mk
 
 # Clock tree slew, insertion delay and skew
 include scripts/clock.mk
+include scripts/clock_report.mk
 
 # Check the model against the FFT and its own ownership oracle
 model-test:

@@ -1,5 +1,320 @@
-Clock tree runs: clock slew at every corner
-============================================
+Clock tree runs
+===============
+
+How release 1.1 spends its insertion delay
+------------------------------------------
+
+Release 1.1 is run F7 on commit 06584c5. Its ``clk`` tree was built in the clock tree stage to a
+0.12 ns slew aim (``cts_slew_target`` in the flow settings), with clusters of up to 24 sinks within
+60 um and buffers at most 200 um apart, and was then timed and repaired against the constraints'
+0.23 ns clock-path limit. The figures in this section come from ``make clock-report`` on F7's build
+folder, which reads the ``6_eco`` DEF, the views' ss extraction and the ``func`` constraints. You can
+repeat them with ``make clock-report BUILD=<F7 build folder> CLOCK_REPORT_DIR=<new folder>``. The
+report's default folder is ``build/clock``, which ``make clock-check`` clears. Arrivals are late and
+derated, measured from the rising edge at the port as in the clock tree check, and give the same
+6.654 to 7.117 ns (mean 6.865 ns) at ss. Power is sign-off's per-instance figure at tt with the
+workload's activity.
+
+The ``clk`` network of F7 contains 2,059 cells and reaches 9,348 sinks: 9,334 register clock pins
+and 14 macro clock pins. Clock gates are cells of the network, not sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Role
+     - Cells
+   * - sky130_fd_sc_hd__clkbuf_4
+     - clock buffer
+     - 1,237
+   * - sky130_fd_sc_hd__clkbuf_8
+     - clock buffer
+     - 808
+   * - sky130_fd_sc_hd__sdlclkp_1
+     - clock gate of a bank, ring, replica or lane
+     - 12
+   * - sky130_fd_sc_hd__buf_1
+     - dummy load of the tree builder, output unconnected
+     - 2
+   * - total
+     -
+     - 2,059
+
+The design holds 2,075 clock buffers in all, 1,241 clkbuf_4 and 834 clkbuf_8. The 30 that are not
+listed above (4 clkbuf_4 and 26 clkbuf_8) form the ``pclk`` tree, which the same report shows with
+``CLOCK_REPORT_CLOCK=pclk``.
+
+Levels from the pin
+~~~~~~~~~~~~~~~~~~~
+
+Every sink is exactly 22 cells below the port, whether it sits next to the pin or at the far edge
+of the die. The ``clk`` pin is on the west edge at y = 642 um, and the tree's first branch (level 6,
+``clkbuf_5_0_0_clk``) stands at x = 1,148 um, near the middle of the 2,179 um wide die. Levels 1 to 6
+are a chain of clkbuf_8 cells 175 to 200 um apart along y = 640 um, and the clock leaves the first
+branch at 2.01 ns. Sixteen more levels then fan out to the leaves. A level (one buffer and the wire
+to the next) costs 0.23 to 0.41 ns at ss, 0.30 to 0.32 ns on average. In each of the three paths
+that the report traces, 13 of the 22 levels have a fanout of one, and they carry 3.9 to 4.2 ns of
+the insertion delay. Most of them drive about 200 um of wire, as repeaters under the 200 um buffer
+distance. One or two in each path drive less than 10 um of wire and add a level without covering
+any distance.
+
+The table follows the latest sink (``u_transform_engine.u_radix4_butterfly.y0_im[13]``, in the read
+band at x = 1,063 um) and the sink nearest the pin (``u_sample_ingress.pin_data[26]``,
+6 um from it). The clock of the nearest sink runs east to the first branch and back west, and
+arrives only 0.26 ns before that of the latest sink. The earliest sink of all
+(``u_result_egress.res_tdata[34]``, 6.654 ns) lies on the east edge, 2,159 um east of the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Latest sink: cell, x and y (um)
+     - Arrival (ns)
+     - Sink nearest the pin: cell, x and y (um)
+     - Arrival (ns)
+   * - 0
+     - pin ``clk``, 0, 642
+     - 0.000
+     - pin ``clk``, 0, 642
+     - 0.000
+   * - 1
+     - clkbuf_8, 196, 641
+     - 0.411
+     - clkbuf_8, 196, 641
+     - 0.411
+   * - 2
+     - clkbuf_8, 395, 641
+     - 0.736
+     - clkbuf_8, 395, 641
+     - 0.736
+   * - 3
+     - clkbuf_8, 593, 638
+     - 1.057
+     - clkbuf_8, 593, 638
+     - 1.057
+   * - 4
+     - clkbuf_8, 778, 638
+     - 1.370
+     - clkbuf_8, 778, 638
+     - 1.370
+   * - 5
+     - clkbuf_8, 974, 641
+     - 1.692
+     - clkbuf_8, 974, 641
+     - 1.692
+   * - 6
+     - clkbuf_8, 1148, 638
+     - 2.006
+     - clkbuf_8, 1148, 638
+     - 2.006
+   * - 7
+     - clkbuf_8, 1257, 638
+     - 2.327
+     - clkbuf_8, 1119, 638
+     - 2.340
+   * - 8
+     - clkbuf_8, 1460, 638
+     - 2.660
+     - clkbuf_8, 928, 641
+     - 2.670
+   * - 9
+     - clkbuf_4, 1616, 673
+     - 2.953
+     - clkbuf_8, 734, 641
+     - 2.988
+   * - 10
+     - clkbuf_8, 1617, 709
+     - 3.224
+     - clkbuf_8, 556, 649
+     - 3.310
+   * - 11
+     - clkbuf_8, 1618, 894
+     - 3.536
+     - clkbuf_8, 534, 796
+     - 3.593
+   * - 12
+     - clkbuf_8, 1598, 1068
+     - 3.872
+     - clkbuf_8, 533, 690
+     - 3.901
+   * - 13
+     - clkbuf_8, 1452, 1111
+     - 4.213
+     - clkbuf_8, 409, 638
+     - 4.212
+   * - 14
+     - clkbuf_8, 1300, 1133
+     - 4.518
+     - clkbuf_4, 352, 575
+     - 4.551
+   * - 15
+     - clkbuf_8, 1224, 1092
+     - 4.743
+     - clkbuf_4, 243, 573
+     - 4.820
+   * - 16
+     - clkbuf_8, 1226, 1095
+     - 5.048
+     - clkbuf_8, 247, 575
+     - 5.103
+   * - 17
+     - clkbuf_8, 1098, 1125
+     - 5.403
+     - clkbuf_8, 92, 575
+     - 5.423
+   * - 18
+     - clkbuf_4, 1148, 1141
+     - 5.682
+     - clkbuf_8, 44, 616
+     - 5.716
+   * - 19
+     - clkbuf_8, 1148, 1133
+     - 6.010
+     - clkbuf_8, 50, 605
+     - 5.979
+   * - 20
+     - clkbuf_4, 1153, 1073
+     - 6.400
+     - clkbuf_8, 50, 616
+     - 6.260
+   * - 21
+     - clkbuf_8, 1078, 1046
+     - 6.770
+     - clkbuf_8, 23, 654
+     - 6.559
+   * - 22
+     - clkbuf_4, 1079, 1095
+     - 7.117
+     - clkbuf_8, 10, 646
+     - 6.861
+   * - sink
+     - sdfxtp_4 clock pin, 1063, 1092
+     - 7.117
+     - sdfxtp_1 clock pin, 6, 643
+     - 6.862
+
+Leaves
+~~~~~~
+
+The tree has 1,435 leaf drivers (cells whose output drives a register or macro clock pin), with
+6.51 sinks each on average and 1 to 13 at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks per leaf driver
+     - Leaf drivers
+   * - 1 to 4
+     - 162
+   * - 5 to 8
+     - 984
+   * - 9 to 12
+     - 273
+   * - 13
+     - 16
+
+The settings allow clusters of 24 sinks within 60 um, and a 60 um circle in the write band holds
+about 38 sinks, so neither limit sets the size of the leaves. The 0.12 ns slew aim is the remaining
+limit on a leaf's load, and two thirds of the leaves drive five to eight sinks.
+The tree therefore has 3.7 times the 390 leaves that clusters of 24 would need. That costs about two
+more levels of branching, an estimated 0.6 ns at 0.32 ns a level, and the leaves take most of the
+clock power (below). This reading rests on the settings and the counts above and was not tested by
+a run with another slew aim.
+
+Sinks by band
+~~~~~~~~~~~~~
+
+The macro rows divide the core into bands. Their y limits are the macros' own outlines in the DEF,
+halos excluded, and a sink is placed by its clock pin. The south and north rows count the sinks in
+the channels between their macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Register clock pins
+     - Macro clock pins
+     - Sinks
+   * - south macro row
+     - 0 to 422.0
+     - 81
+     - 3
+     - 84
+   * - write band
+     - 422.0 to 647.7
+     - 6,617
+     - 0
+     - 6,617
+   * - bank row channels
+     - 647.7 to 1,045.2
+     - 382
+     - 8
+     - 390
+   * - read band
+     - 1,045.2 to 1,231.8
+     - 2,194
+     - 0
+     - 2,194
+   * - north macro row
+     - 1,231.8 to 1,653.8
+     - 60
+     - 3
+     - 63
+
+Counted with the write and read bands, the sinks of the south and north rows give 6,701 and 2,257.
+
+Clock power by level
+~~~~~~~~~~~~~~~~~~~~
+
+The cells are grouped by their place above the sinks, and the clock gates are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Power (mW)
+     - Share of ``clk``
+   * - leaf drivers
+     - 1,435
+     - 12.57
+     - 62%
+   * - the level above the leaves
+     - 279
+     - 3.79
+     - 19%
+   * - all levels above those
+     - 331
+     - 3.75
+     - 19%
+   * - clock gates
+     - 12
+     - 0.03
+     -
+   * - dummy loads
+     - 2
+     - 0.00
+     -
+   * - ``clk`` network
+     - 2,059
+     - 20.13
+     - 100%
+   * - sign-off ``clock_power_mw``, ``clk`` and ``pclk``
+     -
+     - 20.26
+     -
+
+The leaves take 62% of the tree's power. The 0.13 mW between the ``clk`` network and sign-off's
+figure is the ``pclk`` tree. Of the 3.75 mW in the upper levels, the 178 buffers of levels 19 and
+20 take 2.07 mW, and the 153 buffers of levels 1 to 18 (the trunk and the first branches) take the
+remaining 1.7 mW.
+
+Release 1.1 has no cell named ``clk_tap*``, so the report's table of sinks per tap reads "no taps".
+Only the ss corner was traced, on F7's ``6_eco`` stage as built, and no layout was rebuilt.
+
+Clock slew at every corner
+--------------------------
 
 Run R4's sign-off failed the clock-pin slew at the typical corner: 330 of 9,469 clock pins reached
 164 ps against the 150 ps that sign-off allows.
