@@ -14,6 +14,15 @@ synth = "build/synth/pulse_correlator.v"
 def = "build/layout/$final_stage.def"
 gds = "build/layout/$final_stage.gds"
 
+# Clock and total power of release 1.2, against 20.26 and 131.6 mW in release 1.1
+[[goal]]
+figure = "clock_power_mw"
+max = 17
+
+[[goal]]
+figure = "power_mw"
+max = 131.6
+
 # Modes
 [[mode]]
 name = "func"
