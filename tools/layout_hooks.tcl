@@ -19,7 +19,7 @@ set routed_antenna_options {-diode_only}
 # setup and hold, routes the changed nets in detail, repairs their antennas, extracts again and is
 # taken back if it made the design worse
 proc repair_on_extraction {rules} {
-  repair_routed_timing -rounds 3 -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+  repair_routed_timing -rounds 5 -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
     -design_args [list {*}$::repair_design_options -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin] \
     -hold_args [list -max_buffer_percent $::hold_buffer_percent] \
     -extract_args [list -ext_model_file $rules] \
