@@ -9,21 +9,68 @@ set_routing
 # Leave the scan enable free, so that the chains get hold repair as well
 unset_case_analysis [get_ports $scan_enable_port]
 
-# Build the trees of clk and pclk to a tighter clock slew than the constraints allow
-# Routing adds up to 0.08 ns to the edges that the tree builder estimates, most on the long nets behind the
-# bank clock gates, so the tree also puts a buffer on every wire longer than 200 um. Buffers added after the
-# tree instead unbalanced it by 0.5 ns.
+# Build the upper levels of clk by script
+source [file join [file dirname [info script]] clock_structure.tcl]
+set_dont_touch [get_nets $stage_nets]
+
+# Route the trunk and distribution at double width and spacing
+create_ndr -name clock_trunk -width [list [join $clock_layers :] *2] -spacing [list [join $clock_layers :] *2]
+foreach name $stage_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# Build the trees below the taps and gates, and that of pclk
+# The read band holds a third of the write band's sink density, so its taps get wider clusters.
 set_max_transition $cts_slew_target -clock_path [all_clocks]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance_um {*}$cts_options
+set read_taps {}
+set other_nets [list [[[$block findBTerm pclk] getNet] getName]]
+foreach name $tap_nets {
+  set tap_y [micron [lindex [[[$block findNet $name] getFirstDriverInst] getLocation] 1]]
+  if {$tap_y >= $centre_top && $tap_y <= $north_bottom} {
+    lappend read_taps $name
+  } else {
+    lappend other_nets $name
+  }
+}
+foreach gate [concat $lane_gates $macro_gates] {
+  lappend other_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach {nets diameter} [list $read_taps $cts_read_cluster_diameter $other_nets $cts_cluster_diameter] {
+  clock_tree_synthesis -clk_nets $nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $diameter \
+    -distance_between_buffers $cts_buffer_distance_um -max_slew $cts_sink_slew_target {*}$cts_options
+}
 pad_cells
 detailed_placement
 
-# Time behind the tree
+# Bring the taps and gates into line on wires estimated as extracted
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports $scan_enable_port]
+estimate_as_extracted
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
+set taps [merge_taps [lmap name $tap_nets {[$block findNet $name] getFirstDriverInst}]]
+estimate_parasitics -placement
+split_slow_nets [concat $taps $lane_gates $macro_gates]
+estimate_parasitics -placement
+trim_taps $taps
+estimate_parasitics -placement
+set target [mean [lmap tap $taps {sink_mean $tap}]]
+feed_gates [concat $lane_gates $macro_gates] $target
+estimate_parasitics -placement
+correct_gates [concat $lane_gates $macro_gates] $target
+estimate_parasitics -placement
+split_slow_nets [concat $taps $lane_gates $macro_gates]
+estimate_parasitics -placement
+detailed_placement
+set clock_cells [concat $taps [lmap inst [$block getInsts] {expr {[regexp {^clk_|_pad$|_branch$} [$inst getName]] ? $inst : [continue]}}]]
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap inst $clock_cells {$inst getName}]]
+
+# Time behind the tree
 set_macro_hold_uncertainty
 estimate_parasitics -placement
 
@@ -36,4 +83,8 @@ check_placement -verbose
 
 report_stage 3_cts
 report_clock_skew
+
+# Write the stage with its estimated parasitics for the clock tree check
 write_stage 3_cts
+write_verilog [file join $layout_dir 3_cts.v]
+estimate_parasitics -placement -spef_file [file join $layout_dir 3_cts_estimate.spef]

@@ -91,14 +91,44 @@ set local_density_max 0.68
 set bin_um 50
 set bin_density_max 0.90
 
-# Clock tree
+# Clock structure
+# A clkinv_8 stage reaches a 0.20 ns edge at the slow corner at about 100 fF of load, in the
+# Liberty. Clock wires extract at about 0.21 fF/um there, counted as 0.25 for routes that wander.
+set clock_structure_port clk
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_port_stage_um 10
+set clock_stage_master sky130_fd_sc_hd__clkinv_8
+set clock_stage_load_ff 100
+set clock_wire_ff_per_um 0.25
+set clock_columns 8
+set clock_tap_count 32
+set clock_tap_master sky130_fd_sc_hd__clkbuf_8
+set clock_lane_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_lane_gate_min_loads 16
+set clock_channel_gap_um 100
+set clock_channel_tap_min 16
+
+# Balance of taps and gates
+# A clkbuf_4 pad in front of a tap adds about 0.27 ns at the slow corner.
+set clock_pad_master sky130_fd_sc_hd__clkbuf_4
+set clock_pad_early_ns 0.20
+set clock_pad_delay_ns 0.27
+set clock_pad_cost_ns 0.02
+set clock_split_slew_ns 0.23
+set clock_gate_reach_um 150
+set clock_branch_master sky130_fd_sc_hd__clkbuf_8
+set clock_feed_ns_per_um 0.0005
+
+# Clock tree below the taps
+# Leaves are aimed nearer the 0.23 ns limit than the longer nets above them, which routing slows more.
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set cts_cluster_size 24
-set cts_cluster_diameter 60
-set cts_options {}
+set cts_cluster_size 32
+set cts_cluster_diameter 90
+set cts_read_cluster_diameter 140
 set cts_buffer_distance_um 200
 set cts_slew_target 0.12
+set cts_sink_slew_target 0.19
 set setup_margin 0.0
 set hold_margin 0.05
 set hold_buffer_percent 8

@@ -1,0 +1,336 @@
+# Clock tap and gate balance
+
+# Find the latest arrival of the rising clock edge at a pin, in ns
+proc rise_arrival {pin_name} {
+  set found {}
+  foreach transition {rise fall} {
+    set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set start [$path start_path]
+      if {[$start edge] eq "^"} {
+        lappend found [expr {([$path arrival] - [$start arrival]) * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $found]} {
+    error "clock balance: no arrival of the rising edge at $pin_name"
+  }
+  return [tcl::mathfunc::max {*}$found]
+}
+
+proc clock_cell {inst} {
+  return [string match *__clk* [[$inst getMaster] getName]]
+}
+
+proc output_iterm {inst} {
+  if {[is_clock_gate $inst]} {
+    return [$inst findITerm GCLK]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock balance: [$inst getName] has no output"
+}
+
+proc input_iterm {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Collect the clock cells of true polarity, and the sinks and cells below an item
+proc walk_clock {net inverted} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clock_cell $inst]} {
+      set output_inverted [expr {$inverted ^ [string match *clkinv* [[$inst getMaster] getName]]}]
+      if {!$output_inverted} {
+        lappend ::feed_cells $inst
+      }
+      walk_clock [[output_iterm $inst] getNet] $output_inverted
+    } elseif {[is_clock_gate $inst]} {
+      walk_clock [[output_iterm $inst] getNet] $inverted
+    }
+  }
+}
+
+proc walk_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clock_cell $inst] || [is_clock_gate $inst]} {
+      lappend ::below $inst
+      lappend sinks {*}[walk_sinks [[output_iterm $inst] getNet]]
+    } else {
+      lappend sinks [pin_name $iterm]
+    }
+  }
+  return $sinks
+}
+
+# Give the mean arrival at an item's sinks, from a sample of at most 40
+proc sink_mean {item} {
+  set sinks [walk_sinks [[output_iterm $item] getNet]]
+  set step [expr {max(1, [llength $sinks] / 40)}]
+  set sample {}
+  for {set i 0} {$i < [llength $sinks]} {incr i $step} {
+    lappend sample [lindex $sinks $i]
+  }
+  return [mean [lmap pin $sample {rise_arrival $pin}]]
+}
+
+# Move an item's input to another net, with any don't-touch mark held
+proc reconnect {iterm net} {
+  set old_net [$iterm getNet]
+  set held [list [$old_net isDoNotTouch] [$net isDoNotTouch]]
+  $old_net setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $old_net setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
+}
+
+# Put a clock buffer in front of an item, beside it
+proc add_pad {item} {
+  set name [$item getName]_pad
+  while {[$::block findInst $name] ne "NULL"} {
+    append name _pad
+  }
+  set pad [odb::dbInst_create $::block [clock_master $::clock_pad_master] $name]
+  lassign [$item getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set input [input_iterm $item]
+  set feed_net [$input getNet]
+  set pad_net [odb::dbNet_create $::block ${name}_net]
+  $pad_net setSigType CLOCK
+  reconnect $input $pad_net
+  set held [$feed_net isDoNotTouch]
+  $feed_net setDoNotTouch 0
+  [$pad findITerm A] connect $feed_net
+  $feed_net setDoNotTouch $held
+  [output_iterm $pad] connect $pad_net
+  return $pad
+}
+
+# Let the tree builder's first buffer below each tap stand as the tap
+# The tree builder starts every tree with a buffer of its own, which would follow the tap cell
+# directly and add a stage.
+proc merge_taps {taps} {
+  set merged {}
+  foreach tap $taps {
+    set loads [lmap iterm [[[output_iterm $tap] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set root [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![clock_cell $root]} {
+      lappend merged $tap
+      continue
+    }
+    set tap_net [[output_iterm $tap] getNet]
+    set feed_net [[input_iterm $tap] getNet]
+    set held [$feed_net isDoNotTouch]
+    $feed_net setDoNotTouch 0
+    odb::dbInst_destroy $tap
+    [input_iterm $root] disconnect
+    [input_iterm $root] connect $feed_net
+    $feed_net setDoNotTouch $held
+    odb::dbNet_destroy $tap_net
+    lappend merged $root
+  }
+  return $merged
+}
+
+# Split the load of each tree cell above the leaves whose edge is too slow between it and a copy beside it
+# The tree builder sizes its trees on wires estimated from the layers' own values, which the
+# extraction exceeds most on the nets that fan out from a tap.
+proc split_slow_nets {roots} {
+  set ::below {}
+  foreach root $roots {
+    lappend ::below $root
+    walk_sinks [[output_iterm $root] getNet]
+  }
+  set split 0
+  foreach cell $::below {
+    if {![clock_cell $cell]} continue
+    set output [output_iterm $cell]
+    if {[get_property [get_pins [pin_name $output]] slew_max] <= $::clock_split_slew_ns} continue
+    set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} \
+      [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {[llength $loads] < 2 || ![llength [lmap load $loads {expr {[clock_cell [$load getInst]] ? 1 : [continue]}}]]} continue
+    set copy [odb::dbInst_create $::block [$cell getMaster] [$cell getName]_split]
+    $copy setLocation {*}[$cell getLocation]
+    $copy setPlacementStatus PLACED
+    set feed_net [[input_iterm $cell] getNet]
+    set held [$feed_net isDoNotTouch]
+    $feed_net setDoNotTouch 0
+    [input_iterm $copy] connect $feed_net
+    $feed_net setDoNotTouch $held
+    set net [odb::dbNet_create $::block [$cell getName]_split_net]
+    $net setSigType CLOCK
+    [output_iterm $copy] connect $net
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+      $load disconnect
+      $load connect $net
+    }
+    incr split
+  }
+  puts "clock balance: $split tree cells split for slow edges"
+}
+
+# Delay the taps that come early
+# The tree builder gives a tap three or four levels, by the spread of its sinks, so the taps are
+# brought to the latest one with clock buffers in front of those that are early by most of a stage.
+proc trim_taps {taps} {
+  set means [dict create]
+  foreach tap $taps {
+    dict set means $tap [sink_mean $tap]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set pads 0
+  foreach tap $taps {
+    set early [expr {$target - [dict get $means $tap]}]
+    set count [expr {$early >= $::clock_pad_early_ns ? max(1, round($early / $::clock_pad_delay_ns)) : 0}]
+    set item $tap
+    for {set i 0} {$i < $count} {incr i} {
+      set item [add_pad $item]
+      incr pads
+    }
+  }
+  puts [format "clock balance: taps brought towards %.3f ns at the slow corner with %d pads" $target $pads]
+}
+
+# Cells of the trunk and distribution, whose loads are counted
+proc is_structure {cell} {
+  return [regexp {^clk_(trunk|dist)_} [$cell getName]]
+}
+
+# Branch a gate's feed off a trunk or distribution cell through a buffer beside that cell
+proc branch_buffer {cell gate} {
+  set buffer [odb::dbInst_create $::block [clock_master $::clock_branch_master] [$gate getName]_branch]
+  $buffer setLocation {*}[$cell getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [[output_iterm $cell] getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  $net setDoNotTouch $held
+  set branch_net [odb::dbNet_create $::block [$gate getName]_branch_net]
+  $branch_net setSigType CLOCK
+  [output_iterm $buffer] connect $branch_net
+  return $branch_net
+}
+
+# Take out the buffers that an earlier pass put in front of a gate
+proc remove_pads {gate} {
+  set input [input_iterm $gate]
+  while {[set pad [[$input getNet] getFirstDriverInst]] ne "NULL" && ([string first [$gate getName]_pad [$pad getName]] == 0
+         || [$pad getName] eq "[$gate getName]_branch")} {
+    set pad_net [$input getNet]
+    set feed_net [[$pad findITerm A] getNet]
+    reconnect $input $feed_net
+    set held [$feed_net isDoNotTouch]
+    $feed_net setDoNotTouch 0
+    odb::dbInst_destroy $pad
+    $feed_net setDoNotTouch $held
+    odb::dbNet_destroy $pad_net
+  }
+}
+
+# Feed each gate from the clock cell whose arrival brings its sinks to the target
+# The gate's delay and the tree behind it stay as built, so a gate moves up the tree by as much as its
+# branch is longer than the registers'.
+proc feed_gates {gates target} {
+  foreach gate $gates {
+    remove_pads $gate
+  }
+  set ::feed_cells {}
+  walk_clock [[$::block findBTerm $::clock_structure_port] getNet] 0
+  set ::below {}
+  foreach gate $gates {
+    walk_sinks [[output_iterm $gate] getNet]
+  }
+  set moving $::below
+  set arrivals [dict create]
+  foreach cell $::feed_cells {
+    if {$cell ni $moving && ![string match *u_clock_gate* [$cell getName]]} {
+      dict set arrivals $cell [rise_arrival [pin_name [output_iterm $cell]]]
+    }
+  }
+
+  foreach gate $gates {
+    set input [input_iterm $gate]
+    set branch [expr {[sink_mean $gate] - [rise_arrival [pin_name $input]]}]
+    set need [expr {$target - $branch}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_cost 1e9
+    dict for {cell arrival} $arrivals {
+      lassign [$cell getLocation] x y
+      set distance [micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+      if {$distance > $::clock_gate_reach_um * ([is_structure $cell] ? 2 : 1)} continue
+      if {[is_structure $cell]} {
+        set arrival [expr {$arrival + $::clock_pad_delay_ns}]
+      }
+      for {set count 0} {$count <= 2} {incr count} {
+        set cost [expr {abs($arrival + $count * $::clock_pad_delay_ns - $need) + $distance * $::clock_feed_ns_per_um \
+          + $count * $::clock_pad_cost_ns}]
+        if {$cost < $best_cost} {
+          set best $cell
+          set best_count $count
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "clock balance: no clock cell within reach of [$gate getName]"
+    }
+    set feed_net [[output_iterm $best] getNet]
+    if {[is_structure $best]} {
+      set feed_net [branch_buffer $best $gate]
+    }
+    reconnect $input $feed_net
+    set item $gate
+    for {set i 0} {$i < $best_count} {incr i} {
+      set item [add_pad $item]
+    }
+    puts [format "clock balance: %s branch %.3f ns, fed from %s at %.3f ns with %d pads for %.3f ns" [$gate getName] \
+      $branch [$best getName] [dict get $arrivals $best] $best_count $need]
+  }
+}
+
+# Correct each gate by what its sinks measure against the target
+# A pad's delay depends on the wire that it drives, so a gate that ends a pad's delay off gains or
+# loses one.
+proc correct_gates {gates target} {
+  foreach gate $gates {
+    set error [expr {[sink_mean $gate] - $target}]
+    set input [input_iterm $gate]
+    set feed [[$input getNet] getFirstDriverInst]
+    if {$error < -$::clock_pad_early_ns} {
+      add_pad $gate
+      puts [format "clock balance: %s %.3f ns early, one pad more" [$gate getName] [expr {-$error}]]
+    } elseif {$error > $::clock_pad_early_ns && [string first [$gate getName]_pad [$feed getName]] == 0} {
+      set feed_net [[$feed findITerm A] getNet]
+      set pad_net [$input getNet]
+      reconnect $input $feed_net
+      set held [$feed_net isDoNotTouch]
+      $feed_net setDoNotTouch 0
+      odb::dbInst_destroy $feed
+      $feed_net setDoNotTouch $held
+      odb::dbNet_destroy $pad_net
+      puts [format "clock balance: %s %.3f ns late, one pad less" [$gate getName] $error]
+    }
+  }
+}

@@ -1,0 +1,462 @@
+# Clock structure of clk
+
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm $clock_structure_port] getNet]
+
+proc clock_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock structure: no master $name"
+  }
+  return $master
+}
+
+proc is_clock_gate {inst} {
+  return [string match *dlclkp* [[$inst getMaster] getName]]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [micron $x] [micron $y]]
+}
+
+proc mean_xy {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Find the macro rows and the bands between them
+set row_bottoms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend row_bottoms [$box yMin] $box
+  }
+}
+if {[dict size $row_bottoms] != 3} {
+  error "clock structure: [dict size $row_bottoms] macro rows found, three expected"
+}
+set row_keys [lsort -integer [dict keys $row_bottoms]]
+set south_top [micron [[lindex [dict get $row_bottoms [lindex $row_keys 0]] 0] yMax]]
+set centre_boxes [dict get $row_bottoms [lindex $row_keys 1]]
+set centre_bottom [micron [[lindex $centre_boxes 0] yMin]]
+set centre_top [micron [[lindex $centre_boxes 0] yMax]]
+set north_bottom [micron [[lindex [dict get $row_bottoms [lindex $row_keys 2]] 0] yMin]]
+set write_band_y [expr {($south_top + $centre_bottom) / 2}]
+set read_band_y [expr {($centre_top + $north_bottom) / 2}]
+
+# Put the middle in the centre-row channel that holds the core's centre
+set core [$block getCoreArea]
+set core_centre_x [expr {([micron [$core xMin]] + [micron [$core xMax]]) / 2}]
+set edges [list [micron [$core xMin]]]
+foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $centre_boxes] {
+  lappend edges [micron [$box xMin]] [micron [$box xMax]]
+}
+lappend edges [micron [$core xMax]]
+set middle_x ""
+foreach {left right} $edges {
+  if {$core_centre_x >= $left && $core_centre_x <= $right} {
+    set middle_x [expr {($left + $right) / 2}]
+  }
+}
+if {$middle_x eq ""} {
+  error "clock structure: the core's centre lies under a centre-row macro"
+}
+set middle_y [expr {($centre_bottom + $centre_top) / 2}]
+puts [format "clock structure: bands at y %.1f and %.1f um, middle at (%.1f, %.1f) um" \
+  $write_band_y $read_band_y $middle_x $middle_y]
+
+# Sort the loads of the clock port into sinks and product-lane gates
+set sinks {}
+set lane_gates {}
+set macro_gates {}
+foreach iterm [$clock_port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[is_clock_gate $inst] && [llength [gate_loads $inst]] > $clock_lane_gate_min_loads} {
+    lappend lane_gates $inst
+    continue
+  }
+  if {[is_clock_gate $inst]} {
+    lappend macro_gates $inst
+    continue
+  }
+  lappend sinks [list $iterm {*}[iterm_xy $iterm]]
+}
+puts "clock structure: [llength $sinks] sinks on the taps, [llength $macro_gates] macro gates,\
+  [llength $lane_gates] product-lane gates"
+
+# Place the macro gates beside their pins
+# A gate of two pins, on the bottom and top edges of a bank, goes into the channel west of the bank at
+# the point that halves the way between the pins, which keeps it out of the macro's blockage. The
+# bank at the core's west edge takes the channel to its east, which the distribution passes.
+foreach gate $macro_gates {
+  set loads [gate_loads $gate]
+  set points [lmap load $loads {iterm_xy $load}]
+  if {[llength $loads] == 1} {
+    lassign [lindex $points 0] x y
+  } else {
+    set macro_box [[[lindex $loads 0] getInst] getBBox]
+    set west ""
+    set east [micron [$core xMax]]
+    foreach box $centre_boxes {
+      if {[$box xMax] <= [$macro_box xMin]} {
+        set west [expr {$west eq "" ? [micron [$box xMax]] : max($west, [micron [$box xMax]])}]
+      }
+      if {[$box xMin] >= [$macro_box xMax]} {
+        set east [expr {min($east, [micron [$box xMin]])}]
+      }
+    }
+    if {$west ne ""} {
+      set x [expr {($west + [micron [$macro_box xMin]]) / 2}]
+    } else {
+      set x [expr {([micron [$macro_box xMax]] + $east) / 2}]
+    }
+    lassign [lsort -real -index 1 $points] low high
+    set y [expr {([lindex $low 1] + [lindex $high 1] + abs([lindex $high 0] - $x) - abs([lindex $low 0] - $x)) / 2}]
+  }
+  $gate setLocation [dbu $x] [dbu $y]
+  puts [format "clock structure: %s beside its %d macro pins at (%.1f, %.1f) um" [$gate getName] [llength $loads] $x $y]
+}
+
+# Size the product-lane gates and place each at the middle of its registers
+foreach gate $lane_gates {
+  $gate swapMaster [clock_master $clock_lane_gate_master]
+  lassign [mean_xy [lmap load [gate_loads $gate] {iterm_xy $load}]] x y
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus PLACED
+  puts [format "clock structure: %s as %s at (%.1f, %.1f) um" [$gate getName] $clock_lane_gate_master $x $y]
+}
+
+# Split a list of sinks into equal counts along one axis
+proc split_sinks {sinks count axis} {
+  set sorted [lsort -real -index $axis $sinks]
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * [llength $sorted] / $count}]
+    set last [expr {($i + 1) * [llength $sorted] / $count - 1}]
+    lappend groups [lrange $sorted $first $last]
+  }
+  return $groups
+}
+
+# Sort the sinks into the bands and the channels
+set write_sinks {}
+set read_sinks {}
+set channel_sinks {}
+foreach sink $sinks {
+  set y [lindex $sink 2]
+  if {$y >= $south_top && $y <= $centre_bottom} {
+    lappend write_sinks $sink
+  } elseif {$y >= $centre_top && $y <= $north_bottom} {
+    lappend read_sinks $sink
+  } else {
+    lappend channel_sinks $sink
+  }
+}
+
+# Group the sinks in the channels by channel, above and below the middle
+# A group too small for a tap of its own joins the band on its side.
+set channel_groups {}
+set group {}
+foreach sink [lsort -real -index 1 $channel_sinks] {
+  if {[llength $group] && [lindex $sink 1] - [lindex $group end 1] > $clock_channel_gap_um} {
+    lappend channel_groups $group
+    set group {}
+  }
+  lappend group $sink
+}
+if {[llength $group]} {
+  lappend channel_groups $group
+}
+set channel_parts {}
+foreach group $channel_groups {
+  set below [lmap sink $group {expr {[lindex $sink 2] < $middle_y ? $sink : [continue]}}]
+  set above [lmap sink $group {expr {[lindex $sink 2] >= $middle_y ? $sink : [continue]}}]
+  foreach part [list $below $above] band {write read} {
+    if {[llength $part] >= $clock_channel_tap_min} {
+      lappend channel_parts $part
+    } else {
+      lappend ${band}_sinks {*}$part
+    }
+  }
+}
+# Allot the taps by sink count
+# Each band has the same number of columns, so that both see the same stages, and the write band
+# stacks more taps in each column for its larger share of the sinks. The registers behind the
+# product-lane gates count where the columns are drawn, so that no column stretches over them.
+set lane_points {}
+foreach gate $lane_gates {
+  foreach load [gate_loads $gate] {
+    lappend lane_points [list lane {*}[iterm_xy $load]]
+  }
+}
+set band_sink_count [expr {[llength $write_sinks] + [llength $read_sinks]}]
+set tap_size [expr {double($band_sink_count) / $clock_tap_count}]
+set columns {}
+foreach {band band_sinks band_y} [list write $write_sinks $write_band_y read $read_sinks $read_band_y] {
+  set taps_per_column [expr {max(1, round([llength $band_sinks] / $tap_size / $clock_columns))}]
+  set weighted [lsort -real -index 1 [concat $band_sinks \
+    [lmap point $lane_points {expr {[lindex $point 2] >= $centre_bottom == ($band eq "read") ? $point : [continue]}}]]]
+  set bounds {}
+  for {set i 1} {$i < $clock_columns} {incr i} {
+    lappend bounds [lindex $weighted [expr {$i * [llength $weighted] / $clock_columns}] 1]
+  }
+  lappend bounds 1e9
+  set low -1e9
+  foreach high $bounds {
+    set column_sinks [lmap sink $band_sinks {expr {[lindex $sink 1] >= $low && [lindex $sink 1] < $high ? $sink : [continue]}}]
+    set low $high
+    set taps {}
+    foreach tap_sinks [split_sinks $column_sinks $taps_per_column 2] {
+      lappend taps [list [mean_xy [lmap sink $tap_sinks {lrange $sink 1 2}]] $tap_sinks]
+    }
+    set column_x [lindex [mean_xy [lmap sink $column_sinks {lrange $sink 1 2}]] 0]
+    lappend columns [list $band $column_x $band_y $taps]
+  }
+  puts "clock structure: $band band, [llength $band_sinks] sinks, $clock_columns columns of $taps_per_column taps"
+}
+
+# Give each channel part taps of its own, on the column nearest it
+# A channel tap lies far from its column, so a buffer beside the column node drives its wire.
+set channel_taps {}
+foreach part $channel_parts {
+  foreach tap_sinks [split_sinks $part [expr {int(ceil([llength $part] / $tap_size))}] 2] {
+    lappend channel_taps [list [mean_xy [lmap sink $tap_sinks {lrange $sink 1 2}]] $tap_sinks channel]
+  }
+}
+foreach tap $channel_taps {
+  lassign [lindex $tap 0] tap_x tap_y
+  set best ""
+  set best_distance 1e9
+  foreach column $columns index [lsearch -all $columns *] {
+    lassign $column band column_x column_y
+    set distance [expr {abs($column_x - $tap_x) + abs($column_y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  lset columns $best 3 [concat [lindex $columns $best 3] [list $tap]]
+}
+puts "clock structure: [llength [concat {*}$channel_parts]] sinks in the channels on [llength $channel_taps] taps"
+
+# Give each gate to the column nearest it
+# The tree builder never sees the gates, so it balances no tap against a gate's branch. The gates are
+# fed from their final points once the trees stand.
+set column_gates [dict create]
+foreach gate [concat $lane_gates $macro_gates] {
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_distance 1e9
+  foreach column $columns index [lsearch -all $columns *] {
+    lassign $column band column_x column_y
+    set distance [expr {abs($column_x - [micron $gate_x]) + abs($column_y - [micron $gate_y])}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  dict lappend column_gates $best $gate
+}
+
+# Build the distribution as a tree of nodes
+# A node is {x y children}; a column node's children are its taps and gates.
+proc node_tree {items} {
+  if {[llength $items] == 1} {
+    return [lindex $items 0]
+  }
+  set half [expr {[llength $items] / 2}]
+  set left [node_tree [lrange $items 0 $half-1]]
+  set right [node_tree [lrange $items $half end]]
+  set x [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+  return [list $x [lindex $left 1] [list $left $right]]
+}
+set band_trees {}
+foreach band {write read} {
+  set items {}
+  foreach column $columns index [lsearch -all $columns *] {
+    lassign $column column_band column_x column_y taps
+    if {$column_band ne $band} continue
+    set children {}
+    foreach tap $taps {
+      lappend children [list tap {*}$tap]
+    }
+    if {[dict exists $column_gates $index]} {
+      foreach gate [dict get $column_gates $index] {
+        lappend children [list gate $gate]
+      }
+    }
+    lappend items [list $column_x $column_y $children]
+  }
+  lappend band_trees [node_tree $items]
+}
+set distribution [list $middle_x $middle_y $band_trees]
+
+# Space the stages by the load that keeps a stage's edge within its aim at the slow corner
+set stage_pin_ff [expr {1000 * [tcl::mathfunc::max {*}[lmap pin [get_lib_pins */$clock_stage_master/A] {get_property $pin capacitance}]]}]
+set stage_span_um [expr {($clock_stage_load_ff - $stage_pin_ff) / $clock_wire_ff_per_um}]
+puts [format "clock structure: %s stages at most %.0f um apart, %.1f fF a pin" $clock_stage_master $stage_span_um $stage_pin_ff]
+
+# Count the stages on each level
+# An edge from a node with k children starts with a segment of at most a k-th of the stage span,
+# and every edge of one level gets the repeaters of its longest, so that every tap sees the same stages.
+proc level_edges {node level} {
+  lassign $node x y children
+  if {[lindex $node 0] in {tap gate}} {
+    return
+  }
+  set k [llength $children]
+  foreach child $children {
+    if {[lindex $child 0] in {tap gate}} continue
+    lassign $child child_x child_y
+    set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+    set first [expr {($::clock_stage_load_ff / $k - $::stage_pin_ff) / $::clock_wire_ff_per_um}]
+    set repeaters [expr {max(0, int(ceil(($length - $first) / $::stage_span_um)))}]
+    if {![dict exists $::level_repeaters $level] || [dict get $::level_repeaters $level] < $repeaters} {
+      dict set ::level_repeaters $level $repeaters
+    }
+    level_edges $child [expr {$level + 1}]
+  }
+}
+set level_repeaters [dict create]
+level_edges $distribution 0
+
+# Place the stages at computed points
+set stage_count 0
+set stage_nets {}
+proc new_stage {master x y input_net name} {
+  incr ::stage_count
+  set inst [odb::dbInst_create $::block [clock_master $master] ${name}]
+  $inst setLocation [dbu [expr {$x - [micron [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $input_net
+    } else {
+      $iterm connect $output
+    }
+  }
+  if {$master ne $::clock_tap_master} {
+    lappend ::stage_nets [$output getName]
+  }
+  return $output
+}
+
+# Run an edge from a node to a child with repeaters, the first within the node's share of the load
+proc run_edge {net from_x from_y to_x to_y repeaters first name} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  if {$length <= 0 || $repeaters == 0} {
+    return $net
+  }
+  set first [expr {min($first, $length / ($repeaters + 1))}]
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set along [expr {$first + ($length - $first) * ($i - 1) / $repeaters}]
+    set x [expr {$from_x + ($to_x - $from_x) * $along / $length}]
+    set y [expr {$from_y + ($to_y - $from_y) * $along / $length}]
+    set net [new_stage $::clock_stage_master $x $y $net ${name}_r$i]
+  }
+  return $net
+}
+
+# Drive a node's children, which are nodes, taps or gates
+set tap_nets {}
+set tap_sinks [dict create]
+proc build_node {node net level name} {
+  lassign $node x y children
+  set repeaters [expr {[dict exists $::level_repeaters $level] ? [dict get $::level_repeaters $level] : 0}]
+  foreach child $children index [lsearch -all $children *] {
+    switch [lindex $child 0] {
+      tap {
+        lassign $child kind position sinks
+        lassign $position tap_x tap_y
+        set tap_name clk_tap_[llength $::tap_nets]
+        set tap_input $net
+        if {[llength $child] > 3} {
+          set tap_input [new_stage $::clock_tap_master $x $y $net ${tap_name}_branch]
+        }
+        set tap_net [new_stage $::clock_tap_master $tap_x $tap_y $tap_input $tap_name]
+        lappend ::tap_nets [$tap_net getName]
+        foreach sink $sinks {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $tap_net
+        }
+        dict set ::tap_sinks [$tap_net getName] [llength $sinks]
+      }
+      gate {
+        set gate [lindex $child 1]
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      default {
+        lassign $child child_x child_y
+        set first [expr {($::clock_stage_load_ff / [llength $children] - $::stage_pin_ff) / $::clock_wire_ff_per_um}]
+        set edge_net [run_edge $net $x $y $child_x $child_y $repeaters $first ${name}_$index]
+        set child_net [new_stage $::clock_stage_master $child_x $child_y $edge_net ${name}_$index]
+        build_node $child $child_net [expr {$level + 1}] ${name}_$index
+      }
+    }
+  }
+}
+
+# Run the trunk from the port to the middle, horizontal first
+set port_box [[$block findBTerm $clock_structure_port] getBBox]
+set port_x [micron [$port_box xMin]]
+set port_y [expr {([micron [$port_box yMin]] + [micron [$port_box yMax]]) / 2}]
+set trunk_length [expr {abs($middle_x - $port_x) + abs($middle_y - $port_y)}]
+set trunk_stages [expr {int(ceil($trunk_length / $stage_span_um))}]
+
+# Choose the first cell for the polarity at the taps
+# Every stage but the first inverts, so the first is a buffer where the count of the others is odd.
+set inverting [expr {$trunk_stages + [tcl::mathop::+ 0 {*}[dict values $level_repeaters]] \
+  + [dict size $level_repeaters] + 1}]
+set first_master [expr {$inverting % 2 ? $clock_port_buffer : $clock_stage_master}]
+set net [new_stage $first_master [expr {$port_x + $clock_port_stage_um}] $port_y $clock_port_net clk_trunk_0]
+for {set i 1} {$i <= $trunk_stages} {incr i} {
+  set along [expr {$trunk_length * $i / $trunk_stages}]
+  set run_x [expr {abs($middle_x - $port_x)}]
+  if {$along <= $run_x} {
+    set x [expr {$port_x + $along}]
+    set y $port_y
+  } else {
+    set x $middle_x
+    set y [expr {$port_y + ($along - $run_x) * ($middle_y > $port_y ? 1 : -1)}]
+  }
+  set net [new_stage $clock_stage_master $x $y $net clk_trunk_$i]
+}
+build_node $distribution $net 0 clk_dist
+puts "clock structure: $trunk_stages trunk stages over [format %.0f $trunk_length] um, repeaters by level\
+  [dict values $level_repeaters], $stage_count cells, [llength $tap_nets] taps"
+foreach tap $tap_nets {
+  puts "clock structure: $tap drives [dict get $tap_sinks $tap] sinks"
+}
+
+# Check that the port now drives the trunk alone
+set port_loads [lmap iterm [$clock_port_net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+if {$port_loads ne "clk_trunk_0"} {
+  error "clock structure: the port still drives [llength $port_loads] loads"
+}
