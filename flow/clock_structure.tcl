@@ -236,7 +236,7 @@ foreach {band band_sinks band_y} [list write $write_sinks $write_band_y read $re
 }
 
 # Give each channel part taps of its own, on the column nearest it
-# A channel tap lies far from its column, so a buffer beside the column node drives its wire.
+# A channel tap lies far from its column, so a buffer halfway along the way drives its wire.
 set channel_taps {}
 foreach part $channel_parts {
   foreach tap_sinks [split_sinks $part [expr {int(ceil([llength $part] / $tap_size))}] 2] {
@@ -395,7 +395,15 @@ proc build_node {node net level name} {
         set tap_name clk_tap_[llength $::tap_nets]
         set tap_input $net
         if {[llength $child] > 3} {
-          set tap_input [new_stage $::clock_tap_master $x $y $net ${tap_name}_branch]
+          set half [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 2}]
+          if {$half <= abs($tap_x - $x)} {
+            set branch_x [expr {$x + ($tap_x > $x ? $half : -$half)}]
+            set branch_y $y
+          } else {
+            set branch_x $tap_x
+            set branch_y [expr {$y + ($tap_y > $y ? 1 : -1) * ($half - abs($tap_x - $x))}]
+          }
+          set tap_input [new_stage $::clock_tap_master $branch_x $branch_y $net ${tap_name}_branch]
         }
         set tap_net [new_stage $::clock_tap_master $tap_x $tap_y $tap_input $tap_name]
         lappend ::tap_nets [$tap_net getName]

@@ -51,6 +51,66 @@ proc report_misses {} {
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+# Give every load of a buffered tie net a tie cell of its own
+# The timer holds a tie net constant and skips its slew, so the repairs leave a tie that the
+# placement repair buffered across the die, which the sign-off times as a slow net.
+proc tie_tree_loads {net buffers} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match *__buf_* [[$inst getMaster] getName]]} {
+      lappend ::tie_buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[tie_tree_loads [$output getNet] $buffers]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc local_ties {block} {
+  set tie [[ord::get_db] findMaster $::tie_master]
+  set count 0
+  set ties [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $tie ? $inst : [continue]}}]
+  set unloaded [dict create]
+  foreach inst $ties {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set ::tie_buffers {}
+      set loads [tie_tree_loads [$output getNet] {}]
+      if {![llength $::tie_buffers]} continue
+      set port [[$output getMTerm] getName]
+      foreach load $loads {
+        set local [odb::dbInst_create $block $tie eco_tie_$count]
+        $local setLocation {*}[[$load getInst] getLocation]
+        $local setPlacementStatus PLACED
+        set net [odb::dbNet_create $block eco_tie_${count}_net]
+        $load disconnect
+        $load connect $net
+        [$local findITerm $port] connect $net
+        incr count
+      }
+      foreach buffer $::tie_buffers {
+        dict set unloaded $buffer 1
+      }
+    }
+  }
+  foreach buffer [dict keys $unloaded] {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        odb::dbNet_destroy [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $buffer
+  }
+  puts "eco: $count loads of buffered tie nets given tie cells of their own"
+}
+
 # Note what is left to repair, then take the fillers out
 report_misses
 remove_fillers
@@ -62,6 +122,7 @@ set pins_before [net_pins $block]
 # to that loop below, and this round only applies and routes the change scripts.
 set own_loop [llength [info procs repair_on_extraction]]
 global_route -start_incremental
+local_ties $block
 foreach script $::env(ECO_SCRIPTS) {
   puts "eco: applying $script"
   source $script
