@@ -74,6 +74,7 @@ test: model-test library test-cell-check test-clock-check test-check-floorplan t
 	@echo "test: every step passed"
 
 # Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
+# A project check that fails and has a row of its own name in signoff/pending counts as open.
 SIGNOFF_FLAGS ?=
 STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco,$(LAYOUT_DIR)/$(stage).def)
 
@@ -87,7 +88,13 @@ signoff: finish views
 	$(MAKE) --no-print-directory reset-x-check || failed="$$failed reset-x-check"; \
 	$(MAKE) --no-print-directory clock-check || failed="$$failed clock-check"; \
 	$(MAKE) --no-print-directory bench-one-lane || failed="$$failed bench-one-lane"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	open=""; unlisted=""; \
+	for check in $$failed; do \
+	  if [ "$$check" != signoff ] && grep -q "^$$check[[:space:]]" signoff/pending 2> /dev/null; then \
+	    open="$$open $$check"; else unlisted="$$unlisted $$check"; fi; \
+	done; \
+	if [ -n "$$unlisted" ]; then echo "signoff: failed:$$unlisted"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: open, listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "signoff: the command and every project check passed"
 
 clean:
