@@ -10,7 +10,10 @@ rest on typical-only views and are estimates. Rows G1 to G9 and K1 to K9 ran the
 that each row names applied by hand; the changes that were kept landed in commit 9a0f1ba. Figures of the
 K rows are the flow's own, on its extraction. Rows G10 to G14, E3 and E4 ran scratch copies of the
 flow of the commit they name with the change applied by hand; of these only the repair loop of E3
-and E4 landed, in commits e352d37 and 06584c5, which rows E5, E6 and F7 ran as committed.
+and E4 landed, in commits e352d37 and 06584c5, which rows E5, E6 and F7 ran as committed. Rows CT1
+to CT4, C1 and C2 ran scratch copies of the flow of commit a9676b6 on run F7's placement with the
+clock structure of their row applied by hand; what was kept landed in commits 2c602aa and 8c57956,
+which rows F8 and F9 ran as committed.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +459,83 @@ and E4 landed, in commits e352d37 and 06584c5, which rows E5, E6 and F7 ran as c
      - 0
      - 606,638
      - signoff_f7.rst
+   * - CT1
+     - a9676b6
+     - clock tree stage, estimate: clk 3.20 to 6.03 ns, skew 2.82 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_tree.rst
+   * - CT2
+     - a9676b6
+     - clock tree stage, estimate: clk 2.59 to 3.82 ns, skew 1.23 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_tree.rst
+   * - CT3
+     - a9676b6
+     - clock tree stage, estimate: clk 3.17 to 3.45 ns, skew 0.28 ns
+     - +1.98
+     - 0
+     - +0.05
+     - -
+     - -
+     - -
+     - clock_tree.rst
+   * - C1
+     - a9676b6
+     - 6_eco, sign-off slack, electrical, clocks, power: electrical fails (112 slew pins at ss); clk 4.48 to 5.17 ns, skew 0.70 ns
+     - +0.152 (sign-off)
+     - 0
+     - +0.054
+     - 17 edges at the first global route
+     - 0
+     - -
+     - clock_tree.rst
+   * - CT4
+     - a9676b6
+     - clock tree stage, extraction-rule estimate: clk 3.97 to 4.77 ns, skew 0.40 to 0.88 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_tree.rst
+   * - C2
+     - a9676b6
+     - 6_eco, sign-off slack, electrical, clocks, power: pass; clk 4.59 to 5.33 ns, skew 0.74 ns, clock power 20.11 mW
+     - +0.994 (sign-off)
+     - 0
+     - +0.049
+     - -
+     - 0
+     - -
+     - clock_tree.rst
+   * - F8
+     - 2c602aa
+     - clean make signoff, 6_eco, whole sign-off: SIGNOFF FAIL (electrical, 6 pins of a buffered tie net; clock power 20.23 mW)
+     - +0.248 (sign-off)
+     - 0
+     - +0.053
+     - 17, 1,566, 1,750 edges
+     - 0
+     - 603,880
+     - clock_tree.rst
+   * - F9
+     - bb4d5a3
+     - clean make signoff, 6_eco, whole sign-off: SIGNOFF OPEN (28 passed, the clock power goal open); clk 4.53 to 5.07 ns, skew 0.54 ns, listed as open
+     - +0.305 (sign-off)
+     - 0
+     - +0.036
+     - 24, 1,686, 1,835 edges
+     - 0
+     - 613,183
+     - clock_tree.rst

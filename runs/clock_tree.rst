@@ -313,6 +313,289 @@ remaining 1.7 mW.
 Release 1.1 has no cell named ``clk_tap*``, so the report's table of sinks per tap reads "no taps".
 Only the ss corner was traced, on F7's ``6_eco`` stage as built, and no layout was rebuilt.
 
+Release 1.2: the clock structure
+--------------------------------
+
+Release 1.2 builds the upper levels of ``clk`` by script and leaves the levels below the taps to the
+tree builder. The specification's *Clock tree* section describes the structure. Its targets are
+``clk`` insertion at most 4.5 ns at every sink at ss and skew at most 0.35 ns, measured by the clock
+tree check on the final stage with macro clock pins among the sinks, and sign-off's clock power at
+most 17 mW with total power not above release 1.1's 131.6 mW.
+
+Runs at the clock tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs CT1 to CT4 ran the clock tree stage alone on run F7's placement, from scratch copies of the
+flow of commit a9676b6 with the change of their row applied by hand, and were judged by the clock
+tree check on the stage's own estimate (``make clock-check-cts``). CT1 to CT3 estimated the wires
+from the layers' own values. On run C1's final stage those values read 1.46 ns short of the
+extraction in mean insertion, and the extraction rules 0.47 ns short, so from CT4 on the balance
+works on wires estimated with the extraction rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - ``clk`` insertion at ss, estimate (ns)
+     - Skew (ns)
+     - What it showed
+   * - CT1
+     - trunk and distribution of ``clkinv_8`` 390 um apart, 32 taps, the tree builder's settings of
+       release 1.1, the gates left among the sinks
+     - 3.20 to 6.03
+     - 2.82
+     - registers at 3.2 to 4.2 ns, bank macro pins at 5.2 to 6.0 ns behind their gates' long nets
+   * - CT2
+     - leaves aimed at 0.19 ns in clusters of 32, ring and replica gates beside their pins, bank
+       gates halfway between their pins in a channel, every gate kept out of the tree builder's
+       sinks and fed from the cell whose arrival matches
+     - 2.59 to 3.82
+     - 1.23
+     - with a gate among its sinks the tree builder balanced a whole tap against the gate's branch
+       (seven levels instead of three); fed by arrival, the gates came within 0.2 ns of the registers
+   * - CT3
+     - taps of their own for the channel sinks, early taps padded, read band clusters within 140 um
+     - 3.17 to 3.45
+     - 0.28
+     - the flow of run C1
+   * - CT4
+     - stages spaced by load (100 fF at 0.25 fF/um), balance on extraction-rule estimates, the tree
+       builder's first buffer merged with the tap; variants with more taps a column, with the tree
+       builder itself on extraction-rule estimates, and with internal aims of 0.15, 0.12 and 0.10 ns
+     - 3.97 to 4.77
+     - 0.40 to 0.88
+     - the tree builder on extraction-rule estimates added 0.5 ns; more taps a column cut the mean
+       by 0.2 ns but not the skew; an internal aim of 0.12 ns kept the tap nets under 0.23 ns. The
+       flow of run C2 and, with the gate corrections, of F8 and F9
+
+Runs to the final stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs C1 and C2 took a scratch copy of the flow from the clock tree stage to the ECO on run F7's
+placement, with the views, the clock tree check and sign-off's ``slack``, ``electrical``, ``clocks``
+and ``power`` groups. F8 and F9 are clean ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` runs of
+the commits they name. Insertion and skew are the clock tree check's on the views' extraction, and
+power is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F7 (release 1.1)
+     - C1
+     - C2
+     - F8
+     - F9 (release 1.2)
+   * - ``clk`` insertion at ss, min / mean / max (ns)
+     - 6.654 / 6.865 / 7.117
+     - 4.477 / 4.773 / 5.174
+     - 4.589 / 4.830 / 5.330
+     - 4.493 / 4.808 / 5.112
+     - 4.527 / 4.890 / 5.067
+   * - skew at ss (ns)
+     - 0.463
+     - 0.698
+     - 0.741
+     - 0.619
+     - 0.540
+   * - insertion at tt, min / max (ns); skew
+     - 3.580 / 3.837; 0.257
+     - 2.427 / 2.802; 0.375
+     - 2.488 / 2.893; 0.405
+     - 2.428 / 2.785; 0.357
+     - 2.445 / 2.764; 0.319
+   * - insertion at ff, min / max (ns); skew
+     - 2.333 / 2.494; 0.161
+     - 1.585 / 1.826; 0.241
+     - 1.628 / 1.894; 0.266
+     - 1.587 / 1.830; 0.243
+     - 1.598 / 1.811; 0.214
+   * - clock pins over 0.23 ns at ss (worst)
+     - 0 (0.197)
+     - 31 (0.372)
+     - 23 (0.284)
+     - 4 (0.244)
+     - 0 (0.216)
+   * - tree cells: ``clkbuf_4``, ``clkbuf_8``, ``clkinv_8``
+     - 1,237, 808, 0
+     - 171, 944, 64
+     - 163, 1,315, 69
+     - 152, 1,331, 69
+     - 152, 1,331, 69
+   * - leaf drivers, sinks each
+     - 1,435, 6.5
+     - 767, 12.2
+     - 915, 10.2
+     - 915, 10.2
+     - 915, 10.2
+   * - clock power: leaves, level above, upper levels (mW)
+     - 12.57, 3.79, 3.75
+     - 11.56, 2.83, 2.79
+     - 12.50, 3.56, 3.91
+     - 12.55, 3.57, 3.97
+     - 12.46, 3.57, 3.95
+   * - sign-off clock power, total power (mW)
+     - 20.26, 131.59
+     - 17.31, 128.61
+     - 20.11, 131.41
+     - 20.23, 131.35
+     - 20.12, 131.41
+   * - setup at ss, ``func`` / ``shift`` (ns)
+     - +0.164 / +22.84
+     - +0.152 / +22.89
+     - +0.994 / +22.58
+     - +0.248 / -
+     - +0.305 / +22.89
+   * - setup at tt and ff, ``func`` (ns)
+     - +3.675, +4.861
+     - +3.922, +5.003
+     - +3.947, +5.043
+     - -
+     - +3.931, +5.017
+   * - hold at ff / tt / ss, both modes (ns)
+     - +0.042 / - / -
+     - +0.054 / +0.119 / +0.308
+     - +0.049 / +0.113 / +0.296
+     - +0.053 / - / -
+     - +0.036 / +0.102 / +0.265
+   * - hold buffers (share of cell area)
+     - 1.65%
+     - not run
+     - not run
+     - -
+     - 0.77%
+   * - gcell edges short: first global route, after the two repairs
+     - 15, 321, 1,563
+     - 17, -, -
+     - -
+     - 17, 1,566, 1,750
+     - 24, 1,686, 1,835
+   * - sign-off
+     - SIGNOFF PASS
+     - electrical fails (112 data pins at ss after three ECO rounds)
+     - slack, electrical, clocks and power pass
+     - SIGNOFF FAIL: electrical (6 pins of one tie net) and the clock power goal
+     - SIGNOFF OPEN: 28 passed, the clock power goal open
+
+A dash marks a figure that the run's logs do not hold. C1's stage logs were overwritten by C2 in
+the same scratch folder after the first global route was read.
+
+What the runs show:
+
+* The structure cut the insertion delay by 2.05 ns at ss (7.117 to 5.067 ns at most) and gave the
+  worst setup path 0.14 ns back (+0.164 to +0.305 ns), but no run reached 4.5 ns or 0.35 ns. On
+  F9's path to the latest sink the trunk and distribution take 3.40 ns and the tap with the tree
+  below it 1.67 ns. The tree builder's stages below the taps cost 0.27 to 0.40 ns each on the
+  extraction, against about 0.22 ns for a ``clkinv_8`` stage of the trunk (table below).
+* The registers alone span 4.719 to 5.067 ns (0.348 ns). The skew of 0.540 ns comes from bank 0's
+  two macro pins at 4.527 ns, 0.19 ns before the earliest register. Its gate, in the channel east
+  of the bank, drives a tree of its own to both pins (2.92 ns on the stage's estimate) and is fed
+  from the third trunk stage through two pads, so a small error in that long branch moves the pins
+  by as much.
+* The estimate that the balance works on reads about 0.45 ns short of the extraction and spreads
+  less; a tap that it pads as early can end late. F8's latest sink sat behind two pads.
+* Clock power stayed at 20 mW. The leaves and the sink pins that they switch take 12.5 mW in every
+  run, because the sink pins' load does not change with the leaf count (1,435 leaves in F7, 767 in
+  C1, 915 in F9). C1 reached 17.31 mW with the tree builder's longer nets aimed at 0.15 ns, which
+  left 31 clock pins over 0.23 ns. F9, with the 0.12 ns aim that keeps them under the limit and
+  its 63 pads, spends 1.9 mW more above the leaves and 0.9 mW more in the leaves.
+* Total power, 131.41 mW in F9, is 0.18 mW under release 1.1's 131.59 mW.
+* Fewer tree buffers in the bands did not lower the global-route overflow: F9's first global route
+  has 24 short edges and the repairs raise it to 1,835, against 15 and 1,563 in F7. The detailed
+  router closed it with no violation, as before.
+
+Stages to the latest sink of F9 at ss (``make clock-report``), which is the K1 test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels
+     - Cells
+     - Wire a stage (um)
+     - Arrival at the last (ns)
+     - Delay a stage (ns)
+   * - 1
+     - ``clk_trunk_0`` (``clkbuf_8`` at the pin)
+     - 253
+     - 0.358
+     - 0.358
+   * - 2 to 6
+     - trunk, ``clkinv_8``
+     - 213 to 401
+     - 1.499
+     - 0.215 to 0.251
+   * - 7 to 15
+     - distribution to a read-band column, ``clkinv_8``
+     - 93 to 304
+     - 3.399
+     - 0.155 to 0.254
+   * - 16 to 20
+     - tap and tree below it, ``clkbuf_8``
+     - 49 to 260
+     - 5.065
+     - 0.273 to 0.399
+
+Every clock pin stays within 0.23 ns at every corner in both modes on F9 (worst 0.216 ns at ss on a
+distribution repeater, 0.125 ns at tt), and sign-off's clock-pin slew at tt is 99.4 ps.
+
+The macro clock pins against the register mean of 4.890 ns at ss (K3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Arrival at ss (ns)
+   * - bank 0 to 3 (both pins each)
+     - 4.527 to 4.543, 4.987, 4.628 to 4.666, 4.992 to 5.003
+   * - rings 0 to 3
+     - 4.733, 4.976, 4.799, 4.741
+   * - replicas 0 and 1
+     - 4.758, 4.771
+
+The sinks per tap (K4), from the clock tree stage's log: the 32 band taps carry 138 to 285 sinks
+(29 of them 273 to 285) and the ten channel taps 23 to 74. Behind the product-lane gates, the two lanes' 228
+registers each arrive at 4.93 and 4.96 ns on average.
+
+The worst setup paths at ss in ``func`` (the sign-off report lists five a path group) now start in
+the block sequencer's replica selection and end in the first carry-save rows of product lane 1,
+whose gate delivers the clock 0.26 ns before the launching registers. Twiddle multiplier 3's rows
+from ``leg[3][21]`` no longer bind, so the change that run F7's record named was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack (ns)
+     - Launch and capture clock at ss (ns)
+     - Class
+   * - ``u_block_sequencer.lane_replica[14]`` to ``gen_lane[1]...sum_q[1][17]``
+     - +0.305
+     - 4.691, 4.432
+     - replica selection into a product lane
+   * - ``lane_replica[13]`` to ``sum_q[1][15]``; ``lane_replica[14]`` to ``sum_q[1][18]``;
+       ``lane_replica[13]`` to ``sum_q[1][16]``
+     - +0.330, +0.444, +0.490
+     - 4.691, 4.432
+     - replica selection into a product lane
+   * - ``u_block_sequencer.pass_start`` to ``u_ping_scheduler.entry_magnitude[0][5]``
+     - +0.588
+     - 4.765, 4.380
+     - sequencer into the scheduler
+
+Each clock path carries sign-off's 5% derate: late on the launch and early on the capture, less
+the common part that pessimism removal gives back (0.43 ns on these paths).
+
+The worst hold paths at ff in both modes are the APB inputs into the bridge's capture registers
+(``pwdata[18]``, +0.036 ns; ``pwdata[24]``, +0.043 ns; ``paddr[8]``, +0.046 ns), clocked by ``pclk``
+at 0.62 ns, as in release 1.1.
+
+Still open: the insertion and skew targets and the clock power goal, each missed by runs C1, C2, F8
+and F9 and listed in ``signoff/pending`` with F9's figures. The next change would be the trees
+below the taps: with four levels at 0.3 to 0.4 ns they take as long as five trunk stages, and a
+structure that carries the ``clkinv_8`` stages down to taps of about 60 sinks would leave the tree
+builder one or two levels.
+
 Clock slew at every corner
 --------------------------
 
