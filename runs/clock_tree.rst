@@ -465,12 +465,12 @@ power is sign-off's.
      - not run
      - -
      - 0.77%
-   * - gcell edges short: first global route, after the two repairs
-     - 15, 321, 1,563
-     - 17, -, -
+   * - gcell edges short: placement's estimate, first global route, after the two repairs, ECO
+     - 589, 15, 321, 1,563, 1,568
+     - 589, 17, -, -, -
      - -
-     - 17, 1,566, 1,750
-     - 24, 1,686, 1,835
+     - 589, 17, 1,566, 1,750, 1,749
+     - 589, 24, 1,686, 1,835, 1,835
    * - sign-off
      - SIGNOFF PASS
      - electrical fails (112 data pins at ss after three ECO rounds)
