@@ -5,11 +5,12 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. The plan was then
 fixed. A second set of cases, found by reading the plan and the requirements,
-followed (S1 to S5). Every row stays open until its test or run exists and
-passes. The fifth column names it, and the last gives its result at release
-1.1: run F7 (``make signoff`` on commit 06584c5), whose testbench runs,
-one-lane runs, LVS and routing all passed, and whose floorplan and placement
-passed the floorplan check.
+followed (S1 to S5), and the clock structure of release 1.2 had a review of its own
+(K1 to K4). Every row stays open until its test or run exists and passes. The
+fifth column names it, and the last gives its result at release 1.2: run F9
+(``make signoff`` on commit bb4d5a3), whose testbench runs, one-lane runs, LVS
+and routing all passed, and whose floorplan and placement passed the floorplan
+check.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +21,7 @@ passed the floorplan check.
      - Failing case
      - Fix
      - Test or run
-     - Result at 1.1
+     - Result at 1.2
    * - R1
      - high
      - While codes 0 to 2 run, software loads code 3. The APB write to
@@ -35,7 +36,7 @@ passed the floorplan check.
        running code's replica during its product phase); ring writes against
        the load in ``+test=workload``. The block has two lanes;
        ``make bench-one-lane`` runs every case on a one-lane copy of the top.
-     - pass in run F7
+     - pass in run F9
    * - R2
      - high
      - Code 0's window ends at 102,300 on channel 0. The block starting at
@@ -47,7 +48,7 @@ passed the floorplan check.
      - ``+test=window_edges`` (peaks in a window's last 128 lags on every
        channel phase, a re-ping 50 samples after a window ends), against the
        model.
-     - pass in run F7
+     - pass in run F9
    * - R3
      - high
      - The kit LEFs put port 0 address and control pins on the left edge and
@@ -59,7 +60,7 @@ passed the floorplan check.
      - The floorplan check (macro orientation, pin sides, channels), global
        route of the tie nets at the first placement, LVS opens in the first
        full pass.
-     - pass in run F7
+     - pass in run F9
    * - R4
      - medium
      - Code 0 pings at 0 with channel 2's delay at 1,000. A prediction of
@@ -70,7 +71,7 @@ passed the floorplan check.
      - ``+test=window_edges`` (depth event inside an open window) and
        ``+test=meetings`` (every channel's depth moved while its block is in
        flight), against the model.
-     - pass in run F7
+     - pass in run F9
    * - R5
      - medium
      - ``rst_n`` pulses for 120 ns during a write. The request is still high
@@ -81,7 +82,7 @@ passed the floorplan check.
        holding registers have no reset.
      - ``+test=reset_apb`` and ``+test=reset_both``: each reset at its
        minimum length in every cycle of the handshake.
-     - pass in run F7
+     - pass in run F9
    * - R6
      - medium
      - Both counters stand at 10,000,000 when ``rst_n`` pulses alone. The
@@ -89,7 +90,7 @@ passed the floorplan check.
      - ``SAMPLE_COUNT`` lets software realign the sequencer. After ``rst_n``
        every ping is cleared and every code is disabled.
      - ``+test=reset_core``.
-     - pass in run F7
+     - pass in run F9
    * - R7
      - medium
      - ``res_tready`` falls for one cycle while beat A is shown. An egress
@@ -99,7 +100,7 @@ passed the floorplan check.
      - ``+test=streams`` (random ``res_tready`` with single-cycle drops,
        stream assertions on every link); ``+test=result_stall`` (paced and
        held result stream, nine blocks waiting or running).
-     - pass in run F7
+     - pass in run F9
    * - R8
      - medium
      - An outline sized on the synthesized netlist at 48% reaches 72 to 77%
@@ -109,7 +110,7 @@ passed the floorplan check.
        check reports local density after every stage.
      - The floorplan check's figures, the density map and global-route
        overflow at the first placement (runs/).
-     - pass in run F7
+     - pass in run F9
    * - R9
      - medium
      - A row of three 512x32 macros is about 2,150 um wide, which needs at
@@ -118,7 +119,7 @@ passed the floorplan check.
        arrangement changes, never the netlist.
      - The outline calculation of the floorplan stage against the first
        synthesis area (runs/).
-     - pass in run F7
+     - pass in run F9
    * - S1
      - high
      - Code 0's old window is 500 to 3,000 and the next ping's window starts
@@ -130,7 +131,7 @@ passed the floorplan check.
        start; its peak record leaves at that lag, before any record of the
        new window, and the running peak is cleared.
      - ``+test=window_overlap``, against the model.
-     - pass in run F7
+     - pass in run F9
    * - S2
      - medium
      - After ``rst_n`` in mid-frame the first beat is channel 4's, so the two
@@ -142,7 +143,7 @@ passed the floorplan check.
        samples.
      - ``+test=reset_core`` (reset in mid-frame, first beat of another
        channel).
-     - pass in run F7
+     - pass in run F9
    * - S3
      - medium
      - With two lanes a replica write waits up to 137 cycles. A ``presetn``
@@ -153,7 +154,7 @@ passed the floorplan check.
        abandon and the acknowledge's return to low.
      - ``+test=reset_apb`` (``presetn`` cuts replica writes that wait behind
        both lanes).
-     - pass in run F7
+     - pass in run F9
    * - S4
      - medium
      - A ping stamped in the old time base arrives after ``rst_n`` and before
@@ -163,7 +164,7 @@ passed the floorplan check.
        realigns the sequencer before it enables any code.
      - ``+test=stale_ping``; ``+test=meetings`` (events judged against the
        enable bits when the scheduler takes them).
-     - pass in run F7
+     - pass in run F9
    * - S5
      - medium
      - ``rst_n`` falls while an APB write to a replica is at the macro's
@@ -172,7 +173,49 @@ passed the floorplan check.
        code's replica before enabling it. The reset test reloads them.
      - ``+test=reset_core`` (replicas reloaded after the reset, against the
        model).
-     - pass in run F7
+     - pass in run F9
+   * - K1
+     - high
+     - Trunk nets measure about 0.21 fF/um at ss. A ``clkbuf_8`` 400 um from the next stage drives
+       about 87 fF and its edge reaches 0.248 ns at ss, over the 0.23 ns clock-path limit.
+     - Trunk and distribution stages are ``clkinv_8`` cells spaced by the load that keeps each edge
+       near 0.20 ns at ss in the Liberty (100 fF, with 21.6 fF of input and 0.25 fF/um of wire, about
+       310 um), and an edge from a node with k children starts within a k-th of that load.
+     - ``make clock-check`` on the final stage (every clock pin at every corner and mode) and
+       ``make clock-check-cts`` on the tree stage's estimate; stage delays from the pin to the latest
+       sink in the run record *Clock tree runs*.
+     - pass in run F9: every clock pin within 0.23 ns at every corner and mode (0.216 ns worst), trunk stages 0.215 to 0.251 ns
+   * - K2
+     - high
+     - Of release 1.1's clock power the leaves take 12.57 mW, the level above 3.80 mW and the upper
+       levels 1.69 mW, so rebuilding the upper levels alone leaves about 18.5 mW.
+     - Clock power target at most 17 mW. Leaves aimed at 0.19 ns in clusters of 32 (0.12 ns for the
+       longer nets).
+     - Sign-off's ``clock_power_mw`` under a goal, and the clock power by level from ``make
+       clock-report`` in the run record *Clock tree runs*.
+     - open: 20.12 mW in run F9; the leaves take 12.46 mW, as they did in 1.1, so 17 mW was missed in four runs (``signoff/pending``)
+   * - K3
+     - high
+     - Ten of the twelve clock gates drive only SRAM clock pins. Fed from a tap, a ring gate's macro
+       pin comes 0.54 ns before the tap's registers; a bank gate halfway between its pins lands under
+       the macro's blockage.
+     - The bank, ring and replica gates stand beside their macro pins (a bank gate in the channel
+       beside its bank, halfway between its pins), outside the tree builder's sinks, and are fed from
+       the clock cell whose arrival brings their macro pins to the registers' mean. The two
+       product-lane gates are ``sdlclkp_4`` cells at their domain's middle.
+     - ``make clock-check`` with the macro clock pins among the sinks, and the macro pins against
+       the register mean at ss in the run record *Clock tree runs*.
+     - partly: ring, replica and lane pins and banks 1 and 3 within 0.16 ns of the register mean in run F9; bank 2's pins 0.22 to 0.26 ns early and bank 0's 0.36 ns early, which sets the skew (``signoff/pending``)
+   * - K4
+     - medium
+     - The write band holds 6,714 sinks, the read band 2,258 and the bank-row channels 378. An
+       H-tree with as many taps in each band gives a write-band tap three times the sinks and one or
+       two more levels.
+     - Taps allotted by sink count, three a column in the write band and one in the read band,
+       taps of their own for the channel sinks, and the early taps padded to the latest.
+     - Skew judged by ``make clock-check-cts`` at the tree stage and by ``make clock-check`` on the
+       final stage, with the sinks per tap in the run record *Clock tree runs*.
+     - open: registers alone span 0.348 ns in run F9, but skew with the macro pins is 0.540 ns against 0.35 ns (``signoff/pending``)
 
 One-lane runs
 -------------

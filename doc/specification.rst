@@ -642,21 +642,58 @@ and ``scan_en`` arrive 10 ns after the clock, and ``scan_out`` must be valid
 Clock tree
 ----------
 
+``pclk`` has a small tree of its own near the south channel. ``clk`` is built in
+two parts. The clock tree stage places the upper levels by script
+(``flow/clock_structure.tcl``) and leaves the levels below the taps to the tree
+builder:
+
+* A trunk of ``clkinv_8`` stages runs from the ``clk`` pin (west edge, y = 642 um)
+  east along the top of the write band and up the channel between banks 1 and 2
+  to the middle of the core (1,099, 846 um). Each stage is spaced by the load that
+  keeps its edge near 0.20 ns at ss: the Liberty gives ``clkinv_8`` that edge at
+  about 100 fF, its input takes 21.6 fF, and clock wires extract at about
+  0.21 fF/um, counted as 0.25 fF/um for routes that wander, so a stage reaches
+  about 310 um. The 1,303 um trunk takes five stages after a first cell at the
+  pin, which is a ``clkbuf_8`` where the count of inverters to the taps would
+  otherwise be odd.
+* From the middle, a distribution of ``clkinv_8`` stages reaches eight columns in
+  each band. A node with k children gives each edge a first segment within a k-th of
+  the stage load, and every edge of one level gets the repeaters of the longest,
+  so that every tap sees the same stages.
+* Taps are allotted by sink count: the band sinks are split into 32 taps of about
+  the same count, which gives three taps a column in the write band and one in the
+  read band. The registers behind the product-lane gates count where the read
+  band's columns are drawn, so that no column stretches over them. The sinks in the
+  bank-row and macro-row channels get taps of their own, each fed by a buffer
+  halfway along its wire, and a channel group of fewer than 16 sinks joins its band.
+* The tree builder builds below each tap with clusters of up to 32 sinks, within
+  90 um in the write band and 140 um in the read band, whose sink density is a
+  third of the write band's. The leaves are aimed at 0.19 ns and the longer nets at
+  0.12 ns, because routing slows the longer nets more. The builder's first buffer
+  below a tap then stands as the tap.
+* The bank, ring and replica gates stand beside their macro clock pins. A ring or
+  replica gate sits at its one pin. A bank gate sits in the channel west of its bank,
+  at the point that halves the way between its bottom and top pins, and bank 0, at
+  the core's west edge, takes the channel to its east. The two product-lane gates
+  are ``sdlclkp_4`` cells at the middle of their 228 registers.
+
+On wires estimated as extracted, the stage then brings the taps and gates into
+line (``flow/clock_balance.tcl``). A tap that comes early by most of a stage gets
+``clkbuf_4`` pads (about 0.27 ns each at ss), and each gate is fed from the clock
+cell whose arrival brings its sinks to the registers' mean, through a buffer where
+that cell is part of the trunk or distribution. A tree cell above the leaves whose
+edge exceeds 0.23 ns has its load split with a copy. The stage writes its netlist
+and estimated parasitics, and ``make clock-check-cts`` judges them.
+
 The sign-off allows 150 ps of slew at the clock pins at the typical corner. The
 clock network's edges are 1.7 times as slow at the slow corner as at the
-typical one (0.219 ns against 0.129 ns on the slowest net of run K7), so the
-SDC limits the slew on every clock path to 0.23 ns, and the project's clock
-tree check holds every pin of both trees (buffers, clock gates, the lockup
-latch, register and macro clock pins) to that limit at all three corners in
-both modes. At the typical corner this leaves about 15 ps under the sign-off's
-limit on the slowest net of the tree, and far more at the clock pins, which
-the sign-off judges (85 ps on run F2).
-
-The tree is built to 0.12 ns with the wires that the tree builder estimates,
-because routing adds up to 0.1 ns, most on the long trunk nets and on the nets
-between a clock gate and its leaf buffers. The tree builder keeps its buffers at
-most 200 um apart. Leaf clusters hold at most 24 sinks within 60 um, and the tree's skew
-is held to 0.25 ns.
+typical one, so the SDC limits the slew on every clock path to 0.23 ns, and the
+project's clock tree check holds every pin of both trees (buffers, clock gates,
+the lockup latch, register and macro clock pins) to that limit at all three
+corners in both modes. The same check holds ``clk`` in ``func`` at ss, macro
+clock pins among the sinks, to the release 1.2 targets: insertion delay at most
+4.5 ns at every sink and skew at most 0.35 ns. The run record *Clock tree runs*
+gives what the structure reaches against them.
 
 Timing targets
 --------------
