@@ -7,8 +7,10 @@ at the SoC top from its Liberty views, or flat from its netlist and
 parasitics. ``make views`` writes every view into build/views/ from the layout
 stage that ``make signoff`` judges, which is the ECO stage (``6_eco``). No view needs the sign-off command or the block's build folder.
 
-The block is signed off: run F7 (``make signoff`` on commit 06584c5) gave
-SIGNOFF PASS in both modes at every corner. The figures below come from that
+Release 1.2 comes from run F9 (``make signoff`` on commit bb4d5a3), whose
+sign-off gave SIGNOFF OPEN: every check passed in both modes at every corner,
+and the clock power goal of 17 mW stays open at 20.12 mW, with the clock
+insertion and skew targets (the release note). The figures below come from that
 run.
 
 Views
@@ -119,7 +121,7 @@ are connected to the same nets inside the block.
 Join every strap at both its west and its east end with the top's met5, for
 example with the top's own straps on the block's tracks, continued over the
 block or stopped at its edges. The block's drop was judged fed at exactly
-those points. Run F7 read 0.32% (5.8 mV) on the worst rail, at 131.6 mW for
+those points. Run F9 read 0.32% (5.7 mV) on the worst rail, at 131.4 mW for
 the whole block, of which the macros draw 74.6 mW. The drop limit is 3% for each
 rail, and the block's and the top's drops add, so the top's grid up to the
 strap ends may drop at most 2.68%. The power and the drop rest on the SRAMs'
@@ -131,9 +133,12 @@ Clocks
 
 Drive ``clk`` at 76.8 MHz and ``pclk`` at 25 MHz from unrelated sources in
 use, and both at 20 MHz from one source in scan shift. The block builds its own
-trees. The table gives their insertion delay from each clock pin to the
-block's registers, and the skew between those registers, as ``make
-clock-check`` measured them on the ``6_eco`` stage of run F7 (commit 06584c5).
+trees. ``clk`` runs from its pin on the west edge through a trunk to the middle
+of the core, then through a distribution to 42 taps, below which the trees are
+three to five levels deep (the specification's *Clock tree* section). The table
+gives the insertion delay from each clock pin to the block's registers and macro
+clock pins, and the skew between them, as ``make clock-check`` measured them on
+the ``6_eco`` stage of run F9 (commit bb4d5a3).
 
 .. list-table::
    :header-rows: 1
@@ -144,32 +149,36 @@ clock-check`` measured them on the ``6_eco`` stage of run F7 (commit 06584c5).
      - ``pclk`` insertion, min / mean / max
      - ``pclk`` skew
    * - ss_100C_1v60
-     - 6.654 / 6.865 / 7.117 ns
-     - 0.463 ns
-     - 1.569 / 1.609 / 1.640 ns
-     - 0.071 ns
+     - 4.527 / 4.890 / 5.067 ns
+     - 0.540 ns
+     - 1.569 / 1.627 / 1.642 ns
+     - 0.073 ns
    * - tt_025C_1v80
-     - 3.580 / 3.704 / 3.837 ns
-     - 0.257 ns
-     - 0.850 / 0.874 / 0.891 ns
-     - 0.041 ns
+     - 2.445 / 2.663 / 2.764 ns
+     - 0.319 ns
+     - 0.850 / 0.885 / 0.897 ns
+     - 0.047 ns
    * - ff_n40C_1v95
-     - 2.333 / 2.417 / 2.494 ns
-     - 0.161 ns
-     - 0.559 / 0.579 / 0.587 ns
-     - 0.029 ns
+     - 1.598 / 1.753 / 1.811 ns
+     - 0.214 ns
+     - 0.559 / 0.587 / 0.593 ns
+     - 0.034 ns
 
+The ``clk`` tree is 2 ns shorter at ss than that of release 1.1 (6.865 ns mean),
+and it tracks across corners from 1.75 to 4.89 ns instead of 2.42 to 6.87 ns.
 Every port budget counts from the mean clock arrival at the block's registers,
-and the port registers lie within 0.245 ns of that mean (run F7). You must
+and the port registers lie within 0.166 ns of that mean (run F9). You must
 therefore clock the block's clock pins early by the mean insertion delay, so
 that the block's registers are clocked together with the top's own. The
 Liberty views give the insertion delay as the clock tree path of ``clk`` and
 ``pclk``, which a clock tree builder can balance against (in OpenROAD,
-``clock_tree_synthesis -insertion_delay``).
+``clock_tree_synthesis -insertion_delay``). Release 1.2 misses its own targets
+of 4.5 ns insertion and 0.35 ns skew at ss, as the release note says.
 The table and the views come from the flow's own extraction. Sign-off, on its
-own extraction, read the mean ``clk`` arrival at the port registers as 6.68 ns
-at ss (run F7), 0.18 ns below the table's mean, which also counts the clock port's
-driving cell. Cover that difference in the top's clock uncertainty.
+own extraction, read the mean ``clk`` arrival at the port registers as 4.53 ns
+at ss (run F9), 0.36 ns below the table's mean, which also counts the clock port's
+driving cell and the macro clock pins. Cover that difference in the top's clock
+uncertainty.
 
 Resets
 ------
@@ -229,7 +238,7 @@ before the next edge.
 The chains hold all 9,468 registers, 134 of them on ``pclk``. The lockup latch
 is open while ``pclk`` is low, so it holds the last ``pclk`` flop's bit for
 half a period and the shift crosses into ``clk`` without a hold race. ``make scan-check`` shifted patterns through every
-chain of run F7's ``6_eco`` stage without a mismatch.
+chain of run F9's ``6_eco`` stage without a mismatch.
 
 The chains leave untested:
 

@@ -20,7 +20,7 @@ THREADS=4 SIGNOFF_FLAGS=--record` on a clean clone of commit bb4d5a3, judged on
 the ECO stage `6_eco`. Release 1.2 rebuilds the `clk` tree as a scripted trunk
 and distribution to taps with the tree builder below them. The sign-off command
 gave SIGNOFF OPEN: 28 checks passed and the goal of at most 17 mW of clock power
-is open at 20.12 mW. @@RELEASE@@ Every project check passed except the clock tree
+is open at 20.12 mW. Its release bars on the same build gave 29 checks passed, the record among them, and failed on the open goal, since the release bars allow nothing open. Every project check passed except the clock tree
 check's new targets, which are open. Both open items stand in `signoff/pending`
 with their cause, after four runs that missed them. Release 1.1 (run F7 on
 commit 06584c5) was signed off; the release note in doc/ says what 1.2 changes.
