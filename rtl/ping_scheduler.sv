@@ -4,6 +4,7 @@ module ping_scheduler #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [31:0]      tx_data,
   input  logic             tx_valid,
@@ -156,6 +157,7 @@ module ping_scheduler #(
   window_snapshot u_snapshot (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .event_valid    (event_valid),
     .event_data     (event_data),
     .event_taken    (event_taken),
@@ -407,7 +409,18 @@ module ping_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The running peaks load only while a pass runs, in about one cycle in six of the workload, so
+  // their clock runs only then (the clock power figures of the run record Clock power)
+  logic peak_clk;
+
+  clock_gate u_peak_clock_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
     if (running) begin
       peak_magnitude[running_index] <= pass_magnitude;
       peak_time[running_index] <= pass_time_low;

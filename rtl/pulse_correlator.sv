@@ -442,6 +442,7 @@ module pulse_correlator #(
   ping_scheduler u_ping_scheduler (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .tx_data          (tx_data),
     .tx_valid         (tx_valid),
     .tx_ready         (tx_ready),

@@ -2,6 +2,7 @@
 module window_snapshot (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             event_valid,
   input  logic [31:0]      event_data,
@@ -129,7 +130,18 @@ module window_snapshot (
   assign accept = event_taken & event_enabled;
   assign accept_slot = {event_code, ~low_slot_free};
 
-  always_ff @(posedge clk) begin
+  // The slot storage loads only when a ping is taken, in about one cycle in 39,000 of the workload,
+  // so its clock runs only then (the clock power figures of the run record Clock power)
+  logic slot_clk;
+
+  clock_gate u_slot_clock_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (accept) begin
       slot_transmit[accept_slot] <= event_data[29:0];
       slot_lead[accept_slot] <= code_lead[event_code];

@@ -103,6 +103,7 @@ module ping_scheduler_tb;
   ping_scheduler u_dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .tx_data          (tx_data),
     .tx_valid         (tx_valid),
     .tx_ready         (tx_ready),
