@@ -1,5 +1,17 @@
 # Synthesis and equivalence steps
 
+# Check that every program of the build and its checks is installed
+TEAM_TOOLS := gatesyn laypnr poppy eqcheck
+OPEN_TOOLS := signoff openroad klayout verilator yosys python3
+
+.PHONY: check-tools
+
+check-tools:
+	@for tool in $(TEAM_TOOLS) $(OPEN_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: $(words $(TEAM_TOOLS) $(OPEN_TOOLS)) programs found"
+
 # Restricted library paths (LIB_SLOW, LIB_TYPICAL, LIB_FAST, LIB_CELL_LEF, LIB_TECH_LEF, LIB_BANNED, SRAM_LIBS, SRAM_LEFS)
 include scripts/library.mk
 

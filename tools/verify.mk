@@ -9,7 +9,7 @@ VERIFY_MODELS   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky1
 VERIFY_CELLS     = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
 VERIFY_KIT       = -DFUNCTIONAL -DUNIT_DELAY= -v $(VERIFY_CELLS)/primitives.v -v $(VERIFY_CELLS)/sky130_fd_sc_hd.v
 
-.PHONY: bench-poppy verify test-verify scan-check test-scan-check reset-x-check test-reset-x-check \
+.PHONY: bench-four-state verify test-verify scan-check test-scan-check reset-x-check test-reset-x-check \
   hold-share-check test-hold-share-check
 
 verify: scan-check reset-x-check hold-share-check
@@ -117,18 +117,18 @@ test-hold-share-check:
 	@echo "test-hold-share-check: share over the limit and missing record rejected: PASS"
 
 # Four-state runs of the top-level testbench, every run of the sign-off bench
-BENCH_POPPY_DIR := $(VERIFY_DIR)/bench_poppy
+BENCH_FOUR_STATE_DIR := $(VERIFY_DIR)/bench_four_state
 BENCH_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS       = $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace("test=", "") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-bench-poppy:
-	@mkdir -p $(BENCH_POPPY_DIR)
+bench-four-state:
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  poppy sim --timescale 1ns/1ps --threads $(VERIFY_THREADS) --top pulse_correlator_tb --seed $(SEED) \
 	    $(RTL_FILES) $(VERIFY_MODELS) $(BENCH_FILES) $(VERIFY_KIT) +test=$$run +period_ns=13.0208 \
-	    > $(BENCH_POPPY_DIR)/$$run.log 2>&1; \
-	  last=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_POPPY_DIR)/$$run.log | tail -1); \
-	  echo "bench-poppy: $$run: $${last:-no verdict}"; \
+	    > $(BENCH_FOUR_STATE_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_FOUR_STATE_DIR)/$$run.log | tail -1); \
+	  echo "bench-four-state: $$run: $${last:-no verdict}"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
