@@ -9,7 +9,7 @@ VERIFY_MODELS   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky1
 VERIFY_CELLS     = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
 VERIFY_KIT       = -DFUNCTIONAL -DUNIT_DELAY= -v $(VERIFY_CELLS)/primitives.v -v $(VERIFY_CELLS)/sky130_fd_sc_hd.v
 
-.PHONY: bench-four-state verify test-verify scan-check test-scan-check reset-x-check test-reset-x-check \
+.PHONY: gate-duty bench-four-state verify test-verify scan-check test-scan-check reset-x-check test-reset-x-check \
   hold-share-check test-hold-share-check
 
 verify: scan-check reset-x-check hold-share-check
@@ -132,3 +132,17 @@ bench-four-state:
 	  [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Share of cycles in which each candidate group of registers loads, on the workload
+GATE_DUTY_DIR    := $(VERIFY_DIR)/gate_duty
+GATE_DUTY_GROUPS ?= snapshot_slots scheduler_peaks
+
+gate-duty:
+	@mkdir -p $(GATE_DUTY_DIR)
+	poppy sim --timescale 1ns/1ps --threads $(VERIFY_THREADS) --top pulse_correlator_tb --seed $(SEED) \
+	  $(RTL_FILES) $(VERIFY_MODELS) $(BENCH_FILES) scripts/clock_gate_duty.sv $(VERIFY_KIT) \
+	  +test=workload +period_ns=13.0208 > $(GATE_DUTY_DIR)/workload.log 2>&1 || \
+	  { tail -20 $(GATE_DUTY_DIR)/workload.log; exit 1; }
+	python3 scripts/gate_duty_table.py $(GATE_DUTY_DIR)/workload.log --gated $(GATE_DUTY_GROUPS) > $(GATE_DUTY_DIR)/table.txt || \
+	  { cat $(GATE_DUTY_DIR)/table.txt; exit 1; }
+	@cat $(GATE_DUTY_DIR)/table.txt
