@@ -270,3 +270,132 @@ The twelve runs take about 13 s together in Verilator, against the limit of
 40 s. The replica sequence adds 22 us of simulated time to the
 ``registers`` run. To see the caught mutant fail, run the ``.cmd`` file of
 its number in the mutant check's runs folder.
+
+Gating check
+------------
+
+The RTL gates the clocks of idle register groups through the ``clock_gate``
+wrapper. Neither the locked testbench nor equivalence sees an enable that
+misses a load, so ``make gating-check`` (tools/gating.mk, with
+tests/gating/gating.py) checks every gate that drives registers on its own.
+
+*Which registers.* Yosys elaborates the RTL (``read_slang``, ``clock_gate``
+as a black box, the SRAM macros as boxes), flattens it and lists every
+``clock_gate`` instance with every flop whose clock its ``gated_clk`` drives.
+That list, not a hand-written one, is what the monitor and the proof compare,
+so a register added behind a gate, or a new gate, is checked without an edit.
+When ``build/synth/pulse_correlator.v`` is newer than every RTL file, the list
+is also cross-checked flop by flop against the flops whose ``CLK`` net comes
+from each ``sdlclkp`` of the netlist, and any difference fails the check. A
+flop clocked through two gates in a row, or a register name that cannot be
+formed from the elaboration, fails it too. Gates that drive only macro clock
+pins (the work bank, ring and replica gates) are listed and not checked.
+
+*Simulation.* ``tests/gating/transparent_cells.sv`` replaces the
+``sdlclkp_1`` cell by a wire, so every gated register is clocked on every
+edge. A generated top instantiates ``pulse_correlator_tb`` unchanged and, at
+every rising edge of ``clk``, compares each gated register with its value at
+the previous edge; a register that changed across an edge at which its gate's
+enable (sampled at that edge, the value the latch passes) was low is a
+violation. Cycles in which the unit's ``rst_n`` was low at any time are left
+out. All twelve runs of design.json run with ``+period_ns=13.0208`` in the
+simulator, and the check fails on any violation, on a run that does not end
+in ``BENCH PASS`` and on a missing or unparsed per-gate report.
+
+*Proof.* For each gate, a generated wrapper instantiates the gate's unit
+(``window_snapshot``, ``ping_scheduler``, ``product_lane``) with the
+transparent cell, holds the previous values of the gated registers and the
+previous enable, and asserts that no register changed across an edge at
+which the enable was low. Yosys runs ``async2sync`` and ``sat -tempinduct
+-prove-asserts -verify`` with at most four steps; only a closed induction
+counts as a pass, and a counterexample, an induction that does not close,
+a time-out or a tool error fails the check. The proofs run beside the
+simulations.
+
+*Product lanes.* The lane's pipeline registers (``sum_q``, ``carry_q``,
+``result_q``, ``product``) have no load condition: they load on every edge
+of ``lane_clk`` and carry a value only while their valid bit travels with
+them. The hold property is false for them: the proof finds a lane input that
+changes while ``in_valid`` is low, and in the twelve runs a lane register took
+a new value with its gate closed in 18 and 17 cycles of the two lanes (the
+transparent gate lets it; the real gate holds it, and nothing uses it).
+tests/gating/qualifiers.json therefore gives each such register the valid bit
+under which it must load (``in_valid`` for ``sum_q`` and ``carry_q``,
+``tree_valid`` for ``result_q``, ``sum_valid`` for ``product``), and for those
+registers the check, in simulation and in the proof, is that the enable is
+high in every cycle in which the valid bit is. A rule that matches no register
+fails the check. The qualifiers are written by hand; the register list they
+apply to is not.
+
+Results on the RTL of commit 0f3f2f6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 16 10 10
+
+   * - Gate
+     - Registers
+     - Cycles checked
+     - Enable low
+     - Violations
+     - Proof
+   * - ``u_ping_scheduler.u_snapshot.u_slot_clock_gate``
+     - 1,776 held
+     - 1,548,123
+     - 1,548,076
+     - 0
+     - closed at 1
+   * - ``u_ping_scheduler.u_peak_clock_gate``
+     - 1,440 held
+     - 1,548,123
+     - 1,333,586
+     - 0
+     - closed at 1
+   * - ``gen_lane[0].u_product_lane.u_clock_gate``
+     - 228 qualified
+     - 1,548,123
+     - 1,478,053
+     - 0
+     - closed at 1
+   * - ``gen_lane[1].u_product_lane.u_clock_gate``
+     - 228 qualified
+     - 1,548,123
+     - 1,478,053
+     - 0
+     - closed at 1
+
+*Failing case.* tests/cases/gating_bad/ holds a patch that drops
+``sum_valid`` from the product lane's enable, so ``product`` misses its load
+in the cycle after the last product of a run enters the lane. ``make
+test-gating-check`` applies it to a copy of rtl/ in ``build/gating_bad/``,
+runs the check and passes only if the check fails and names both lane gates,
+in the simulation and in the proof, and no other gate. Both catch it: the
+simulation finds 539 violations on each lane over the twelve runs (every run
+ends in ``BENCH PASS``, since the transparent gate hides the fault from the
+testbench), and the proof finds a counterexample three steps from reset.
+
+*Run time.* About 20 s on the build machine for either target (the proofs
+take 2 to 12 s each in parallel, the twelve runs about 15 s in a row).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- A mutant that holds a gate's enable high (stuck at 1) changes no function:
+  the registers load under their own conditions on a free-running clock. Its
+  traces match the clean design's, so neither the locked testbench nor this
+  check catches it, and only the clock power shows it. The survivors are the
+  slot gate (``u_slot_clock_gate`` enable ``accept`` stuck at 1), the peak gate
+  (``u_peak_clock_gate`` enable ``running`` stuck at 1) and the product-lane
+  gate (enable ``in_valid | tree_valid | sum_valid`` stuck at 1), whose
+  registers then take values nothing uses.
+- The simulation covers only the trajectories of the twelve cases; the proof
+  covers every state of each unit, with its inputs free.
+- The proof takes each unit with its default parameters, as the top
+  instantiates them today; a top that overrides a unit's parameters would be
+  simulated with them but proved without them.
+- The product-lane check rests on the hand-written qualifiers; it proves that
+  each pipeline register is clocked whenever its valid bit says it must load,
+  not that the valid bits follow the data.
+- The macro gates are not checked here: they clock no register. Each SRAM
+  wrapper forms its gate's enable from the same selects that drive the
+  macro's chip selects.
