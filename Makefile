@@ -26,6 +26,9 @@ include flow/flow.mk
 # Project checks beside the sign-off command
 include tools/verify.mk
 
+# Clock gate enables against the loads of their registers
+-include tools/gating.mk
+
 # Hand-off views
 include tools/views.mk
 
@@ -70,7 +73,7 @@ early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Everything that runs on every landing
-test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place check-cells eqcheck-placed early
+test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place gating-check test-gating-check check-cells eqcheck-placed early
 	@echo "test: every step passed"
 
 # Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
@@ -88,6 +91,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory reset-x-check || failed="$$failed reset-x-check"; \
 	$(MAKE) --no-print-directory clock-check || failed="$$failed clock-check"; \
 	$(MAKE) --no-print-directory bench-one-lane || failed="$$failed bench-one-lane"; \
+	$(MAKE) --no-print-directory gating-check || failed="$$failed gating-check"; \
 	open=""; unlisted=""; \
 	for check in $$failed; do \
 	  if [ "$$check" != signoff ] && grep -q "^$$check[[:space:]]" signoff/pending 2> /dev/null; then \
