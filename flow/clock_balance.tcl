@@ -169,7 +169,11 @@ proc split_slow_nets {roots} {
     set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} \
       [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
     if {[llength $loads] < 2 || ![llength [lmap load $loads {expr {[clock_cell [$load getInst]] ? 1 : [continue]}}]]} continue
-    set copy [odb::dbInst_create $::block [$cell getMaster] [$cell getName]_split]
+    set name [$cell getName]_split
+    while {[$::block findInst $name] ne "NULL"} {
+      append name _split
+    }
+    set copy [odb::dbInst_create $::block [$cell getMaster] $name]
     $copy setLocation {*}[$cell getLocation]
     $copy setPlacementStatus PLACED
     set feed_net [[input_iterm $cell] getNet]
@@ -177,7 +181,7 @@ proc split_slow_nets {roots} {
     $feed_net setDoNotTouch 0
     [input_iterm $copy] connect $feed_net
     $feed_net setDoNotTouch $held
-    set net [odb::dbNet_create $::block [$cell getName]_split_net]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [output_iterm $copy] connect $net
     foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
@@ -217,26 +221,41 @@ proc is_structure {cell} {
 }
 
 # Branch a gate's feed off a trunk or distribution cell through a buffer beside that cell
+# A gate farther than a buffer reaches gets repeaters along the way.
+proc branch_repeaters {cell gate} {
+  lassign [$cell getLocation] x y
+  lassign [$gate getLocation] gate_x gate_y
+  set distance [micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+  return [expr {max(0, int(ceil($distance / $::clock_gate_reach_um)) - 1)}]
+}
+
 proc branch_buffer {cell gate} {
-  set buffer [odb::dbInst_create $::block [clock_master $::clock_branch_master] [$gate getName]_branch]
-  $buffer setLocation {*}[$cell getLocation]
-  $buffer setPlacementStatus PLACED
   set net [[output_iterm $cell] getNet]
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$buffer findITerm A] connect $net
-  $net setDoNotTouch $held
-  set branch_net [odb::dbNet_create $::block [$gate getName]_branch_net]
-  $branch_net setSigType CLOCK
-  [output_iterm $buffer] connect $branch_net
-  return $branch_net
+  lassign [$cell getLocation] from_x from_y
+  lassign [$gate getLocation] to_x to_y
+  set repeaters [branch_repeaters $cell $gate]
+  for {set i 0} {$i <= $repeaters} {incr i} {
+    set name [$gate getName]_branch[expr {$i ? "_r$i" : ""}]
+    set buffer [odb::dbInst_create $::block [clock_master $::clock_branch_master] $name]
+    set fraction [expr {double($i) / ($repeaters + 1)}]
+    $buffer setLocation [expr {int($from_x + ($to_x - $from_x) * $fraction)}] [expr {int($from_y + ($to_y - $from_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    $net setDoNotTouch $held
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [output_iterm $buffer] connect $net
+  }
+  return $net
 }
 
 # Take out the buffers that an earlier pass put in front of a gate
 proc remove_pads {gate} {
   set input [input_iterm $gate]
   while {[set pad [[$input getNet] getFirstDriverInst]] ne "NULL" && ([string first [$gate getName]_pad [$pad getName]] == 0
-         || [$pad getName] eq "[$gate getName]_branch")} {
+         || [string first [$gate getName]_branch [$pad getName]] == 0)} {
     set pad_net [$input getNet]
     set feed_net [[$pad findITerm A] getNet]
     reconnect $input $feed_net
@@ -279,9 +298,9 @@ proc feed_gates {gates target} {
     dict for {cell arrival} $arrivals {
       lassign [$cell getLocation] x y
       set distance [micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-      if {$distance > $::clock_gate_reach_um * ([is_structure $cell] ? 2 : 1)} continue
+      if {$distance > $::clock_gate_reach_um * ([is_structure $cell] ? $::clock_gate_reach_stages : 1)} continue
       if {[is_structure $cell]} {
-        set arrival [expr {$arrival + $::clock_pad_delay_ns}]
+        set arrival [expr {$arrival + (1 + [branch_repeaters $cell $gate]) * $::clock_pad_delay_ns}]
       }
       for {set count 0} {$count <= 2} {incr count} {
         set cost [expr {abs($arrival + $count * $::clock_pad_delay_ns - $need) + $distance * $::clock_feed_ns_per_um \

@@ -133,8 +133,10 @@ foreach gate $macro_gates {
     lassign [lsort -real -index 1 $points] low high
     set y [expr {([lindex $low 1] + [lindex $high 1] + abs([lindex $high 0] - $x) - abs([lindex $low 0] - $x)) / 2}]
   }
+  $gate swapMaster [clock_master $clock_macro_gate_master]
   $gate setLocation [dbu $x] [dbu $y]
-  puts [format "clock structure: %s beside its %d macro pins at (%.1f, %.1f) um" [$gate getName] [llength $loads] $x $y]
+  puts [format "clock structure: %s as %s beside its %d macro pins at (%.1f, %.1f) um" [$gate getName] \
+    $clock_macro_gate_master [llength $loads] $x $y]
 }
 
 # Size the product-lane gates and place each at the middle of its registers
@@ -201,21 +203,14 @@ foreach group $channel_groups {
 }
 # Allot the taps by sink count
 # Each band has the same number of columns, so that both see the same stages, and the write band
-# stacks more taps in each column for its larger share of the sinks. The registers behind the
-# product-lane gates count where the columns are drawn, so that no column stretches over them.
-set lane_points {}
-foreach gate $lane_gates {
-  foreach load [gate_loads $gate] {
-    lappend lane_points [list lane {*}[iterm_xy $load]]
-  }
-}
+# stacks more taps in each column for its larger share of the sinks. Registers behind the gates have
+# trees of their own and do not count.
 set band_sink_count [expr {[llength $write_sinks] + [llength $read_sinks]}]
 set tap_size [expr {double($band_sink_count) / $clock_tap_count}]
 set columns {}
 foreach {band band_sinks band_y} [list write $write_sinks $write_band_y read $read_sinks $read_band_y] {
   set taps_per_column [expr {max(1, round([llength $band_sinks] / $tap_size / $clock_columns))}]
-  set weighted [lsort -real -index 1 [concat $band_sinks \
-    [lmap point $lane_points {expr {[lindex $point 2] >= $centre_bottom == ($band eq "read") ? $point : [continue]}}]]]
+  set weighted [lsort -real -index 1 $band_sinks]
   set bounds {}
   for {set i 1} {$i < $clock_columns} {incr i} {
     lappend bounds [lindex $weighted [expr {$i * [llength $weighted] / $clock_columns}] 1]
@@ -236,7 +231,7 @@ foreach {band band_sinks band_y} [list write $write_sinks $write_band_y read $re
 }
 
 # Give each channel part taps of its own, on the column nearest it
-# A channel tap lies far from its column, so a buffer halfway along the way drives its wire.
+# A channel tap lies far from its column, so it stands halfway along the way.
 set channel_taps {}
 foreach part $channel_parts {
   foreach tap_sinks [split_sinks $part [expr {int(ceil([llength $part] / $tap_size))}] 2] {
@@ -263,7 +258,9 @@ puts "clock structure: [llength [concat {*}$channel_parts]] sinks in the channel
 # The tree builder never sees the gates, so it balances no tap against a gate's branch. The gates are
 # fed from their final points once the trees stand.
 set column_gates [dict create]
+set coarse_gates [lmap gate $lane_gates {expr {[llength [gate_loads $gate]] > $clock_coarse_gate_min_loads ? $gate : [continue]}}]
 foreach gate [concat $lane_gates $macro_gates] {
+  if {$gate in $coarse_gates} continue
   lassign [$gate getLocation] gate_x gate_y
   set best ""
   set best_distance 1e9
@@ -316,21 +313,21 @@ set stage_pin_ff [expr {1000 * [tcl::mathfunc::max {*}[lmap pin [get_lib_pins */
 set stage_span_um [expr {($clock_stage_load_ff - $stage_pin_ff) / $clock_wire_ff_per_um}]
 puts [format "clock structure: %s stages at most %.0f um apart, %.1f fF a pin" $clock_stage_master $stage_span_um $stage_pin_ff]
 
-# Count the stages on each level
-# An edge from a node with k children starts with a segment of at most a k-th of the stage span,
-# and every edge of one level gets the repeaters of its longest, so that every tap sees the same stages.
+# Count the repeaters on each level
+# Each edge starts with a branch driver of its own at the node, so a branch point costs no reach
+# beyond the input pins of the branch drivers at the far end, and every edge of one level gets the
+# repeaters of its longest, so that every tap sees the same stages.
 proc level_edges {node level} {
   lassign $node x y children
   if {[lindex $node 0] in {tap gate}} {
     return
   }
-  set k [llength $children]
   foreach child $children {
     if {[lindex $child 0] in {tap gate}} continue
     lassign $child child_x child_y
-    set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
-    set first [expr {($::clock_stage_load_ff / $k - $::stage_pin_ff) / $::clock_wire_ff_per_um}]
-    set repeaters [expr {max(0, int(ceil(($length - $first) / $::stage_span_um)))}]
+    set grandchildren [llength [lmap item [lindex $child 2] {expr {[lindex $item 0] in {tap gate} ? [continue] : 1}}]]
+    set length [expr {abs($child_x - $x) + abs($child_y - $y) + max(0, $grandchildren - 1) * $::stage_pin_ff / $::clock_wire_ff_per_um}]
+    set repeaters [expr {max(0, int(ceil($length / $::stage_span_um)) - 1)}]
     if {![dict exists $::level_repeaters $level] || [dict get $::level_repeaters $level] < $repeaters} {
       dict set ::level_repeaters $level $repeaters
     }
@@ -343,7 +340,7 @@ level_edges $distribution 0
 # Place the stages at computed points
 set stage_count 0
 set stage_nets {}
-proc new_stage {master x y input_net name} {
+proc new_stage {master x y input_net name {structure 1}} {
   incr ::stage_count
   set inst [odb::dbInst_create $::block [clock_master $master] ${name}]
   $inst setLocation [dbu [expr {$x - [micron [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
@@ -359,23 +356,26 @@ proc new_stage {master x y input_net name} {
       $iterm connect $output
     }
   }
-  if {$master ne $::clock_tap_master} {
+  if {$structure} {
     lappend ::stage_nets [$output getName]
   }
   return $output
 }
 
-# Run an edge from a node to a child with repeaters, the first within the node's share of the load
-proc run_edge {net from_x from_y to_x to_y repeaters first name} {
+# Run an edge from a node to a child, its branch driver at the node and its repeaters evenly along the way
+proc run_edge {net from_x from_y to_x to_y repeaters name} {
+  set net [new_stage $::clock_node_master $from_x $from_y $net ${name}_b]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  if {$length <= 0 || $repeaters == 0} {
-    return $net
-  }
-  set first [expr {min($first, $length / ($repeaters + 1))}]
   for {set i 1} {$i <= $repeaters} {incr i} {
-    set along [expr {$first + ($length - $first) * ($i - 1) / $repeaters}]
-    set x [expr {$from_x + ($to_x - $from_x) * $along / $length}]
-    set y [expr {$from_y + ($to_y - $from_y) * $along / $length}]
+    set along [expr {$length * $i / ($repeaters + 1)}]
+    set run_x [expr {abs($to_x - $from_x)}]
+    if {$along <= $run_x} {
+      set x [expr {$from_x + ($to_x > $from_x ? $along : -$along)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run_x)}]
+    }
     set net [new_stage $::clock_stage_master $x $y $net ${name}_r$i]
   }
   return $net
@@ -393,19 +393,16 @@ proc build_node {node net level name} {
         lassign $child kind position sinks
         lassign $position tap_x tap_y
         set tap_name clk_tap_[llength $::tap_nets]
-        set tap_input $net
         if {[llength $child] > 3} {
           set half [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 2}]
           if {$half <= abs($tap_x - $x)} {
-            set branch_x [expr {$x + ($tap_x > $x ? $half : -$half)}]
-            set branch_y $y
+            set tap_x [expr {$x + ($tap_x > $x ? $half : -$half)}]
+            set tap_y $y
           } else {
-            set branch_x $tap_x
-            set branch_y [expr {$y + ($tap_y > $y ? 1 : -1) * ($half - abs($tap_x - $x))}]
+            set tap_y [expr {$y + ($tap_y > $y ? 1 : -1) * ($half - abs($tap_x - $x))}]
           }
-          set tap_input [new_stage $::clock_tap_master $branch_x $branch_y $net ${tap_name}_branch]
         }
-        set tap_net [new_stage $::clock_tap_master $tap_x $tap_y $tap_input $tap_name]
+        set tap_net [new_stage $::clock_tap_master $tap_x $tap_y $net $tap_name 0]
         lappend ::tap_nets [$tap_net getName]
         foreach sink $sinks {
           set iterm [lindex $sink 0]
@@ -422,9 +419,7 @@ proc build_node {node net level name} {
       }
       default {
         lassign $child child_x child_y
-        set first [expr {($::clock_stage_load_ff / [llength $children] - $::stage_pin_ff) / $::clock_wire_ff_per_um}]
-        set edge_net [run_edge $net $x $y $child_x $child_y $repeaters $first ${name}_$index]
-        set child_net [new_stage $::clock_stage_master $child_x $child_y $edge_net ${name}_$index]
+        set child_net [run_edge $net $x $y $child_x $child_y $repeaters ${name}_$index]
         build_node $child $child_net [expr {$level + 1}] ${name}_$index
       }
     }
@@ -439,9 +434,9 @@ set trunk_length [expr {abs($middle_x - $port_x) + abs($middle_y - $port_y)}]
 set trunk_stages [expr {int(ceil($trunk_length / $stage_span_um))}]
 
 # Choose the first cell for the polarity at the taps
-# Every stage but the first inverts, so the first is a buffer where the count of the others is odd.
+# The first trunk cell is a buffer where the count of the other inverters is odd.
 set inverting [expr {$trunk_stages + [tcl::mathop::+ 0 {*}[dict values $level_repeaters]] \
-  + [dict size $level_repeaters] + 1}]
+  + ([string match *clkinv* $clock_node_master] ? [dict size $level_repeaters] : 0) + 1}]
 set first_master [expr {$inverting % 2 ? $clock_port_buffer : $clock_stage_master}]
 set net [new_stage $first_master [expr {$port_x + $clock_port_stage_um}] $port_y $clock_port_net clk_trunk_0]
 for {set i 1} {$i <= $trunk_stages} {incr i} {
@@ -457,10 +452,50 @@ for {set i 1} {$i <= $trunk_stages} {incr i} {
   set net [new_stage $clock_stage_master $x $y $net clk_trunk_$i]
 }
 build_node $distribution $net 0 clk_dist
+
+# Feed each coarse gate from the middle on an edge of its own
+# Such a gate has about as many levels below it as a band node, so its edge starts where the band
+# edges do. The edge gets one inverter more where the count would give the gate the falling edge.
+set middle_inverted [expr {([string match *clkinv* $first_master] + $trunk_stages) % 2}]
+foreach gate $coarse_gates index [lsearch -all $coarse_gates *] {
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_x [micron $gate_x]
+  set gate_y [micron $gate_y]
+  set length [expr {abs($gate_x - $middle_x) + abs($gate_y - $middle_y)}]
+  set repeaters [expr {max(0, int(ceil($length / $stage_span_um)) - 1)}]
+  if {($middle_inverted + [string match *clkinv* $clock_node_master] + $repeaters) % 2} {
+    incr repeaters
+  }
+  set gate_net [run_edge $net $middle_x $middle_y $gate_x $gate_y $repeaters clk_gate_edge_$index]
+  set iterm [$gate findITerm CLK]
+  $iterm disconnect
+  $iterm connect $gate_net
+  puts [format "clock structure: %s fed from the middle over %.0f um with %d repeaters" [$gate getName] $length $repeaters]
+}
 puts "clock structure: $trunk_stages trunk stages over [format %.0f $trunk_length] um, repeaters by level\
   [dict values $level_repeaters], $stage_count cells, [llength $tap_nets] taps"
 foreach tap $tap_nets {
   puts "clock structure: $tap drives [dict get $tap_sinks $tap] sinks"
+}
+
+# Check that every tap sees the rising edge of the port
+proc tap_inversions {net inverted} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clk_tap_* [$inst getName]] && [[$inst getMaster] getName] eq $::clock_tap_master} {
+      lappend found $inverted
+    } elseif {[string match clk_* [$inst getName]]} {
+      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      lappend found {*}[tap_inversions [$output getNet] [expr {$inverted ^ [string match *clkinv* [[$inst getMaster] getName]]}]]
+    }
+  }
+  return $found
+}
+set inversions [lsort -unique [tap_inversions $clock_port_net 0]]
+if {$inversions ne "0"} {
+  error "clock structure: taps see inversions $inversions of the port's edge"
 }
 
 # Check that the port now drives the trunk alone

@@ -19,27 +19,14 @@ foreach name $stage_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 
-# Build the trees below the taps and gates, and that of pclk
-# The read band holds a third of the write band's sink density, so its taps get wider clusters.
+# Build two levels below each tap and below a root buffer of each register gate
+source [file join [file dirname [info script]] clock_taps.tcl]
+
+# Build the tree of pclk
 set_max_transition $cts_slew_target -clock_path [all_clocks]
-set read_taps {}
-set other_nets [list [[[$block findBTerm pclk] getNet] getName]]
-foreach name $tap_nets {
-  set tap_y [micron [lindex [[[$block findNet $name] getFirstDriverInst] getLocation] 1]]
-  if {$tap_y >= $centre_top && $tap_y <= $north_bottom} {
-    lappend read_taps $name
-  } else {
-    lappend other_nets $name
-  }
-}
-foreach gate [concat $lane_gates $macro_gates] {
-  lappend other_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-foreach {nets diameter} [list $read_taps $cts_read_cluster_diameter $other_nets $cts_cluster_diameter] {
-  clock_tree_synthesis -clk_nets $nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $diameter \
-    -distance_between_buffers $cts_buffer_distance_um -max_slew $cts_sink_slew_target {*}$cts_options
-}
+clock_tree_synthesis -clk_nets [list [[[$block findBTerm pclk] getNet] getName]] -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance_um -max_slew $cts_sink_slew_target {*}$cts_options
 pad_cells
 detailed_placement
 
@@ -50,14 +37,14 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_as_extracted
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
-set taps [merge_taps [lmap name $tap_nets {[$block findNet $name] getFirstDriverInst}]]
+set taps [lmap name $tap_nets {[$block findNet $name] getFirstDriverInst}]
 estimate_parasitics -placement
 split_slow_nets [concat $taps $lane_gates $macro_gates]
 estimate_parasitics -placement
 trim_taps $taps
 estimate_parasitics -placement
 set target [mean [lmap tap $taps {sink_mean $tap}]]
-feed_gates [concat $lane_gates $macro_gates] $target
+feed_gates [lmap gate [concat $lane_gates $macro_gates] {expr {$gate in $coarse_gates ? [continue] : $gate}}] $target
 estimate_parasitics -placement
 correct_gates [concat $lane_gates $macro_gates] $target
 estimate_parasitics -placement

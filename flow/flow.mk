@@ -35,7 +35,7 @@ $(LAYOUT_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETUP) $
 $(LAYOUT_DIR)/2_place.sum: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/place.tcl
 $(LAYOUT_DIR)/3_cts.sum: $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
-  flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl
+  flow/cts.tcl flow/clock_structure.tcl flow/clock_taps.tcl flow/clock_balance.tcl
 $(LAYOUT_DIR)/4_route.sum: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/route.tcl flow/antenna.tcl
 $(LAYOUT_DIR)/5_finish.sum: $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \

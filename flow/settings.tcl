@@ -101,10 +101,13 @@ set clock_stage_master sky130_fd_sc_hd__clkinv_8
 set clock_stage_load_ff 100
 set clock_wire_ff_per_um 0.25
 set clock_columns 8
-set clock_tap_count 32
+set clock_tap_count 48
 set clock_tap_master sky130_fd_sc_hd__clkbuf_8
+set clock_node_master sky130_fd_sc_hd__clkinv_8
 set clock_lane_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_macro_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_lane_gate_min_loads 16
+set clock_coarse_gate_min_loads 1000
 set clock_channel_gap_um 100
 set clock_channel_tap_min 16
 
@@ -114,10 +117,22 @@ set clock_pad_master sky130_fd_sc_hd__clkbuf_4
 set clock_pad_early_ns 0.20
 set clock_pad_delay_ns 0.27
 set clock_pad_cost_ns 0.02
-set clock_split_slew_ns 0.23
-set clock_gate_reach_um 150
+set clock_split_slew_ns 0.20
+set clock_gate_reach_um 200
+set clock_gate_reach_stages 5
 set clock_branch_master sky130_fd_sc_hd__clkbuf_8
 set clock_feed_ns_per_um 0.0005
+
+# Clock levels below the taps and gates
+# A clkbuf_8 leaf of 20 registers within its cluster stays near 0.15 ns at the slow corner, and one
+# of four loads a level keeps the wire of each level within its reach.
+set clock_leaf_sinks 14
+set clock_level_fanout 4
+set clock_upper_fanout 6
+set clock_min_levels 2
+set clock_leaf_span_um 120
+set clock_macro_pin_reach_um 60
+set clock_level_master sky130_fd_sc_hd__clkbuf_8
 
 # Clock tree below the taps
 # Leaves are aimed nearer the 0.23 ns limit than the longer nets above them, which routing slows more.
