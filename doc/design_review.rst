@@ -5,12 +5,14 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. The plan was then
 fixed. A second set of cases, found by reading the plan and the requirements,
-followed (S1 to S5), and the clock structure of release 1.2 had a review of its own
-(K1 to K4). Every row stays open until its test or run exists and passes. The
-fifth column names it, and the last gives its result at release 1.2: run F9
-(``make signoff`` on commit bb4d5a3), whose testbench runs, one-lane runs, LVS
-and routing all passed, and whose floorplan and placement passed the floorplan
-check.
+followed (S1 to S5), the clock structure of release 1.2 had a review of its own
+(K1 to K4), and the clock gating and distribution of release 1.3 another (G1
+to G5). Every row stays open until its test or run exists and passes. The
+fifth column names it, and the last gives its result. For R1 to K4 that is the
+result at release 1.2: run F9 (``make signoff`` on commit bb4d5a3), whose
+testbench runs, one-lane runs, LVS and routing all passed, and whose floorplan
+and placement passed the floorplan check. For G1 to G5 it is the result on the
+commit that the row names, or that it comes from the release 1.3 run.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,7 @@ check.
      - Failing case
      - Fix
      - Test or run
-     - Result at 1.2
+     - Result
    * - R1
      - high
      - While codes 0 to 2 run, software loads code 3. The APB write to
@@ -193,7 +195,7 @@ check.
        longer nets).
      - Sign-off's ``clock_power_mw`` under a goal, and the clock power by level from ``make
        clock-report`` in the run record *Clock tree runs*.
-     - open: 20.12 mW in run F9; the leaves take 12.46 mW, as they did in 1.1, so 17 mW was missed in four runs (``signoff/pending``)
+     - open: 20.12 mW in run F9; the leaves take 12.46 mW, as they did in 1.1, so 17 mW was missed in four runs (``signoff/pending``). Larger leaf clusters (915 leaves against 1,435) did not lower clock power in release 1.2; release 1.3 gates idle registers instead (G1 to G5)
    * - K3
      - high
      - Ten of the twelve clock gates drive only SRAM clock pins. Fed from a tap, a ring gate's macro
@@ -216,6 +218,71 @@ check.
      - Skew judged by ``make clock-check-cts`` at the tree stage and by ``make clock-check`` on the
        final stage, with the sinks per tap in the run record *Clock tree runs*.
      - open: registers alone span 0.348 ns in run F9, but skew with the macro pins is 0.540 ns against 0.35 ns (``signoff/pending``)
+   * - G1
+     - high
+     - A gate whose enable misses one load condition holds its register at the old value, and
+       neither the locked testbench nor equivalence sees it. ``peak_owned`` clears at
+       ``walk_begin``, on a code cleared by the snapshot unit, outside ``running``: behind the peak
+       gate a disabled code's owned flag would survive into its next window.
+     - Each enable is every condition under which its registers load, those driven from other
+       units and clears included. ``peak_owned`` stays on the free-running clock; only
+       ``peak_magnitude`` and ``peak_time``, which load only while ``running``, are gated. The slot
+       storage loads only on ``accept``.
+     - The gating check (``make gating-check``): all 12 locked cases with the gates transparent,
+       every gated register compared with its enable at every edge, and a proof by induction per
+       gate (verification plan, section Gating check).
+     - pass on commit 0f3f2f6's RTL: no violation in 1,548,123 cycles at any of the four register
+       gates, every proof closed at step 1
+   * - G2
+     - medium
+     - A group gated for its size alone can load in most cycles and save little, while its gate and
+       root add a stage in front of its registers. The next groups by size, the transform datapath
+       (1,141 registers) and the egress entries (1,024), load in 13.3% and 1.1% of cycles.
+     - Every candidate group's duty is measured on the workload before groups are chosen, with the
+       saving estimated from run F9's clock power per sink, and groups are taken largest saving
+       first until the estimate is under 17 mW with margin.
+     - ``make gate-duty`` on commit 05760c0: the measured duty table in the run record *Clock
+       power*; sign-off's ``clock_power_mw`` under the goal.
+     - nine groups measured; estimate 15.02 mW with the slot storage and the running peaks gated;
+       clock power result in the release 1.3 run
+   * - G3
+     - high
+     - A gate cell reaches the 0.23 ns edge at about 40 fF, so a gate that drives its registers'
+       tree directly exceeds the clock-path limit; and a gate takes the place of a stage on its
+       path, so a slow gate adds to the insertion delay of all its registers.
+     - Every gate is sized for its load, its edge within 0.23 ns at ss: the register gates are
+       ``sdlclkp_4`` and drive one root ``clkbuf_8`` beside them, which drives the levels below; a
+       bank gate drives a root and a buffer halfway to each macro pin.
+     - The clock tree check's slew at every clock pin at every corner and mode (``make
+       clock-check`` on the final stage, ``make clock-check-cts`` at the clock tree stage).
+     - result in the release 1.3 run
+   * - G4
+     - high
+     - In run F9 the tree builder gave each tap four levels of 0.27 to 0.40 ns (1.67 ns from the tap
+       to the latest sink), and each binary branch of the distribution halved a stage's reach. Hung
+       from a column, a gate of 1,776 or 1,440 registers needs more levels than a tap and sets the
+       insertion delay.
+     - A stage budget from the pin to every sink: 40 to 64 taps, at most two levels below a tap,
+       an inverter of its own at the start of every distribution edge, and the two coarse gates fed
+       from the middle on edges of their own.
+     - ``make clock-check-cts`` at the clock tree stage, with the taps and levels from the stage's
+       log; ``make clock-check`` on the final stage.
+     - at the clock tree stage on commit 3c3a34b (extraction-rule estimate, ss): 57 taps with
+       exactly two levels below each; coarse gates on edges of 970 um and 798 um with 3 repeaters;
+       insertion 3.37 to 3.90 ns, skew 0.53 ns, against 4.10 to 5.07 ns and 0.98 ns with release
+       1.2's scripts on the same placement. Final stage figures: result in the release 1.3 run
+   * - G5
+     - medium
+     - A gating check that cannot fail, such as one whose monitor reads an empty register list or
+       whose transparent cell is not used, passes every design.
+     - tests/cases/gating_bad drops ``sum_valid`` from the product lane's enable, and ``make
+       test-gating-check`` passes only if the check fails on both lane gates and no other, in the
+       simulation and in the proof. The gating check runs in ``make test`` and ``make signoff``.
+     - ``make gating-check`` and ``make test-gating-check`` in ``make test``; ``make
+       gating-check`` in ``make signoff``.
+     - pass on commit 0f3f2f6's RTL: 539 violations on each lane gate in the simulation and a
+       counterexample three steps from reset in the proof; in ``make signoff``, result in the
+       release 1.3 run
 
 One-lane runs
 -------------

@@ -631,9 +631,79 @@ Scan and clock gating
 Full scan has eight chains of equal length within one flop, stitched by
 placement after the first global placement. The ``pclk`` flops sit at the head
 of one chain, followed by a lockup latch (``sky130_fd_sc_hd__dlxtn_1``). No
-chain ends on the first stage of a synchronizer. Clock gates with a test enable
-(``scan_en``) stand in front of every work bank, every history ring, every
-replica macro and every product lane.
+chain ends on the first stage of a synchronizer.
+
+Every clock gate is a ``clock_gate`` wrapper with ``scan_en`` on its test
+enable, so in ``shift`` every gate passes the clock and every gated register
+shifts. Duty is the share of the 311,573 cycles of the workload in which the
+enable is high (``make gate-duty``, run record *Clock power*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 14 20 8 12
+
+   * - Instance
+     - Group
+     - Registers
+     - Enable
+     - Duty (%)
+     - Cell in layout
+   * - ``u_ping_scheduler.u_snapshot.u_slot_clock_gate``
+     - ping slot storage
+     - 1,776
+     - ``accept``
+     - 0.003
+     - ``sdlclkp_4``
+   * - ``u_ping_scheduler.u_peak_clock_gate``
+     - running peaks (``peak_magnitude``, ``peak_time``)
+     - 1,440
+     - ``running``
+     - 16.356
+     - ``sdlclkp_4``
+   * - ``gen_lane[0].u_product_lane.u_clock_gate``,
+       ``gen_lane[1].u_product_lane.u_clock_gate``
+     - product lane pipeline
+     - 228 each
+     - ``in_valid | tree_valid | sum_valid``
+     - not measured
+     - ``sdlclkp_4``
+   * - ``u_bank_0`` to ``u_bank_3``, ``.u_clock_gate``
+     - work bank macro
+     - none (two macro clock pins)
+     - ``read_select | write_select``
+     - not measured
+     - ``sdlclkp_4``
+   * - ``u_history_ring.u_ring_0`` to ``u_ring_3``, ``.u_clock_gate``
+     - history ring macro
+     - none (one macro clock pin)
+     - ``select``
+     - not measured
+     - ``sdlclkp_4``
+   * - ``u_replica_0``, ``u_replica_1``, ``.u_clock_gate``
+     - replica macro
+     - none (one macro clock pin)
+     - ``select``
+     - not measured
+     - ``sdlclkp_4``
+
+The RTL instantiates ``sdlclkp_1`` in the wrapper, and the clock tree stage
+sizes every gate to ``sdlclkp_4``. The macro wrappers deselect their macros
+while ``scan_en`` is high, since the gate then runs the macro clock.
+
+The slot and peak gates were added in release 1.3 for clock power. Run F9's
+clock power by level (run record *Clock tree runs*) puts 16.03 mW of its
+20.12 mW in the leaf drivers and the level above them, about 1.71 uW for each
+of the 9,348 sinks, and these two groups load in 8 and 50,960 cycles of the
+workload. Their gates are estimated to save 3.04 and 2.06 mW (run record *Clock
+power*). Each enable is every condition under which its registers load;
+``peak_owned``, which also clears when a code's pings are cleared, stays on
+the free-running clock.
+
+Resets are asynchronous and do not pass through a gate, so a stopped clock
+never holds a register out of reset. The gated registers themselves have no
+reset: the slot storage, the peak arrays and the lane pipeline are read only
+under flags on the free-running clock (``slot_valid``, ``peak_owned`` and the
+lanes' valid bits), which ``rst_n`` clears whatever the gates do.
 
 In ``shift`` the scan ports are timed against ``clk`` at 50 ns: ``scan_in``
 and ``scan_en`` arrive 10 ns after the clock, and ``scan_out`` must be valid

@@ -539,3 +539,13 @@ which rows F8 and F9 ran as committed.
      - 0
      - 613,183
      - clock_tree.rst
+   * - D1
+     - 05760c0
+     - RTL, workload with the duty monitor (``make gate-duty``): nine candidate groups measured; clock power estimated at 15.02 mW with two gated
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_power.rst
