@@ -77,7 +77,9 @@ test: model-test library test-cell-check test-clock-check test-check-floorplan t
 	@echo "test: every step passed"
 
 # Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
-# A project check that fails and has a row of its own name in signoff/pending counts as open.
+# A project check that fails and has a row of its own name in signoff/pending counts as open, except
+# those in NEVER_OPEN, whose failure always fails the run.
+NEVER_OPEN    := signoff clock-slew-check
 SIGNOFF_FLAGS ?=
 STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco,$(LAYOUT_DIR)/$(stage).def)
 
@@ -89,12 +91,13 @@ signoff: finish views
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=$(FINAL_STAGE) || failed="$$failed scan-check"; \
 	$(MAKE) --no-print-directory reset-x-check || failed="$$failed reset-x-check"; \
-	$(MAKE) --no-print-directory clock-check || failed="$$failed clock-check"; \
+	$(MAKE) --no-print-directory clock-slew-check || failed="$$failed clock-slew-check"; \
+	$(MAKE) --no-print-directory clock-target-check || failed="$$failed clock-target-check"; \
 	$(MAKE) --no-print-directory bench-one-lane || failed="$$failed bench-one-lane"; \
 	$(MAKE) --no-print-directory gating-check || failed="$$failed gating-check"; \
 	open=""; unlisted=""; \
 	for check in $$failed; do \
-	  if [ "$$check" != signoff ] && grep -q "^$$check[[:space:]]" signoff/pending 2> /dev/null; then \
+	  if ! echo " $(NEVER_OPEN) " | grep -q " $$check " && grep -q "^$$check[[:space:]]" signoff/pending 2> /dev/null; then \
 	    open="$$open $$check"; else unlisted="$$unlisted $$check"; fi; \
 	done; \
 	if [ -n "$$unlisted" ]; then echo "signoff: failed:$$unlisted"; exit 1; fi; \

@@ -12,15 +12,17 @@ CLOCK_LIB_ss_100C_1v60 = $(LIB_SLOW)
 CLOCK_LIB_tt_025C_1v80 = $(LIB_TYPICAL)
 CLOCK_LIB_ff_n40C_1v95 = $(LIB_FAST)
 CLOCK_CASE        := tests/cases/clock_slew_bad
+CLOCK_SLEW_JUDGED ?= 1
 
-.PHONY: clock-check clock-check-cts test-clock-check
+.PHONY: clock-check clock-slew-check clock-target-check clock-check-cts test-clock-check
 
 # Run one corner and mode in a session of its own: $(call clock_session,CORNER,MODE,NETLIST,SPEF,SDC,LIBERTY,OUT,TOP,TARGETS)
 # Corners loaded side by side share one set of delay calculations, so each session reads a single corner.
 # A call split over lines gives its later arguments a leading space, hence the strip.
 clock_session = TOP=$(strip $(8)) CLOCK_CORNER=$(strip $(1)) CLOCK_MODE=$(strip $(2)) CLOCK_NETLIST=$(strip $(3)) \
   CLOCK_SPEF=$(strip $(4)) CLOCK_SDC=$(strip $(5)) CLOCK_LIBERTY="$(strip $(6))" CLOCK_TABLE=$(strip $(7)).txt \
-  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(strip $(9)) $(CLOCK_TOOL) scripts/clock_tree_check.tcl > $(strip $(7)).log 2>&1
+  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_JUDGED=$(CLOCK_SLEW_JUDGED) $(strip $(9)) $(CLOCK_TOOL) \
+  scripts/clock_tree_check.tcl > $(strip $(7)).log 2>&1
 
 # Show a session's findings, or the end of its log where it gave no verdict
 clock_summary = { grep -q -E ": (PASS|FAIL)$$" $(1).log && grep "^clock_tree_check:" $(1).log | grep -v ": over the limit: "; } || \
@@ -63,8 +65,9 @@ clock_sweep = rm -rf $(2) && mkdir -p $(2) || exit 1; \
   $(if $(CLOCK_TARGET_CLOCK),grep -h "$(clock_comma) target at most " $(2)/$(CLOCK_TARGET_MODE)_$(CLOCK_TARGET_CORNER).log | \
     sed 's/^clock_tree_check: /$(1): /';) \
   if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; \
-  echo "$(1): every clock-network pin within the limit at every corner and mode$(if $(CLOCK_TARGET_CLOCK),$(clock_comma) \
-    and $(CLOCK_TARGET_CLOCK) within its targets in $(CLOCK_TARGET_MODE) at $(CLOCK_TARGET_CORNER)): PASS"
+  echo "$(1): $(if $(filter 0,$(CLOCK_SLEW_JUDGED)),,every clock-network pin within the limit at every corner and mode)$(if \
+    $(CLOCK_TARGET_CLOCK),$(if $(filter 0,$(CLOCK_SLEW_JUDGED)),,$(clock_comma) and) $(CLOCK_TARGET_CLOCK) within its targets in \
+    $(CLOCK_TARGET_MODE) at $(CLOCK_TARGET_CORNER)): PASS"
 
 # Check the hand-off views at every corner and mode
 clock_views_spef = $(CLOCK_SPEF_DIR)/$(TOP)_$(1).spef
@@ -72,6 +75,20 @@ clock_views_spef = $(CLOCK_SPEF_DIR)/$(TOP)_$(1).spef
 clock-check: $(CLOCK_NETLIST) $(foreach corner,$(CLOCK_CORNERS),$(call clock_views_spef,$(corner))) \
   $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/clock_tree_check.tcl
 	@$(call clock_sweep,clock-check,$(CLOCK_DIR),$(CLOCK_CORNERS),$(CLOCK_MODES),$(CLOCK_NETLIST),clock_views_spef)
+
+# Judge the clock-path slew at every corner and mode, and the targets apart, so that an open target
+# never hides a slew fault
+clock-slew-check: CLOCK_TARGET_CLOCK :=
+clock-slew-check: CLOCK_INSERTION_MAX_NS :=
+clock-slew-check: CLOCK_SKEW_MAX_NS :=
+clock-slew-check: $(CLOCK_NETLIST) $(foreach corner,$(CLOCK_CORNERS),$(call clock_views_spef,$(corner))) \
+  $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/clock_tree_check.tcl
+	@$(call clock_sweep,clock-slew-check,$(CLOCK_DIR)/slew,$(CLOCK_CORNERS),$(CLOCK_MODES),$(CLOCK_NETLIST),clock_views_spef)
+
+clock-target-check: CLOCK_SLEW_JUDGED := 0
+clock-target-check: $(CLOCK_NETLIST) $(call clock_views_spef,$(CLOCK_TARGET_CORNER)) \
+  $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/clock_tree_check.tcl
+	@$(call clock_sweep,clock-target-check,$(CLOCK_DIR)/targets,$(CLOCK_TARGET_CORNER),$(CLOCK_TARGET_MODE),$(CLOCK_NETLIST),clock_views_spef)
 
 # Check the clock tree stage on its estimated parasitics, slow at ss and fast at ff
 CLOCK_CTS_DIR                := $(CLOCK_DIR)/cts
@@ -94,8 +111,8 @@ clock-check-cts: $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/clock_tree_check.t
 CLOCK_TARGET_CASE := tests/cases/clock_target_bad
 CLOCK_TARGET_RUNS := insertion:clk:0.5:1.0 skew:clk:1.0:0.25 no_clock:core_clk:1.0:1.0
 
-# Show that the check fails on a clock buffer driving a long wire, on an SDC without a clock slew limit,
-# on a missed insertion or skew target, and on a target for a missing clock
+# Show that the slew check fails on a clock buffer driving a long wire and on an SDC without a clock slew
+# limit, and the target check on a missed insertion or skew target and on a target for a missing clock
 test-clock-check: $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/clock_tree_check.tcl
 	@rm -rf $(CLOCK_DIR)/case && mkdir -p $(CLOCK_DIR)/case
 	@for sdc in case no_limit; do \
@@ -112,7 +129,7 @@ test-clock-check: $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/clock_tree_check.
 	  if $(call clock_session,tt_025C_1v80,case,$(CLOCK_TARGET_CASE)/netlist.v,$(CLOCK_TARGET_CASE)/case.spef, \
 	       $(CLOCK_TARGET_CASE)/case.sdc,$(LIB_TYPICAL) $(SRAM_LIBS),$(CLOCK_DIR)/case/$$1,clock_target_case, \
 	       CLOCK_TARGET_CLOCK=$$2 CLOCK_TARGET_MODE=case CLOCK_TARGET_CORNER=tt_025C_1v80 \
-	       CLOCK_INSERTION_MAX_NS=$$3 CLOCK_SKEW_MAX_NS=$$4); then \
+	       CLOCK_INSERTION_MAX_NS=$$3 CLOCK_SKEW_MAX_NS=$$4 CLOCK_SLEW_JUDGED=0); then \
 	    cat $(CLOCK_DIR)/case/$$1.log; echo "test-clock-check: $$1 run accepted: FAIL"; exit 1; \
 	  fi; \
 	  $(call clock_summary,$(CLOCK_DIR)/case/$$1); \
@@ -126,7 +143,7 @@ test-clock-check: $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/clock_tree_check.
 	  grep -q "clk: skew 0.[0-9]* ns from u_near/CLK to u_bank/clk0, target at most 0.25 ns: FAIL$$" \
 	    $(CLOCK_DIR)/case/skew.log && \
 	  grep -q "clk: insertion 0.[0-9]* ns at u_bank/clk0, target at most 1.0 ns: PASS$$" $(CLOCK_DIR)/case/skew.log && \
-	  grep -q ": slew within 1.5 ns PASS, clk insertion at most 1.0 ns PASS, clk skew at most 0.25 ns FAIL: FAIL$$" \
+	  grep -q ": clk insertion at most 1.0 ns PASS, clk skew at most 0.25 ns FAIL: FAIL$$" \
 	    $(CLOCK_DIR)/case/skew.log && \
 	  grep -q "target clock core_clk is not defined in $(CLOCK_TARGET_CASE)/case.sdc: FAIL$$" \
 	    $(CLOCK_DIR)/case/no_clock.log || \

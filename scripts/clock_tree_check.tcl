@@ -253,7 +253,10 @@ if {$judged && ![llength $verdicts]} {
 }
 
 # Give the slew verdict, then sum up the session where targets are judged
-if {$total_over} {
+# A session of the target check leaves the slew to the slew check, so that each has a verdict of its own.
+if {[setting CLOCK_SLEW_JUDGED] eq "0"} {
+  puts "$tag $total_over clock-network pins over $limit ns, judged by the slew check"
+} elseif {$total_over} {
   puts "$tag $total_over clock-network pins over $limit ns: FAIL"
   set verdicts [linsert $verdicts 0 "slew within $limit ns FAIL"]
 } else {
