@@ -125,9 +125,8 @@ Groups left
 
 The other groups were left because the estimate was already under the goal with margin.
 ``egress_entries`` (1.73 mW) and ``transform_datapath`` (1.69 mW) were the next candidates. The
-datapath's registers load in every cycle of a pass and sit on the worst setup paths, so its enable
-would need the pipeline's drain counted, and its duty above, which leaves the drain out, overstates
-its saving. Each of the remaining groups would save 0.67 mW or less.
+datapath's registers load in every cycle of a pass, so its enable would need the pipeline's drain
+counted, and its duty above, which leaves the drain out, overstates its saving. Each of the remaining groups would save 0.67 mW or less.
 
 Result
 ------
