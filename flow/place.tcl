@@ -25,7 +25,7 @@ puts [format "place: cells fill %.1f %% of the rows, density target %.2f" \
 # Place globally with timing weights
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 pad_cells
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -random_seed $place_seed
 
 # Drop the channel density limits, which steer the global placer only
 # The legalizer would report every tap under such a blockage as a fault.

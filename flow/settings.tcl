@@ -81,6 +81,12 @@ set scan_passes 3
 set place_density_margin 0.04
 set place_pad_sites 0
 
+# Start of the global placer's random draw
+# Draws of one netlist differ several times over in the crowding of the channels between the banks:
+# the gated netlist of release 1.3 gave 417 to 11,213 gcell edges short over seeds 1 to 10, and seed 5
+# the fewest (run record Clock gating runs).
+set place_seed 5
+
 # Cells whose nitride poly cut stops short of the cell edge in a notch
 # Abutted to a cell whose cut reaches that edge, they leave a gap under the kit's npc.2 spacing, so
 # every legalization keeps one free site on each side of them.
@@ -101,21 +107,22 @@ set clock_stage_master sky130_fd_sc_hd__clkinv_8
 set clock_stage_load_ff 100
 set clock_wire_ff_per_um 0.25
 set clock_columns 8
-set clock_tap_count 48
+set clock_tap_count 40
 set clock_tap_master sky130_fd_sc_hd__clkbuf_8
 set clock_node_master sky130_fd_sc_hd__clkinv_8
+set clock_gate_edge_master sky130_fd_sc_hd__clkbuf_8
 set clock_lane_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_macro_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_lane_gate_min_loads 16
-set clock_coarse_gate_min_loads 1000
+set clock_coarse_gate_min_loads 200
 set clock_channel_gap_um 100
 set clock_channel_tap_min 16
 
 # Balance of taps and gates
-# A clkbuf_4 pad in front of a tap adds about 0.27 ns at the slow corner.
+# A clkbuf_4 pad in front of a tap adds about 0.22 ns at the slow corner on the estimate.
 set clock_pad_master sky130_fd_sc_hd__clkbuf_4
-set clock_pad_early_ns 0.20
-set clock_pad_delay_ns 0.27
+set clock_pad_early_ns 0.11
+set clock_pad_delay_ns 0.22
 set clock_pad_cost_ns 0.02
 set clock_split_slew_ns 0.20
 set clock_gate_reach_um 200
@@ -123,9 +130,14 @@ set clock_gate_reach_stages 5
 set clock_branch_master sky130_fd_sc_hd__clkbuf_8
 set clock_feed_ns_per_um 0.0005
 
+# A coarse gate's edge: about 0.34 ns for its first buffer and 0.16 ns for each inverter at the slow
+# corner, on the estimate
+set clock_edge_buffer_ns 0.34
+set clock_edge_stage_ns 0.16
+
 # Clock levels below the taps and gates
-# A clkbuf_8 leaf of 20 registers within its cluster stays near 0.15 ns at the slow corner, and one
-# of four loads a level keeps the wire of each level within its reach.
+# A clkbuf_8 leaf of 20 registers left edges over 0.23 ns at the slow corner, so leaves take 14 within
+# 120 um, and a level above groups four of them.
 set clock_leaf_sinks 14
 set clock_level_fanout 4
 set clock_upper_fanout 6
