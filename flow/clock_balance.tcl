@@ -103,7 +103,7 @@ proc reconnect {iterm net} {
   $net setDoNotTouch [lindex $held 1]
 }
 
-# Put a clock buffer in front of an item, beside it
+# Put a clock buffer in front of an item and the copies that split its load, beside it
 proc add_pad {item} {
   set name [$item getName]_pad
   while {[$::block findInst $name] ne "NULL"} {
@@ -117,7 +117,13 @@ proc add_pad {item} {
   set feed_net [$input getNet]
   set pad_net [odb::dbNet_create $::block ${name}_net]
   $pad_net setSigType CLOCK
-  reconnect $input $pad_net
+  set base [$item getName]
+  foreach iterm [$feed_net getITerms] {
+    set tail [string range [[$iterm getInst] getName] [string length $base] end]
+    if {[$iterm isInputSignal] && [string first $base [[$iterm getInst] getName]] == 0 && [regexp {^(_split)*$} $tail]} {
+      reconnect $iterm $pad_net
+    }
+  }
   set held [$feed_net isDoNotTouch]
   $feed_net setDoNotTouch 0
   [$pad findITerm A] connect $feed_net
@@ -174,6 +180,7 @@ proc split_slow_nets {roots} {
       append name _split
     }
     set copy [odb::dbInst_create $::block [$cell getMaster] $name]
+    set taken [lrange $loads [expr {[llength $loads] / 2}] end]
     $copy setLocation {*}[$cell getLocation]
     $copy setPlacementStatus PLACED
     set feed_net [[input_iterm $cell] getNet]
@@ -184,7 +191,7 @@ proc split_slow_nets {roots} {
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [output_iterm $copy] connect $net
-    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+    foreach load $taken {
       $load disconnect
       $load connect $net
     }
@@ -194,12 +201,15 @@ proc split_slow_nets {roots} {
 }
 
 # Delay the taps that come early
-# The tree builder gives a tap three or four levels, by the spread of its sinks, so the taps are
-# brought to the latest one with clock buffers in front of those that are early by most of a stage.
+# Taps differ in the wire of their edges and the spread of their sinks, so the taps are brought to the
+# latest one with clock buffers in front of those that are early by most of a pad.
 proc trim_taps {taps} {
   set means [dict create]
   foreach tap $taps {
-    dict set means $tap [sink_mean $tap]
+    set mean [sink_mean $tap]
+    dict set means $tap $mean
+    puts [format "clock balance: %s input %.3f ns, sinks %.3f ns" [$tap getName] \
+      [rise_arrival [pin_name [input_iterm $tap]]] $mean]
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set pads 0
@@ -213,6 +223,135 @@ proc trim_taps {taps} {
     }
   }
   puts [format "clock balance: taps brought towards %.3f ns at the slow corner with %d pads" $target $pads]
+
+  # Measure again, and give a pad more or less where the first count missed by half a pad
+  estimate_parasitics -placement
+  set added 0
+  set removed 0
+  foreach tap $taps {
+    set error [expr {[sink_mean $tap] - $target}]
+    set feed [[[input_iterm $tap] getNet] getFirstDriverInst]
+    if {$error < -$::clock_pad_early_ns} {
+      add_pad $tap
+      incr added
+    } elseif {$error > $::clock_pad_early_ns && [string first [$tap getName]_pad [$feed getName]] == 0} {
+      remove_pad $tap
+      incr removed
+    }
+  }
+  puts [format "clock balance: %d pads added and %d taken out on a second look" $added $removed]
+}
+
+# Take out the pad next to an item
+proc remove_pad {item} {
+  set input [input_iterm $item]
+  set pad [[$input getNet] getFirstDriverInst]
+  set pad_net [$input getNet]
+  set feed_net [[$pad findITerm A] getNet]
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      reconnect $iterm $feed_net
+    }
+  }
+  set held [$feed_net isDoNotTouch]
+  $feed_net setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  $feed_net setDoNotTouch $held
+  odb::dbNet_destroy $pad_net
+}
+
+# Feed each coarse gate from the trunk or distribution cell whose arrival brings its taps to the target
+# The gate's edge is rebuilt from that cell, a buffer there and inverters along the way, with one
+# inverter more where the count would give the gate the falling edge. A second call takes each edge's
+# delay as the first measured it.
+proc structure_parities {net inverted} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^clk_(trunk|dist)_} [$inst getName]]} continue
+    set output_inverted [expr {$inverted ^ [string match *clkinv* [[$inst getMaster] getName]]}]
+    lappend found $inst $output_inverted
+    lappend found {*}[structure_parities [[output_iterm $inst] getNet] $output_inverted]
+  }
+  return $found
+}
+
+proc refeed_coarse_gates {gates target {scales {}}} {
+  set parities [structure_parities [[$::block findBTerm $::clock_structure_port] getNet] 0]
+  set fed {}
+  set arrivals [dict create]
+  foreach {cell inverted} $parities {
+    dict set arrivals $cell [rise_arrival [pin_name [output_iterm $cell]]]
+  }
+  foreach gate $gates index [lsearch -all $gates *] {
+    set input [input_iterm $gate]
+    set branch [expr {[sink_mean $gate] - [rise_arrival [pin_name $input]]}]
+    set need [expr {$target - $branch}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_cost 1e9
+    foreach {cell inverted} $parities {
+      lassign [$cell getLocation] x y
+      set length [micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+      set repeaters [expr {max(0, int(ceil($length / $::stage_span_um)) - 1)}]
+      if {($inverted + $repeaters) % 2} {
+        incr repeaters
+      }
+      set scale [expr {[dict exists $scales $gate] ? [dict get $scales $gate] : 1.0}]
+      set arrival [expr {[dict get $arrivals $cell] + $scale * ($::clock_edge_buffer_ns + $repeaters * $::clock_edge_stage_ns)}]
+      set cost [expr {abs($arrival - $need)}]
+      if {$cost < $best_cost} {
+        lassign [list $cell $repeaters $arrival $cost] best best_repeaters best_arrival best_cost
+      }
+    }
+
+    # Take out the old edge and run the new one
+    set edge [lmap inst [$::block getInsts] {expr {[string match clk_gate_edge_${index}_* [$inst getName]] ? $inst : [continue]}}]
+    set edge_nets [lmap inst $edge {[output_iterm $inst] getNet}]
+    set held {}
+    foreach inst $edge {
+      set feed_net [[input_iterm $inst] getNet]
+      if {$feed_net ni $edge_nets} {
+        lappend held [$feed_net getName] [$feed_net isDoNotTouch]
+        $feed_net setDoNotTouch 0
+      }
+    }
+    foreach inst $edge net $edge_nets {
+      $net setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    lassign [$best getLocation] x y
+    set feed_net [[output_iterm $best] getNet]
+    lappend held [$feed_net getName] [$feed_net isDoNotTouch]
+    $feed_net setDoNotTouch 0
+    set first [llength $::stage_nets]
+    set net [run_edge $feed_net [micron $x] [micron $y] [micron $gate_x] [micron $gate_y] \
+      $best_repeaters clk_gate_edge_$index $::clock_gate_edge_master]
+    $input connect $net
+    foreach {name flag} $held {
+      [$::block findNet $name] setDoNotTouch $flag
+    }
+    foreach name [lrange $::stage_nets $first end] {
+      [$::block findNet $name] setDoNotTouch 1
+    }
+    puts [format "clock balance: %s branch %.3f ns, fed from %s at %.3f ns over %d repeaters for %.3f ns, expected %.3f ns" \
+      [$gate getName] $branch [$best getName] [dict get $arrivals $best] $best_repeaters $need $best_arrival]
+    lappend fed $gate $best $best_repeaters
+  }
+
+  # Return, for each gate, how much slower its edge came out than the estimate
+  estimate_parasitics -placement
+  set measured {}
+  foreach {gate cell repeaters} $fed {
+    set start [dict get $arrivals $cell]
+    set estimate [expr {$::clock_edge_buffer_ns + $repeaters * $::clock_edge_stage_ns}]
+    set actual [expr {[rise_arrival [pin_name [input_iterm $gate]]] - $start}]
+    dict set measured $gate [expr {$actual / $estimate}]
+    puts [format "clock balance: %s edge %.3f ns against %.3f ns estimated" [$gate getName] $actual $estimate]
+  }
+  return $measured
 }
 
 # Cells of the trunk and distribution, whose loads are counted

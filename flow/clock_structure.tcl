@@ -148,16 +148,21 @@ foreach gate $lane_gates {
   puts [format "clock structure: %s as %s at (%.1f, %.1f) um" [$gate getName] $clock_lane_gate_master $x $y]
 }
 
-# Split a list of sinks into equal counts along one axis
-proc split_sinks {sinks count axis} {
-  set sorted [lsort -real -index $axis $sinks]
-  set groups {}
-  for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * [llength $sorted] / $count}]
-    set last [expr {($i + 1) * [llength $sorted] / $count - 1}]
-    lappend groups [lrange $sorted $first $last]
+# Split a list of {item x y} into a given number of groups of nearly equal count
+# Each split halves the longer side of the group's box, so the groups stay compact.
+proc partition_points {points count} {
+  if {$count <= 1 || [llength $points] <= 1} {
+    return [list $points]
   }
-  return $groups
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $points]
+  set first_count [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
+  return [concat [partition_points [lrange $sorted 0 $cut-1] $first_count] \
+    [partition_points [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
 # Sort the sinks into the bands and the channels
@@ -221,7 +226,7 @@ foreach {band band_sinks band_y} [list write $write_sinks $write_band_y read $re
     set column_sinks [lmap sink $band_sinks {expr {[lindex $sink 1] >= $low && [lindex $sink 1] < $high ? $sink : [continue]}}]
     set low $high
     set taps {}
-    foreach tap_sinks [split_sinks $column_sinks $taps_per_column 2] {
+    foreach tap_sinks [partition_points $column_sinks $taps_per_column] {
       lappend taps [list [mean_xy [lmap sink $tap_sinks {lrange $sink 1 2}]] $tap_sinks]
     }
     set column_x [lindex [mean_xy [lmap sink $column_sinks {lrange $sink 1 2}]] 0]
@@ -234,7 +239,7 @@ foreach {band band_sinks band_y} [list write $write_sinks $write_band_y read $re
 # A channel tap lies far from its column, so it stands halfway along the way.
 set channel_taps {}
 foreach part $channel_parts {
-  foreach tap_sinks [split_sinks $part [expr {int(ceil([llength $part] / $tap_size))}] 2] {
+  foreach tap_sinks [partition_points $part [expr {int(ceil([llength $part] / $tap_size))}]] {
     lappend channel_taps [list [mean_xy [lmap sink $tap_sinks {lrange $sink 1 2}]] $tap_sinks channel]
   }
 }
@@ -285,7 +290,8 @@ proc node_tree {items} {
   set left [node_tree [lrange $items 0 $half-1]]
   set right [node_tree [lrange $items $half end]]
   set x [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
-  return [list $x [lindex $left 1] [list $left $right]]
+  set y [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
+  return [list $x $y [list $left $right]]
 }
 set band_trees {}
 foreach band {write read} {
@@ -363,19 +369,26 @@ proc new_stage {master x y input_net name {structure 1}} {
 }
 
 # Run an edge from a node to a child, its branch driver at the node and its repeaters evenly along the way
-proc run_edge {net from_x from_y to_x to_y repeaters name} {
-  set net [new_stage $::clock_node_master $from_x $from_y $net ${name}_b]
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+# An edge from the centre row runs to its band first, so that no repeater lands in the channels between
+# the banks.
+proc run_edge {net from_x from_y to_x to_y repeaters name {driver ""}} {
+  set net [new_stage [expr {$driver eq "" ? $::clock_node_master : $driver}] $from_x $from_y $net ${name}_b]
+  if {$from_y > $::centre_bottom && $from_y < $::centre_top} {
+    set path [list [list $from_x $from_y] [list $from_x $to_y] [list $to_x $to_y]]
+  } else {
+    set path [list [list $from_x $from_y] [list $to_x $from_y] [list $to_x $to_y]]
+  }
+  set total [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   for {set i 1} {$i <= $repeaters} {incr i} {
-    set along [expr {$length * $i / ($repeaters + 1)}]
-    set run_x [expr {abs($to_x - $from_x)}]
-    if {$along <= $run_x} {
-      set x [expr {$from_x + ($to_x > $from_x ? $along : -$along)}]
-      set y $from_y
-    } else {
-      set x $to_x
-      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run_x)}]
+    set along [expr {$total * $i / ($repeaters + 1)}]
+    foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+      set piece [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+      if {$along <= $piece} break
+      set along [expr {$along - $piece}]
     }
+    set fraction [expr {$piece > 0 ? $along / $piece : 0}]
+    set x [expr {[lindex $start 0] + ([lindex $end 0] - [lindex $start 0]) * $fraction}]
+    set y [expr {[lindex $start 1] + ([lindex $end 1] - [lindex $start 1]) * $fraction}]
     set net [new_stage $::clock_stage_master $x $y $net ${name}_r$i]
   }
   return $net
@@ -453,9 +466,45 @@ for {set i 1} {$i <= $trunk_stages} {incr i} {
 }
 build_node $distribution $net 0 clk_dist
 
+# Give each coarse gate a distribution of its own, down to taps of the band taps' size
+# Such a gate spans hundreds of micrometres of its band, so it stands at the root of a tree built like
+# the bands' trees, on a power of two of taps so that every tap sees the same stages, the larger of the
+# two nearest the band taps' size so that its tree has a level fewer, and an inverter
+# behind it keeps its taps on the rising edge where that tree's count is odd.
+set band_levels $level_repeaters
+foreach gate $coarse_gates index [lsearch -all $coarse_gates *] {
+  set points [lmap load [gate_loads $gate] {list $load {*}[iterm_xy $load]}]
+  set items {}
+  set count [expr {2 ** max(0, int(log([llength $points] / $tap_size) / log(2)))}]
+  foreach group [partition_points $points $count] {
+    set position [mean_xy [lmap point $group {lrange $point 1 2}]]
+    lappend items [list {*}$position [list [list tap $position $group]]]
+  }
+  set tree [node_tree $items]
+  $gate setLocation [dbu [lindex $tree 0]] [dbu [lindex $tree 1]]
+  set level_repeaters [dict create]
+  level_edges $tree 0
+  set inversions 0
+  dict for {level repeaters} $level_repeaters {
+    incr inversions [expr {$repeaters + [string match *clkinv* $clock_node_master]}]
+  }
+  if {[llength $items] == 1} {
+    set inversions 0
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set root_net $gate_net
+  if {$inversions % 2} {
+    set root_net [new_stage $clock_node_master [lindex $tree 0] [lindex $tree 1] $gate_net clk_gate_$index]
+  }
+  build_node $tree $root_net 0 clk_gate_$index
+  puts [format "clock structure: %s at (%.1f, %.1f) um drives %d taps, repeaters by level %s" [$gate getName] \
+    [lindex $tree 0] [lindex $tree 1] [llength $items] [dict values $level_repeaters]]
+}
+set level_repeaters $band_levels
+
 # Feed each coarse gate from the middle on an edge of its own
-# Such a gate has about as many levels below it as a band node, so its edge starts where the band
-# edges do. The edge gets one inverter more where the count would give the gate the falling edge.
+# Its first cell is a buffer, whose light input keeps the middle's net fast, and the edge gets one
+# inverter more where the count would give the gate the falling edge.
 set middle_inverted [expr {([string match *clkinv* $first_master] + $trunk_stages) % 2}]
 foreach gate $coarse_gates index [lsearch -all $coarse_gates *] {
   lassign [$gate getLocation] gate_x gate_y
@@ -463,17 +512,15 @@ foreach gate $coarse_gates index [lsearch -all $coarse_gates *] {
   set gate_y [micron $gate_y]
   set length [expr {abs($gate_x - $middle_x) + abs($gate_y - $middle_y)}]
   set repeaters [expr {max(0, int(ceil($length / $stage_span_um)) - 1)}]
-  if {($middle_inverted + [string match *clkinv* $clock_node_master] + $repeaters) % 2} {
+  if {($middle_inverted + [string match *clkinv* $clock_gate_edge_master] + $repeaters) % 2} {
     incr repeaters
   }
-  set gate_net [run_edge $net $middle_x $middle_y $gate_x $gate_y $repeaters clk_gate_edge_$index]
+  set gate_net [run_edge $net $middle_x $middle_y $gate_x $gate_y $repeaters clk_gate_edge_$index $clock_gate_edge_master]
   set iterm [$gate findITerm CLK]
   $iterm disconnect
   $iterm connect $gate_net
   puts [format "clock structure: %s fed from the middle over %.0f um with %d repeaters" [$gate getName] $length $repeaters]
 }
-puts "clock structure: $trunk_stages trunk stages over [format %.0f $trunk_length] um, repeaters by level\
-  [dict values $level_repeaters], $stage_count cells, [llength $tap_nets] taps"
 foreach tap $tap_nets {
   puts "clock structure: $tap drives [dict get $tap_sinks $tap] sinks"
 }
@@ -486,6 +533,8 @@ proc tap_inversions {net inverted} {
     set inst [$iterm getInst]
     if {[string match clk_tap_* [$inst getName]] && [[$inst getMaster] getName] eq $::clock_tap_master} {
       lappend found $inverted
+    } elseif {[is_clock_gate $inst]} {
+      lappend found {*}[tap_inversions [[$inst findITerm GCLK] getNet] $inverted]
     } elseif {[string match clk_* [$inst getName]]} {
       set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
       lappend found {*}[tap_inversions [$output getNet] [expr {$inverted ^ [string match *clkinv* [[$inst getMaster] getName]]}]]

@@ -1,22 +1,5 @@
 # Clock levels below the taps and gates
 
-# Split a list of {item x y} into a given number of groups of nearly equal count
-# Each split halves the longer side of the group's box, so the groups stay compact.
-proc partition_points {points count} {
-  if {$count <= 1 || [llength $points] <= 1} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $points]
-  set first_count [expr {$count / 2}]
-  set cut [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
-  return [concat [partition_points [lrange $sorted 0 $cut-1] $first_count] \
-    [partition_points [lrange $sorted $cut end] [expr {$count - $first_count}]]]
-}
-
 # Halve each group whose box is wider and taller than a leaf reaches, so that a stray sink gets a leaf of its own
 proc compact_groups {groups} {
   set compact {}
@@ -99,6 +82,7 @@ puts "clock levels: taps by levels below them: [dict get $tap_levels]"
 # A gate cell reaches the 0.23 ns edge at about 40 fF, so it drives one buffer and the buffer the rest.
 set gate_roots {}
 foreach gate $lane_gates {
+  if {$gate in $coarse_gates} continue
   set gate_net [[$gate findITerm GCLK] getNet]
   lassign [$gate getLocation] x y
   set name clk_gate_[llength $gate_roots]

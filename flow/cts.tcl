@@ -13,10 +13,14 @@ unset_case_analysis [get_ports $scan_enable_port]
 source [file join [file dirname [info script]] clock_structure.tcl]
 set_dont_touch [get_nets $stage_nets]
 
-# Route the trunk and distribution at double width and spacing
+# Route the trunk and the bands' distribution at double width and spacing
+# The coarse gates' edges and trees take single width, since on double width they took the tracks
+# that the channels between the banks need.
 create_ndr -name clock_trunk -width [list [join $clock_layers :] *2] -spacing [list [join $clock_layers :] *2]
 foreach name $stage_nets {
-  assign_ndr -ndr clock_trunk -net $name
+  if {[regexp {^clk_(trunk|dist)_} $name]} {
+    assign_ndr -ndr clock_trunk -net $name
+  }
 }
 
 # Build two levels below each tap and below a root buffer of each register gate
@@ -38,19 +42,37 @@ estimate_as_extracted
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 set taps [lmap name $tap_nets {[$block findNet $name] getFirstDriverInst}]
+
+# Split the slow cells and legalize before the taps are measured, so that the trim sees final wires
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  split_slow_nets [concat $taps $lane_gates $macro_gates]
+}
+detailed_placement
 estimate_parasitics -placement
-split_slow_nets [concat $taps $lane_gates $macro_gates]
+set gated_taps {}
+foreach gate $coarse_gates {
+  set ::below {}
+  walk_sinks [[output_iterm $gate] getNet]
+  lappend gated_taps {*}[lmap cell $::below {expr {$cell in $taps ? $cell : [continue]}}]
+}
+set band_taps [lmap tap $taps {expr {$tap in $gated_taps ? [continue] : $tap}}]
+set band_target [tcl::mathfunc::max {*}[lmap tap $band_taps {sink_mean $tap}]]
+set scales [refeed_coarse_gates $coarse_gates $band_target]
+refeed_coarse_gates $coarse_gates $band_target $scales
+detailed_placement
 estimate_parasitics -placement
 trim_taps $taps
+detailed_placement
 estimate_parasitics -placement
 set target [mean [lmap tap $taps {sink_mean $tap}]]
 feed_gates [lmap gate [concat $lane_gates $macro_gates] {expr {$gate in $coarse_gates ? [continue] : $gate}}] $target
-estimate_parasitics -placement
-correct_gates [concat $lane_gates $macro_gates] $target
-estimate_parasitics -placement
-split_slow_nets [concat $taps $lane_gates $macro_gates]
-estimate_parasitics -placement
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  correct_gates [concat $lane_gates $macro_gates] $target
+}
 detailed_placement
+estimate_parasitics -placement
 set clock_cells [concat $taps [lmap inst [$block getInsts] {expr {[regexp {^clk_|_pad$|_branch$} [$inst getName]] ? $inst : [continue]}}]]
 foreach inst $clock_cells {
   $inst setPlacementStatus FIRM

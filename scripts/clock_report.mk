@@ -23,3 +23,10 @@ clock-report: scripts/clock_tree_report.tcl
 	  timeout 1800 openroad -no_splash -exit -threads $(CLOCK_REPORT_THREADS) \
 	  -log $(CLOCK_REPORT_DIR)/report.log scripts/clock_tree_report.tcl
 	@cat $(CLOCK_REPORT_DIR)/report.txt
+
+# Report the clock tree stage the same way, on its estimated parasitics, to judge a structure before routing
+.PHONY: clock-report-cts
+
+clock-report-cts:
+	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DEF=$(LAYOUT_DIR)/3_cts.def \
+	  CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/3_cts_estimate_slow.spef CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR)/cts
