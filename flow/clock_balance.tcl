@@ -192,8 +192,7 @@ proc split_slow_nets {roots} {
     $net setSigType CLOCK
     [output_iterm $copy] connect $net
     foreach load $taken {
-      $load disconnect
-      $load connect $net
+      reconnect $load $net
     }
     incr split
   }
