@@ -293,7 +293,7 @@ proc refeed_coarse_gates {gates target {scales {}}} {
     foreach {cell inverted} $parities {
       lassign [$cell getLocation] x y
       set length [micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-      set repeaters [expr {max(0, int(ceil($length / $::stage_span_um)) - 1)}]
+      set repeaters [expr {max(0, int(ceil($length / ($::clock_gate_edge_span * $::stage_span_um))) - 1)}]
       if {($inverted + $repeaters) % 2} {
         incr repeaters
       }

@@ -235,8 +235,9 @@ foreach {band band_sinks band_y} [list write $write_sinks $write_band_y read $re
   puts "clock structure: $band band, [llength $band_sinks] sinks, $clock_columns columns of $taps_per_column taps"
 }
 
-# Give each channel part taps of its own, on the column nearest it
-# A channel tap lies far from its column, so it stands halfway along the way.
+# Give each channel part taps of its own, on the nearest column that has none yet
+# A channel tap lies far from its column, so it stands halfway along the way, and a column's net
+# carries the wire of one such tap at most.
 set channel_taps {}
 foreach part $channel_parts {
   foreach tap_sinks [partition_points $part [expr {int(ceil([llength $part] / $tap_size))}]] {
@@ -248,7 +249,9 @@ foreach tap $channel_taps {
   set best ""
   set best_distance 1e9
   foreach column $columns index [lsearch -all $columns *] {
-    lassign $column band column_x column_y
+    lassign $column band column_x column_y taps
+    set has_channel [llength [lmap item $taps {expr {[llength $item] > 2 ? 1 : [continue]}}]]
+    if {$has_channel && [llength $channel_taps] <= [llength $columns]} continue
     set distance [expr {abs($column_x - $tap_x) + abs($column_y - $tap_y)}]
     if {$distance < $best_distance} {
       set best $index
@@ -342,6 +345,12 @@ proc level_edges {node level} {
 }
 set level_repeaters [dict create]
 level_edges $distribution 0
+
+# Give the edges into the columns a repeater at least
+# Without one, a column's taps hang on the net of the branch driver at the column's parent, which then
+# spans the edge and the whole column.
+set column_level [tcl::mathfunc::max {*}[dict keys $level_repeaters]]
+dict set level_repeaters $column_level [expr {max(1, [dict get $level_repeaters $column_level])}]
 
 # Place the stages at computed points
 set stage_count 0

@@ -106,11 +106,13 @@ set clock_port_stage_um 10
 set clock_stage_master sky130_fd_sc_hd__clkinv_8
 set clock_stage_load_ff 100
 set clock_wire_ff_per_um 0.25
-set clock_columns 8
+set clock_columns 16
 set clock_tap_count 40
 set clock_tap_master sky130_fd_sc_hd__clkbuf_8
 set clock_node_master sky130_fd_sc_hd__clkinv_8
 set clock_gate_edge_master sky130_fd_sc_hd__clkbuf_8
+# A coarse gate's edge starts with a buffer, whose first segment takes four fifths of a stage's span.
+set clock_gate_edge_span 0.8
 set clock_lane_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_macro_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_lane_gate_min_loads 16
@@ -124,7 +126,7 @@ set clock_pad_master sky130_fd_sc_hd__clkbuf_4
 set clock_pad_early_ns 0.11
 set clock_pad_delay_ns 0.22
 set clock_pad_cost_ns 0.02
-set clock_split_slew_ns 0.20
+set clock_split_slew_ns 0.17
 set clock_gate_reach_um 200
 set clock_gate_reach_stages 5
 set clock_branch_master sky130_fd_sc_hd__clkbuf_8
@@ -176,6 +178,13 @@ set route_rounds 6
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # Engineering change on extracted parasitics
+# Clock nets are held to 0.21 ns at the slow corner on the finish stage's extraction, under the 0.23 ns
+# limit, since the ECO's own routes move their wires a little. A copy of a driver stands a seventh of
+# the way towards the loads that it takes.
+set eco_clock_slew_ns 0.21
+set eco_clock_repeater sky130_fd_sc_hd__clkbuf_8
+set eco_clock_copy_shift 0.15
+set eco_clock_rounds 3
 set eco_setup_margin 0.10
 set eco_hold_margin 0.02
 set eco_slew_margin 15
