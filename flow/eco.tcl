@@ -133,57 +133,78 @@ if {!$own_loop} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
-# Legalize the new and changed cells only, with every other cell held where it stands
-set changed_cells {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  } else {
-    lappend changed_cells $inst
-  }
-}
-
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# Take the wires off every net whose pins changed or moved, so that the router draws it anew
-set touched {}
-foreach inst $changed_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Legalize the new and changed cells only, with every other cell held where it stands, then route them
+proc route_changes {block cells_before pins_before output} {
+  set changed_cells {}
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    } else {
+      lappend changed_cells $inst
     }
   }
-}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-set unwired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-puts "$output: [llength $changed_cells] cells new or changed, wires of $unwired nets taken off"
-global_route -end_incremental
 
-# Route the touched nets in detail, then repair the antennas that the new routes bring
-# Repairing antennas on the global routes here would put jumpers into nets that are already routed.
-if {[llength $changed_cells] || $unwired} {
-  route_in_detail $output
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net whose pins changed or moved, so that the router draws it anew
+  set touched {}
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  set unwired 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  puts "$output: [llength $changed_cells] cells new or changed, wires of $unwired nets taken off"
+  global_route -end_incremental
+
+  # Route the touched nets in detail, then repair the antennas that the new routes bring
+  # Repairing antennas on the global routes here would put jumpers into nets that are already routed.
+  if {[llength $changed_cells] || $unwired} {
+    route_in_detail $output
+  }
+}
+
+route_changes $block $cells_before $pins_before $output
+
+# Give the clock nets further rounds where the extraction still leaves a pin over the aim
+# Each round extracts, copies or buffers the drivers still over the aim, and routes the change. They
+# come before the repair of limits, setup and hold, which times the clock as it then stands.
+if {[llength [info procs copy_slow_clock_drivers]]} {
+  for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
+    extract_corners $output
+    set cells_before [cell_states $block]
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    if {![copy_slow_clock_drivers $block $eco_clock_slew_ns]} {
+      global_route -end_incremental
+      break
+    }
+    route_changes $block $cells_before $pins_before $output
+  }
 }
 
 # Repair in rounds that each route and extract again, and keep only rounds that gain
