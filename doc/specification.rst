@@ -712,58 +712,64 @@ and ``scan_en`` arrive 10 ns after the clock, and ``scan_out`` must be valid
 Clock tree
 ----------
 
-``pclk`` has a small tree of its own near the south channel. ``clk`` is built in
-two parts. The clock tree stage places the upper levels by script
-(``flow/clock_structure.tcl``) and leaves the levels below the taps to the tree
-builder:
+``pclk`` has a small tree of its own near the south channel, built by the tree
+builder. ``clk`` is built by script in the clock tree stage
+(``flow/clock_structure.tcl``, ``flow/clock_taps.tcl``), and the tree builder
+does not touch it:
 
 * A trunk of ``clkinv_8`` stages runs from the ``clk`` pin (west edge, y = 642 um)
   east along the top of the write band and up the channel between banks 1 and 2
   to the middle of the core (1,099, 846 um). Each stage is spaced by the load that
   keeps its edge near 0.20 ns at ss: the Liberty gives ``clkinv_8`` that edge at
-  about 100 fF, its input takes 21.6 fF, and clock wires extract at about
-  0.21 fF/um, counted as 0.25 fF/um for routes that wander, so a stage reaches
-  about 310 um. The 1,303 um trunk takes five stages after a first cell at the
-  pin, which is a ``clkbuf_8`` where the count of inverters to the taps would
-  otherwise be odd.
-* From the middle, a distribution of ``clkinv_8`` stages reaches eight columns in
-  each band. A node with k children gives each edge a first segment within a k-th of
-  the stage load, and every edge of one level gets the repeaters of the longest,
-  so that every tap sees the same stages.
-* Taps are allotted by sink count: the band sinks are split into 32 taps of about
-  the same count, which gives three taps a column in the write band and one in the
-  read band. The registers behind the product-lane gates count where the read
-  band's columns are drawn, so that no column stretches over them. The sinks in the
-  bank-row and macro-row channels get taps of their own, each fed by a buffer
-  halfway along its wire, and a channel group of fewer than 16 sinks joins its band.
-* The tree builder builds below each tap with clusters of up to 32 sinks, within
-  90 um in the write band and 140 um in the read band, whose sink density is a
-  third of the write band's. The leaves are aimed at 0.19 ns and the longer nets at
-  0.12 ns, because routing slows the longer nets more. The builder's first buffer
-  below a tap then stands as the tap.
-* The bank, ring and replica gates stand beside their macro clock pins. A ring or
-  replica gate sits at its one pin. A bank gate sits in the channel west of its bank,
-  at the point that halves the way between its bottom and top pins, and bank 0, at
-  the core's west edge, takes the channel to its east. The two product-lane gates
-  are ``sdlclkp_4`` cells at the middle of their 228 registers.
+  about 100 fF, its input takes 21.6 fF, and clock wires are counted at
+  0.25 fF/um, so a stage reaches about 310 um. The 1,303 um trunk takes five
+  stages after a first cell at the pin, which is a ``clkbuf_8`` where the count of
+  inverters to the taps would otherwise be odd.
+* From the middle, a binary distribution reaches sixteen columns in each band.
+  Every edge starts with a ``clkinv_8`` branch driver of its own at its node, so
+  that a branch point costs no reach, and every edge of a level gets the
+  repeaters of that level's longest, so that every tap sees the same stages. The
+  edges into the columns get one repeater at least, so that a column's taps hang
+  on a net of their own.
+* Taps (``clkbuf_8``) carry about 130 registers each and are split within a column
+  into compact groups. The registers in the channels of the bank row get taps of
+  their own, halfway between their column and their registers, one such tap on a
+  column. A channel group of fewer than 16 registers joins its band.
+* Below each tap stand exactly two levels: leaves of at most 14 registers within
+  120 um, and a level above that groups four leaves.
+* Each register gate of more than 200 registers (the ping slots, the running
+  peaks and the two product lanes) stands at the root of a tree of its own, built
+  like a band's on a power of two of taps of about the band taps' size, with an
+  inverter behind the gate where that tree's count of inverters is odd. Its edge
+  is a ``clkbuf_8`` and ``clkinv_8`` repeaters from the trunk or distribution
+  cell whose measured arrival brings its taps to the latest band tap.
+* The ring and replica gates stand at their one macro pin. A bank gate stands in
+  the channel beside its bank and drives a root buffer with a buffer halfway to
+  each of its two macro pins. Each macro gate is fed from the clock cell whose
+  arrival brings its pins to the taps' mean.
 
-On wires estimated as extracted, the stage then brings the taps and gates into
-line (``flow/clock_balance.tcl``). A tap that comes early by most of a stage gets
-``clkbuf_4`` pads (about 0.27 ns each at ss), and each gate is fed from the clock
-cell whose arrival brings its sinks to the registers' mean, through a buffer where
-that cell is part of the trunk or distribution. A tree cell above the leaves whose
-edge exceeds 0.23 ns has its load split with a copy. The stage writes its netlist
-and estimated parasitics, and ``make clock-check-cts`` judges them.
+On wires estimated with the extraction rules, the stage splits each tree cell
+whose edge exceeds 0.17 ns at ss with a copy beside it, and brings the taps into
+line: a tap that comes early by half a ``clkbuf_4`` pad or more (about 0.22 ns a
+pad) gets pads in front of it and of the copies that split its load, and a second
+look adds or takes out one pad where the first count missed. The estimate reads
+long clock edges about a fifth short of the extraction, so the ECO stage
+(``eco/clock_slew.tcl``) gives every clock driver below the bands' distribution
+whose net still leaves a pin over 0.21 ns on the extraction a copy for the farther
+half of its loads, or a buffer halfway where it drives one pin, and routes and
+extracts again, in up to three rounds before the repair of setup and hold.
 
 The sign-off allows 150 ps of slew at the clock pins at the typical corner. The
 clock network's edges are 1.7 times as slow at the slow corner as at the
 typical one, so the SDC limits the slew on every clock path to 0.23 ns, and the
-project's clock tree check holds every pin of both trees (buffers, clock gates,
-the lockup latch, register and macro clock pins) to that limit at all three
-corners in both modes. The same check holds ``clk`` in ``func`` at ss, macro
-clock pins among the sinks, to the release 1.2 targets: insertion delay at most
-4.5 ns at every sink and skew at most 0.35 ns. The run record *Clock tree runs*
-gives what the structure reaches against them.
+project's clock slew check (``make clock-slew-check``) holds every pin of both
+trees (buffers, clock gates, the lockup latch, register and macro clock pins) to
+that limit at all three corners in both modes. A failure of that check always
+fails ``make signoff``. The clock target check (``make clock-target-check``)
+holds ``clk`` in ``func`` at ss, macro clock pins among the sinks, to insertion
+delay at most 4.5 ns at every sink and skew at most 0.35 ns. The run records
+*Clock tree runs* and *Clock gating runs* give what the structure reaches
+against them.
 
 Timing targets
 --------------
@@ -861,11 +867,12 @@ ss. Hold at the outputs only gains.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d197aa3, the last change to rtl/, after the first
-whole sign-off of a routed layout. The outline is fixed with it: a die of
-2,178.56 x 1,653.76 um (3.603 mm2) and a core of 2,167.52 x 1,642.88 um
-(3.561 mm2). A later change to the RTL or the outline is made as an ECO, with
-its own sign-off configuration.
+The RTL was frozen at commit d197aa3, after the first whole sign-off of a routed
+layout. The outline is fixed with it: a die of 2,178.56 x 1,653.76 um
+(3.603 mm2) and a core of 2,167.52 x 1,642.88 um (3.561 mm2). Release 1.3 changes
+the RTL once, at commit 0f3f2f6, by two clock gates and their enables for clock
+power (section *Scan and clock gating*). Ports, registers, latencies and the
+outline stay as they were, so the sign-off configuration stays too.
 
 Cell list
 ---------

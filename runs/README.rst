@@ -13,7 +13,10 @@ flow of the commit they name with the change applied by hand; of these only the 
 and E4 landed, in commits e352d37 and 06584c5, which rows E5, E6 and F7 ran as committed. Rows CT1
 to CT4, C1 and C2 ran scratch copies of the flow of commit a9676b6 on run F7's placement with the
 clock structure of their row applied by hand; what was kept landed in commits 2c602aa and 8c57956,
-which rows F8 and F9 ran as committed.
+which rows F8 and F9 ran as committed. Rows T1 to T9 ran scratch copies of the flow of the commit
+they name on the gated netlist of commit 0f3f2f6, with the change of their row applied by hand;
+what was kept landed in commits 7b49d8e, 6aac4ee, 7b0efc0, 49a1f08 and 569054c, which row F10 ran
+as committed. Their setup and hold figures are the ECO stage's own, on its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +552,103 @@ which rows F8 and F9 ran as committed.
      - -
      - -
      - clock_power.rst
+   * - T1
+     - 0f3f2f6
+     - routing stage, default placement draw, taps with two levels; 652 router violations left after seven rounds
+     - -
+     - -
+     - -
+     - 1,159, 6,190, 4,986 edges
+     - 652
+     - -
+     - clock_gating.rst
+   * - T2
+     - 0f3f2f6
+     - routing stage, T1 with detoured edges and double width on every structure net; 669 violations left
+     - -
+     - -
+     - -
+     - 2,319, 3,922, 4,810 edges
+     - 669
+     - -
+     - clock_gating.rst
+   * - T2a
+     - a852640
+     - routing stage, release 1.2's clock scripts on T2's draw; stopped at 1,375 violations after three rounds
+     - -
+     - -
+     - -
+     - 1,271, 5,364, 5,182 edges
+     - 1,375
+     - -
+     - clock_gating.rst
+   * - T3
+     - 6aac4ee
+     - 6_eco, placement seed 5; clk 3.73 to 4.67 ns, skew 0.94 ns, 36 clock pins over 0.23 ns
+     - +0.576
+     - 0
+     - +0.055
+     - 14, 253, 122 edges
+     - 0
+     - -
+     - clock_gating.rst
+   * - T4
+     - 7b0efc0
+     - 6_eco; clk 4.00 to 4.57 ns, skew 0.57 ns, 26 clock pins over 0.23 ns
+     - +1.097
+     - 0
+     - +0.060
+     - 10, 169, 466 edges
+     - 0
+     - -
+     - clock_gating.rst
+   * - T5
+     - 7b0efc0
+     - 6_eco, channel taps on edges of their own, rows of buffers to the bank pins, one ECO clock round; clk 4.36 to 5.06 ns, skew 0.69 ns, 4 pins over
+     - +1.050
+     - 0
+     - +0.027
+     - 22, 483, 584 edges
+     - 0
+     - -
+     - clock_gating.rst
+   * - T6
+     - a852640
+     - 6_eco, release 1.2's clock scripts on seed 5, one ECO clock round; clk 4.34 to 5.31 ns, skew 0.97 ns, 3 pins over
+     - +0.417
+     - 0
+     - +0.037
+     - 8, 75, 260 edges
+     - 0
+     - -
+     - clock_gating.rst
+   * - T7
+     - 7b0efc0
+     - 6_eco, T5 with channel taps two levels up; clk 4.31 to 5.31 ns, skew 1.00 ns, 9 pins over
+     - +0.262
+     - 0
+     - +0.024
+     - 10, 528, 561 edges
+     - 0
+     - -
+     - clock_gating.rst
+   * - T8
+     - 7b0efc0
+     - 6_eco, cells split from 0.17 ns, one ECO clock round; clk 4.41 to 5.17 ns, skew 0.75 ns, 16 pins over
+     - +0.325
+     - 0
+     - +0.031
+     - 11, 440, 339 edges
+     - 0
+     - -
+     - clock_gating.rst
+   * - T9
+     - 569054c
+     - 6_eco, sixteen columns, three ECO clock rounds; clk 4.17 to 5.05 ns, skew 0.88 ns, no clock pin over 0.23 ns
+     - +0.358
+     - 0
+     - +0.019
+     - 10, 317, 715 edges
+     - 0
+     - -
+     - clock_gating.rst
