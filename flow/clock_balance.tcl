@@ -49,6 +49,8 @@ proc mean {values} {
 }
 
 # Collect the clock cells of true polarity, and the sinks and cells below an item
+# The walk for feed cells stops at every clock gate: a cell behind a gate runs only while that gate
+# is open, and a gate or macro fed from it would lose its clock.
 proc walk_clock {net inverted} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -59,8 +61,6 @@ proc walk_clock {net inverted} {
         lappend ::feed_cells $inst
       }
       walk_clock [[output_iterm $inst] getNet] $output_inverted
-    } elseif {[is_clock_gate $inst]} {
-      walk_clock [[output_iterm $inst] getNet] $inverted
     }
   }
 }
@@ -408,6 +408,22 @@ proc remove_pads {gate} {
 # Feed each gate from the clock cell whose arrival brings its sinks to the target
 # The gate's delay and the tree behind it stay as built, so a gate moves up the tree by as much as its
 # branch is longer than the registers'.
+# Give the sinks of a gate that reaches far macro pins through buffers a lead on the target
+# Those pins lie around their macro from the gate, and their routed wires extract slower than
+# the estimate by more than the registers' do (runs T4 to T9).
+proc gate_lead {gate} {
+  foreach iterm [[[output_iterm $gate] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [clock_cell [$iterm getInst]]} {
+      foreach sink [walk_sinks [[output_iterm $gate] getNet]] {
+        if {[string match *u_macro/clk* $sink]} {
+          return $::clock_macro_lead_ns
+        }
+      }
+    }
+  }
+  return 0.0
+}
+
 proc feed_gates {gates target} {
   foreach gate $gates {
     remove_pads $gate
@@ -429,7 +445,7 @@ proc feed_gates {gates target} {
   foreach gate $gates {
     set input [input_iterm $gate]
     set branch [expr {[sink_mean $gate] - [rise_arrival [pin_name $input]]}]
-    set need [expr {$target - $branch}]
+    set need [expr {$target - [gate_lead $gate] - $branch}]
     lassign [$gate getLocation] gate_x gate_y
     set best ""
     set best_cost 1e9
@@ -472,7 +488,7 @@ proc feed_gates {gates target} {
 # loses one.
 proc correct_gates {gates target} {
   foreach gate $gates {
-    set error [expr {[sink_mean $gate] - $target}]
+    set error [expr {[sink_mean $gate] - $target + [gate_lead $gate]}]
     set input [input_iterm $gate]
     set feed [[$input getNet] getFirstDriverInst]
     if {$error < -$::clock_pad_early_ns} {

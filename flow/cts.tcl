@@ -73,6 +73,17 @@ foreach pass {1 2} {
 }
 detailed_placement
 estimate_parasitics -placement
+# Check that no gate takes its clock from behind another gate
+foreach gate [concat $lane_gates $macro_gates] {
+  set cell [[[input_iterm $gate] getNet] getFirstDriverInst]
+  while {$cell ne "NULL" && [clock_cell $cell]} {
+    set cell [[[input_iterm $cell] getNet] getFirstDriverInst]
+  }
+  if {$cell ne "NULL" && [is_clock_gate $cell]} {
+    error "clock balance: [$gate getName] takes its clock from behind [$cell getName]"
+  }
+}
+
 set clock_cells [concat $taps [lmap inst [$block getInsts] {expr {[regexp {^clk_|_pad$|_branch$} [$inst getName]] ? $inst : [continue]}}]]
 foreach inst $clock_cells {
   $inst setPlacementStatus FIRM

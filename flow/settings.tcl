@@ -131,6 +131,7 @@ set clock_gate_reach_um 200
 set clock_gate_reach_stages 5
 set clock_branch_master sky130_fd_sc_hd__clkbuf_8
 set clock_feed_ns_per_um 0.0005
+set clock_macro_lead_ns 0.30
 
 # A coarse gate's edge: about 0.34 ns for its first buffer and 0.16 ns for each inverter at the slow
 # corner, on the estimate
