@@ -13,9 +13,9 @@ flow of the commit they name with the change applied by hand; of these only the 
 and E4 landed, in commits e352d37 and 06584c5, which rows E5, E6 and F7 ran as committed. Rows CT1
 to CT4, C1 and C2 ran scratch copies of the flow of commit a9676b6 on run F7's placement with the
 clock structure of their row applied by hand; what was kept landed in commits 2c602aa and 8c57956,
-which rows F8 and F9 ran as committed. Rows T1 to T9 ran scratch copies of the flow of the commit
+which rows F8 and F9 ran as committed. Rows T1 to T10 ran scratch copies of the flow of the commit
 they name on the gated netlist of commit 0f3f2f6, with the change of their row applied by hand;
-what was kept landed in commits 7b49d8e, 6aac4ee, 7b0efc0, 49a1f08 and 569054c, which row F10 ran
+what was kept landed in commits 7b49d8e, 6aac4ee, 7b0efc0, 49a1f08, 569054c and 5354c83, which rows F10 to F12 ran
 as committed. Their setup and hold figures are the ECO stage's own, on its extraction.
 
 .. list-table::
@@ -651,4 +651,44 @@ as committed. Their setup and hold figures are the ECO stage's own, on its extra
      - 10, 317, 715 edges
      - 0
      - -
+     - clock_gating.rst
+   * - T10
+     - 569054c
+     - 6_eco, bank gates fed 0.3 ns ahead of the taps, before the feed walk stopped at gates; clk 4.07 to 4.81 ns, skew 0.74 ns, no clock pin over 0.23 ns
+     - +0.688
+     - 0
+     - +0.030
+     - 12, 175, 628 edges
+     - 0
+     - -
+     - clock_gating.rst
+   * - F10
+     - 569054c
+     - clean make signoff, whole sign-off: SIGNOFF FAIL on equiv, gatesim, rtl, power, ir and goals, since ring 0's gate took its clock from behind lane 1's gate
+     - +0.588 (sign-off)
+     - 0
+     - +0.035
+     - 10, 317, 715 edges
+     - 0
+     - 606,347
+     - clock_gating.rst
+   * - F11
+     - 5354c83
+     - clean make signoff, whole sign-off: SIGNOFF FAIL on goals alone, the clock power goal's pending row holding nothing; clk 4.11 to 4.89 ns, skew 0.79 ns, open
+     - +0.265 (sign-off)
+     - 0
+     - +0.038
+     - 20, 158, 141 edges
+     - 0
+     - 604,512
+     - clock_gating.rst
+   * - F12
+     - e7d2ffd
+     - clean make signoff, 6_eco, whole sign-off: SIGNOFF PASS (29 passed); make signoff open on the clock target check alone; clk 4.11 to 4.89 ns, skew 0.79 ns; clock power 15.39 mW
+     - +0.265 (sign-off)
+     - 0
+     - +0.038
+     - 20, 158, 141 edges; 268 in the ECO
+     - 0
+     - 604,512
      - clock_gating.rst

@@ -131,5 +131,33 @@ counted, and its duty above, which leaves the drain out, overstates its saving. 
 Result
 ------
 
-The clock power by level of the release 1.3 run, against the estimate above, is added here from
-that run.
+Run F12 (release 1.3) measured 15.39 mW of clock power against the goal of at most 17 mW, and
+115.32 mW in total against 131.6 mW. By level (``make clock-report``, total of each cell at tt on
+the workload's activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run F9 (mW)
+     - Run F12 (mW)
+   * - leaf drivers
+     - 12.46
+     - 8.52
+   * - level above the leaves
+     - 3.57
+     - 2.56
+   * - upper levels
+     - 3.95
+     - 4.15
+   * - clock gates
+     - 0.03
+     - 0.04
+   * - sign-off's ``clock_power_mw``
+     - 20.12
+     - 15.39
+
+The leaves and the level above them fell by 4.95 mW, close to the 5.10 mW that the estimate gave
+the two groups, and the upper levels rose by 0.20 mW with the coarse gates' own trees and the ECO's
+copies. Sequential power fell from 33.09 to 21.84 mW, since the gated registers no longer switch
+their internal clock load, which the estimate did not count.

@@ -1,16 +1,16 @@
 name,figure,value
 pulse_correlator,bench_block_cycles,2625
 pulse_correlator,bench_shared_samples,0
-pulse_correlator,cell_area_um2,613183
+pulse_correlator,cell_area_um2,604512
 pulse_correlator,core_area_um2,3.56098e+06
 pulse_correlator,die_area_um2,3.60282e+06
-pulse_correlator,excepted_endpoints,12070
+pulse_correlator,excepted_endpoints,12068
 pulse_correlator,exceptions,17
-pulse_correlator,hold_slack_ns,0.036299
+pulse_correlator,hold_slack_ns,0.037787
 pulse_correlator,max_delays_ns,103.021
 pulse_correlator,period_ns,13.0208
-pulse_correlator,power_mw,131.405
-pulse_correlator,setup_slack_ns,0.305363
-pulse_correlator,synth_cells,35380
-pulse_correlator,timed_endpoints,53185
-pulse_correlator,wire_length_um,3.01947e+06
+pulse_correlator,power_mw,115.323
+pulse_correlator,setup_slack_ns,0.264864
+pulse_correlator,synth_cells,35317
+pulse_correlator,timed_endpoints,53188
+pulse_correlator,wire_length_um,3.0056e+06
