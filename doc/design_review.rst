@@ -243,34 +243,38 @@ commit that the row names, or that it comes from the release 1.3 run.
        first until the estimate is under 17 mW with margin.
      - ``make gate-duty`` on commit 05760c0: the measured duty table in the run record *Clock
        power*; sign-off's ``clock_power_mw`` under the goal.
-     - nine groups measured; estimate 15.02 mW with the slot storage and the running peaks gated;
-       clock power result in the release 1.3 run
+     - pass: nine groups measured; estimate 15.02 mW with the slot storage and the running peaks
+       gated; sign-off's clock power 15.39 mW in run F12 (goal 17 mW)
    * - G3
      - high
      - A gate cell reaches the 0.23 ns edge at about 40 fF, so a gate that drives its registers'
        tree directly exceeds the clock-path limit; and a gate takes the place of a stage on its
        path, so a slow gate adds to the insertion delay of all its registers.
      - Every gate is sized for its load, its edge within 0.23 ns at ss: the register gates are
-       ``sdlclkp_4`` and drive one root ``clkbuf_8`` beside them, which drives the levels below; a
-       bank gate drives a root and a buffer halfway to each macro pin.
-     - The clock tree check's slew at every clock pin at every corner and mode (``make
-       clock-check`` on the final stage, ``make clock-check-cts`` at the clock tree stage).
-     - result in the release 1.3 run
+       ``sdlclkp_4`` and drive the branch drivers of their own tree, through an inverter beside them
+       where that tree's count of inverters is odd; a bank gate drives a root and a buffer halfway to
+       each macro pin.
+     - The clock slew check at every clock pin at every corner and mode (``make
+       clock-slew-check`` on the final stage, ``make clock-check-cts`` at the clock tree stage).
+     - pass in run F12: every clock pin within 0.23 ns at every corner and mode, worst 0.211 ns at
+       ss, after the ECO stage's clock rounds; the register gates' ``GATE`` paths keep more than
+       5 ns
    * - G4
      - high
      - In run F9 the tree builder gave each tap four levels of 0.27 to 0.40 ns (1.67 ns from the tap
        to the latest sink), and each binary branch of the distribution halved a stage's reach. Hung
        from a column, a gate of 1,776 or 1,440 registers needs more levels than a tap and sets the
        insertion delay.
-     - A stage budget from the pin to every sink: 40 to 64 taps, at most two levels below a tap,
-       an inverter of its own at the start of every distribution edge, and the two coarse gates fed
-       from the middle on edges of their own.
+     - A stage budget from the pin to every sink: taps of about 130 registers, exactly two levels
+       below a tap, an inverter of its own at the start of every distribution edge, and each coarse
+       gate at the root of a tree of its own, fed from the trunk or distribution cell whose
+       measured arrival suits it.
      - ``make clock-check-cts`` at the clock tree stage, with the taps and levels from the stage's
-       log; ``make clock-check`` on the final stage.
-     - at the clock tree stage on commit 3c3a34b (extraction-rule estimate, ss): 57 taps with
-       exactly two levels below each; coarse gates on edges of 970 um and 798 um with 3 repeaters;
-       insertion 3.37 to 3.90 ns, skew 0.53 ns, against 4.10 to 5.07 ns and 0.98 ns with release
-       1.2's scripts on the same placement. Final stage figures: result in the release 1.3 run
+       log; ``make clock-target-check`` on the final stage.
+     - open: at the clock tree stage 3.64 to 4.27 ns on the estimate, but 4.106 to 4.894 ns and
+       0.788 ns of skew on run F12's extraction, against 4.5 and 0.35 ns (release 1.2: 5.067 and
+       0.540 ns); 59 band and channel taps and 18 gate taps, two levels below each
+       (``signoff/pending``, run record *Clock gating runs*)
    * - G5
      - medium
      - A gating check that cannot fail, such as one whose monitor reads an empty register list or
@@ -281,8 +285,8 @@ commit that the row names, or that it comes from the release 1.3 run.
      - ``make gating-check`` and ``make test-gating-check`` in ``make test``; ``make
        gating-check`` in ``make signoff``.
      - pass on commit 0f3f2f6's RTL: 539 violations on each lane gate in the simulation and a
-       counterexample three steps from reset in the proof; in ``make signoff``, result in the
-       release 1.3 run
+       counterexample three steps from reset in the proof; the gating check passed in run F12's
+       ``make signoff``
 
 One-lane runs
 -------------

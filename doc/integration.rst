@@ -7,11 +7,11 @@ at the SoC top from its Liberty views, or flat from its netlist and
 parasitics. ``make views`` writes every view into build/views/ from the layout
 stage that ``make signoff`` judges, which is the ECO stage (``6_eco``). No view needs the sign-off command or the block's build folder.
 
-Release 1.2 comes from run F9 (``make signoff`` on commit bb4d5a3), whose
-sign-off gave SIGNOFF OPEN: every check passed in both modes at every corner,
-and the clock power goal of 17 mW stays open at 20.12 mW, with the clock
-insertion and skew targets (the release note). The figures below come from that
-run.
+Release 1.3 comes from run F12 (``make signoff`` on commit e7d2ffd). Every check
+of the sign-off command passed in both modes at every corner, the clock power
+goal of 17 mW is met at 15.39 mW, and the ``clk`` insertion and skew targets of
+the project's clock target check stay open (the release note). The figures
+below come from that run.
 
 Views
 -----
@@ -121,10 +121,10 @@ are connected to the same nets inside the block.
 Join every strap at both its west and its east end with the top's met5, for
 example with the top's own straps on the block's tracks, continued over the
 block or stopped at its edges. The block's drop was judged fed at exactly
-those points. Run F9 read 0.32% (5.7 mV) on the worst rail, at 131.4 mW for
+those points. Run F12 read 0.24% (4.4 mV) on the worst rail, at 115.3 mW for
 the whole block, of which the macros draw 74.6 mW. The drop limit is 3% for each
 rail, and the block's and the top's drops add, so the top's grid up to the
-strap ends may drop at most 2.68%. The power and the drop rest on the SRAMs'
+strap ends may drop at most 2.76%. The power and the drop rest on the SRAMs'
 typical-only views and on 8 mW for each 512x32 macro and 6 mW for each 256x32
 macro, so both are estimates.
 
@@ -134,11 +134,13 @@ Clocks
 Drive ``clk`` at 76.8 MHz and ``pclk`` at 25 MHz from unrelated sources in
 use, and both at 20 MHz from one source in scan shift. The block builds its own
 trees. ``clk`` runs from its pin on the west edge through a trunk to the middle
-of the core, then through a distribution to 42 taps, below which the trees are
-three to five levels deep (the specification's *Clock tree* section). The table
-gives the insertion delay from each clock pin to the block's registers and macro
-clock pins, and the skew between them, as ``make clock-check`` measured them on
-the ``6_eco`` stage of run F9 (commit bb4d5a3).
+of the core, then through a distribution to 59 taps, with two levels below each
+tap, and through the clock gates of the ping slots, the running peaks and the two
+product lanes to 18 taps of their own (the specification's *Clock tree*
+section). The table gives the insertion delay from each clock pin to the block's
+registers and macro clock pins, and the skew between them, as ``make
+clock-slew-check`` measured them on the ``6_eco`` stage of run F12 (commit
+e7d2ffd).
 
 .. list-table::
    :header-rows: 1
@@ -149,36 +151,41 @@ the ``6_eco`` stage of run F9 (commit bb4d5a3).
      - ``pclk`` insertion, min / mean / max
      - ``pclk`` skew
    * - ss_100C_1v60
-     - 4.527 / 4.890 / 5.067 ns
-     - 0.540 ns
-     - 1.569 / 1.627 / 1.642 ns
-     - 0.073 ns
+     - 4.106 / 4.428 / 4.894 ns
+     - 0.788 ns
+     - 1.431 / 1.502 / 1.523 ns
+     - 0.092 ns
    * - tt_025C_1v80
-     - 2.445 / 2.663 / 2.764 ns
-     - 0.319 ns
-     - 0.850 / 0.885 / 0.897 ns
-     - 0.047 ns
+     - 2.234 / 2.422 / 2.671 ns
+     - 0.436 ns
+     - 0.778 / 0.818 / 0.829 ns
+     - 0.052 ns
    * - ff_n40C_1v95
-     - 1.598 / 1.753 / 1.811 ns
-     - 0.214 ns
-     - 0.559 / 0.587 / 0.593 ns
-     - 0.034 ns
+     - 1.477 / 1.607 / 1.761 ns
+     - 0.284 ns
+     - 0.514 / 0.542 / 0.549 ns
+     - 0.035 ns
 
-The ``clk`` tree is 2 ns shorter at ss than that of release 1.1 (6.865 ns mean),
-and it tracks across corners from 1.75 to 4.89 ns instead of 2.42 to 6.87 ns.
-Every port budget counts from the mean clock arrival at the block's registers,
-and the port registers lie within 0.166 ns of that mean (run F9). You must
-therefore clock the block's clock pins early by the mean insertion delay, so
-that the block's registers are clocked together with the top's own. The
-Liberty views give the insertion delay as the clock tree path of ``clk`` and
-``pclk``, which a clock tree builder can balance against (in OpenROAD,
-``clock_tree_synthesis -insertion_delay``). Release 1.2 misses its own targets
-of 4.5 ns insertion and 0.35 ns skew at ss, as the release note says.
-The table and the views come from the flow's own extraction. Sign-off, on its
-own extraction, read the mean ``clk`` arrival at the port registers as 4.53 ns
-at ss (run F9), 0.36 ns below the table's mean, which also counts the clock port's
-driving cell and the macro clock pins. Cover that difference in the top's clock
+The mean ``clk`` insertion at ss is 0.46 ns shorter than in release 1.2
+(4.890 ns), but the spread is wider: the bank row's channel registers come
+latest and banks 2 and 3's macro pins earliest. Every port budget counts from the
+mean clock arrival at the block's registers, and the port registers lie within
+0.298 ns of that mean (run F12). You must therefore clock the block's clock pins
+early by the mean insertion delay, so that the block's registers are clocked
+together with the top's own. The Liberty views give the insertion delay as the
+clock tree path of ``clk`` and ``pclk``, which a clock tree builder can balance
+against (in OpenROAD, ``clock_tree_synthesis -insertion_delay``). Release 1.3
+misses its own targets of 4.5 ns insertion and 0.35 ns skew at ss, as the release
+note says. The table and the views come from the flow's own extraction.
+Sign-off, on its own extraction, read the mean ``clk`` arrival at the port
+registers as 4.14 ns at ss (run F12), 0.29 ns below the table's mean, which also
+counts the macro clock pins. Cover that difference in the top's clock
 uncertainty.
+
+The block gates the clocks of its idle registers itself, so its clock power
+follows its activity: on the workload it takes 15.4 mW of clock power out of
+115.3 mW in all. With no block in flight the ping slots, the running peaks and
+the product lanes stop, and the rest of the tree runs on.
 
 Resets
 ------
@@ -238,7 +245,7 @@ before the next edge.
 The chains hold all 9,468 registers, 134 of them on ``pclk``. The lockup latch
 is open while ``pclk`` is low, so it holds the last ``pclk`` flop's bit for
 half a period and the shift crosses into ``clk`` without a hold race. ``make scan-check`` shifted patterns through every
-chain of run F9's ``6_eco`` stage without a mismatch.
+chain of run F12's ``6_eco`` stage without a mismatch.
 
 The chains leave untested:
 

@@ -1,57 +1,63 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 hands the pulse correlator to chip integration from the layout of run F9: ``make
-signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit bb4d5a3 with an empty build
+Release 1.3 hands the pulse correlator to chip integration from the layout of run F12: ``make
+signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit e7d2ffd with an empty build
 folder, judged on the ECO stage ``6_eco``. It is **not signed off**: the sign-off command gave
-SIGNOFF OPEN with 28 checks passed and the clock power goal open, and its release bars
-(``signoff run signoff/pulse_correlator.toml --release``) on the same build gave SIGNOFF FAIL with 29 checks passed, ``record``
-among them, and the clock power goal failed, since the release bars allow nothing open.
-Every project check passed but the clock tree check's new targets, which are open with the clock
-power goal in ``signoff/pending``.
+SIGNOFF PASS with 29 checks passed, and its release bars (``signoff run signoff/pulse_correlator.toml --release``) on the same build gave
+SIGNOFF PASS with 30 checks passed, ``record`` among them, but the project's clock target check
+fails on its ``clk`` insertion and skew targets, which stand open in ``signoff/pending``. Every other
+project check passed, the clock slew check at every pin, corner and mode among them. Release 1.1
+(run F7) stays the last release signed off.
 
-What 1.2 changes
+What 1.3 changes
 ----------------
 
-The RTL, the constraints, the outline, the pins, the macro placement and the placement are those
-of release 1.1. The clock tree stage now builds the upper levels of ``clk`` by script: a trunk of
-``clkinv_8`` stages from the pin to the middle of the core, a distribution to 32 taps allotted by
-sink count and ten taps for the sinks in the channels, the bank, ring and replica gates beside
-their macro pins and fed where their pins meet the registers, and the two product-lane gates sized
-``sdlclkp_4`` at their domain's middle. The tree builder builds below the taps, and the stage pads
-the early taps. The ECO stage gives each load of a buffered tie net a tie cell of its own and runs
-up to five rounds of repair on extracted wires. The clock tree check judges two new targets, and
-sign-off judges the clock power and total power as goals.
+The RTL gains two clock gates with their enables, chosen from a measurement of every candidate
+register group on the workload for clock power (run record *Clock power*): the ping slot storage
+(1,776 registers, enable ``accept``) and the running peaks (1,440 registers, enable ``running``).
+Ports, registers, latencies, the outline, the pins, the macro placement and the constraints are
+those of release 1.2. A gating check, in ``make test`` and ``make signoff``, holds every gate's
+enable to every load of its registers in simulation and by proof.
+
+Global placement starts from seed 5, since the gated netlist's default draw left the channel
+between banks 0 and 1 unroutable (run record *Clock gating runs*). The clock tree stage builds the
+whole ``clk`` tree by script: the trunk, a distribution to sixteen columns a band with a branch
+driver at every node and a repeater into every column, taps of about 130 registers with exactly two
+levels below each, and a tree of its own below each coarse gate, fed by measured arrival. The ECO
+stage copies or buffers the clock drivers still over 0.21 ns on the extraction, in up to three
+routed rounds. The clock tree check is split into a slew check, which ``make signoff`` never counts
+as open, and a target check.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure at ss
-     - Release 1.1 (run F7)
      - Release 1.2 (run F9)
+     - Release 1.3 (run F12)
      - Target
    * - ``clk`` insertion, min / mean / max
-     - 6.654 / 6.865 / 7.117 ns
      - 4.527 / 4.890 / 5.067 ns
+     - 4.106 / 4.428 / 4.894 ns
      - at most 4.5 ns (open)
    * - ``clk`` skew, macro pins included
-     - 0.463 ns
      - 0.540 ns
+     - 0.788 ns
      - at most 0.35 ns (open)
    * - clock power, total power
-     - 20.26 mW, 131.59 mW
      - 20.12 mW, 131.41 mW
-     - at most 17 mW (open), at most 131.6 mW
+     - 15.39 mW, 115.32 mW
+     - at most 17 mW, at most 131.6 mW
    * - worst setup, ``func``
-     - +0.164 ns
      - +0.305 ns
+     - +0.265 ns
      - closed
    * - worst hold (ff)
-     - +0.042 ns
      - +0.036 ns
+     - +0.038 ns
      - closed
 
-What 1.2 holds
+What 1.3 holds
 --------------
 
 ``make views`` writes the hand-off from ``6_eco`` into build/views/, as the integration notes list
@@ -77,21 +83,26 @@ What is open
      - Figure
      - Cause
    * - ``clk`` insertion and skew at ss
-     - 5.067 ns at most and 0.540 ns, against 4.5 and 0.35 ns
-     - on the path to the latest sink the trunk and distribution take 3.40 ns and the tap with
-       its tree 1.67 ns, and bank 0's macro pins come 0.19 ns before the earliest register;
-       runs C1, C2, F8 and F9 missed both (run record *Clock tree runs*)
-   * - Clock power
-     - 20.12 mW against 17 mW
-     - the leaves and the sink clock pins that they switch take 12.5 mW in every run; the
-       0.12 ns aim that keeps the longer tree nets under 0.23 ns costs what the new upper levels
-       save (run record *Clock tree runs*)
+     - 4.894 ns at most and 0.788 ns, against 4.5 and 0.35 ns
+     - the structure reads 3.6 to 4.3 ns at the clock tree stage, but the extraction adds 0.3 to
+       0.5 ns, most on the longest nets, and the ECO's repairs of the long channel-tap and bank-pin
+       nets delay some sinks; runs T4 to T10, F11 and F12 missed both (run record *Clock gating
+       runs*)
    * - Global routing overflow
-     - 24 gcell edges short at the first global route of the routing stage, 1,835 after its
-       repairs
-     - crossing wires through the bank-row channels and the engine's local demand in the read
-       band, raised by the repair's incremental sessions; the detailed router clears it (0
+     - 20 gcell edges short at the first global route of the routing stage, 141 after its
+       repairs and 268 in the ECO
+     - crossing wires through the bank-row channels; the detailed router clears it (0
        violations), and sign-off does not judge it (run record *Congestion runs*)
+
+Release 1.2
+-----------
+
+Release 1.2 came from run F9 (``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of
+commit bb4d5a3) and was **not signed off**: the sign-off command gave SIGNOFF OPEN with the clock
+power goal open at 20.12 mW, and its release bars gave SIGNOFF FAIL on that goal. It rebuilt the
+upper levels of the ``clk`` tree by script, with the tree builder below 42 taps, and reached 4.527
+to 5.067 ns at ss with 0.540 ns of skew, against release 1.1's 6.654 to 7.117 ns. Its worst setup
+path kept +0.305 ns.
 
 Release 1.1
 -----------
