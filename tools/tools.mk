@@ -22,7 +22,7 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC     := constraints/$(TOP)_func.sdc
 
-.PHONY: synth eqcheck-synth
+.PHONY: synth equivalence-synth
 
 # Synthesize, then reject the netlist if it holds a banned master
 synth: $(SYNTH_NETLIST)
@@ -56,16 +56,16 @@ EQCHECK_SYNTH_DIR  := $(BUILD)/eqcheck_synth
 EQCHECK_PLACED_DIR := $(BUILD)/eqcheck_placed
 PLACED_DEF         ?= $(BUILD)/layout/2_place.def
 
-.PHONY: eqcheck-placed
+.PHONY: equivalence-placed
 
 # Prove the synthesized netlist
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_inputs,$(EQCHECK_SYNTH_DIR),)
 	cp $(SYNTH_NETLIST) $(EQCHECK_SYNTH_DIR)/in/netlist.v
 	$(call eqcheck_run,$(EQCHECK_SYNTH_DIR),tools/eqcheck_synth.yaml)
 
 # Prove the placed netlist with its scan chains, scan outputs taken off both sides
-eqcheck-placed: $(PLACED_DEF) $(SYNTH_NETLIST)
+equivalence-placed: $(PLACED_DEF) $(SYNTH_NETLIST)
 	$(call eqcheck_inputs,$(EQCHECK_PLACED_DIR),--remove-port scan_out)
 	LIB_TECH_LEF=$(LIB_TECH_LEF) LIB_CELL_LEF=$(LIB_CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" PLACED_DEF=$(PLACED_DEF) \
 	PLACED_VERILOG=$(EQCHECK_PLACED_DIR)/in/placed.v \
