@@ -386,7 +386,7 @@ Register map
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [2:0] one enable for each ``IRQ_STATUS`` bit
+     - [3:0] one enable for each ``IRQ_STATUS`` bit (bit 3 from release 1.4 on)
    * - 0x018
      - ``BLOCK_CYCLES``
      - RO
@@ -454,10 +454,28 @@ All other word addresses below 0x1000 are holes. Unused bits read as zero.
    * - [2]
      - ``TX_DISCARD``
      - the scheduler discards a ping event of a disabled code
+   * - [3]
+     - ``WINDOW_PEAK``
+     - a window peak record (bit 63 of the beat, ``kind`` = 1) is transferred
+       on the result stream, that is at a ``clk`` edge with ``res_tvalid`` and
+       ``res_tready`` both high; once for each such record, never for a lag
+       record. From release 1.4 on; in earlier releases the bit reads as zero
+
+Bits [31:4] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read as zero, and writes to
+them have no effect.
+
+Bits [2:0] are set at the ``clk`` edge after their event. ``WINDOW_PEAK`` is
+set at the second ``clk`` edge after the edge that transfers the peak record:
+the result egress first registers the transfer into a one-cycle pulse beside
+its output register, and the register file takes that pulse at the next
+edge. A peak record held on the port under backpressure sets the bit once, at
+the second edge after the edge that finally takes it, and never before.
 
 ``irq`` is high while any ``IRQ_STATUS`` bit is set together with its enable
 bit. It follows a change of either register after one ``clk`` cycle and two
-``pclk`` edges.
+``pclk`` edges, so for ``WINDOW_PEAK`` with ``IRQ_ENABLE[3]`` set, ``irq``
+rises three ``clk`` edges and two ``pclk`` edges after the transfer at the
+earliest.
 
 No register has a side effect on read. Two have one on write:
 
@@ -629,6 +647,14 @@ Registers with side effects
      - In one ``clk`` cycle the event wins, and the bit stays set. An event
        before the write's setup phase is cleared, one after its ``pready`` is
        kept, and one during the access can be either.
+   * - ``IRQ_STATUS.WINDOW_PEAK`` clear and a peak record on the result
+       stream
+     - The event is the registered transfer, one ``clk`` cycle after the edge
+       that takes the record. A clear performed in that cycle meets the event
+       and the event wins, so the bit stays set. A clear performed in the
+       cycle of the transfer itself is also overridden, since the bit is set
+       one edge later. A clear performed two or more cycles after the transfer
+       clears the bit.
    * - Write of ``BLOCK_CYCLES_MAX`` and a block ending
      - In one ``clk`` cycle the register takes the ending block's figure. A
        block that ends during the access leaves either its figure or zero.
@@ -647,7 +673,10 @@ Resets
      - Outcome
    * - ``rst_n`` alone in the middle of traffic
      - The ``clk`` domain is cleared as *What each reset does* in the
-       specification lists. Samples and ping events accepted but not yet
+       specification lists, ``IRQ_STATUS`` and ``IRQ_ENABLE`` with all their
+       bits, ``WINDOW_PEAK`` and its enable among them, and the registered
+       peak transfer, so a record taken in the last cycle before the reset
+       sets no bit. Samples and ping events accepted but not yet
        used are lost, the running and waiting blocks give no further record,
        and the records in the queue and on the port are lost. After the
        release you must load the replicas, configure and enable the codes
@@ -659,7 +688,10 @@ Resets
        replica undefined. It never takes effect after the reset.
    * - ``presetn`` alone in the middle of traffic
      - Only the ``pclk`` side of the bridge is cleared. Configuration,
-       replicas, interrupts, links and blocks go on untouched.
+       replicas, interrupts, links and blocks go on untouched:
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep every bit, ``WINDOW_PEAK`` and
+       its enable among them, and peak records transferred meanwhile still
+       set ``WINDOW_PEAK``.
    * - ``presetn`` alone during an APB access
      - The master sees no ``pready``. The access takes effect once or not at
        all, including a replica access that waits behind the lanes, and never

@@ -44,7 +44,10 @@ What each reset does
 
 ``rst_n`` alone clears every register of the ``clk`` domain: configuration,
 sample counters and the time base, the sample and ping buffers, pending
-blocks, ping slots, depth predictions, running peaks and the result queue.
+blocks, ping slots, depth predictions, running peaks and the result queue,
+and the interrupt status and enables (from release 1.4 on, also
+``IRQ_STATUS.WINDOW_PEAK``, its enable and the result egress's registered
+peak transfer).
 Every code comes up disabled, and every channel's depth prediction reads 0.
 The replica memory is left undefined, because an access cut by the reset can
 write a wrong word, so you must load a code's replica again before you enable
@@ -59,7 +62,8 @@ sequencer before it enables any code. Ping events that arrive before that are
 discarded, because every code is disabled.
 
 ``presetn`` alone clears the pclk side of the bridge only. Configuration,
-replicas and the data path are not touched. An access that was waiting on the
+replicas, the interrupt status and enables (``WINDOW_PEAK`` and its enable
+among them) and the data path are not touched. An access that was waiting on the
 ``clk`` side is abandoned there as soon as its request is seen low, and takes
 no effect if it had not yet been performed.
 
@@ -536,7 +540,11 @@ and pass signals above; ``lag_ready``; to egress ``record_valid``,
 ``record[63:0]``, ``record_block_end``; from egress ``space[4:0]``;
 ``slot_valid[7:0]`` and ``tx_discard`` to the register file.
 
-``result_egress``: the record input above, ``space``, and the result port.
+``result_egress``: the record input above, ``space``, and the result port;
+from release 1.4 on also ``peak_sent`` to the register file, the transfer of a
+window peak record (``res_tvalid``, ``res_tready`` and ``res_tdata[63]`` at one
+edge) registered into a one-cycle pulse beside the output register, so that
+``res_tready`` still reaches only registers next to the east-edge pins.
 
 ``apb_bridge``: the APB port with ``pclk`` and its synchronized reset;
 ``request``, ``write``, ``address[12:0]``, ``write_data[31:0]`` to the clk
@@ -544,7 +552,11 @@ side; ``acknowledge``, ``read_data[31:0]``, ``error`` from it; ``core_ready``
 and ``interrupt`` from the ``clk`` domain, synchronized here.
 
 ``register_file``: the clk side of the handshake; the registers; the replica
-request to the sequencer; ``core_ready``; ``interrupt``.
+request to the sequencer; ``core_ready``; ``interrupt``. Its interrupt events
+are ``block_done``, ``sample_stall``, ``tx_discard`` and, from release 1.4 on,
+``peak_sent`` as bit 3 (``WINDOW_PEAK``), each set in ``IRQ_STATUS`` at the
+edge after the event, where a new event wins over a clear in the same cycle
+(*Correlator interface*, section *Register map* under *APB3 slave*).
 
 Floorplan
 ---------
