@@ -195,7 +195,9 @@ commit that the row names, or that it comes from the release 1.3 run.
        longer nets).
      - Sign-off's ``clock_power_mw`` under a goal, and the clock power by level from ``make
        clock-report`` in the run record *Clock tree runs*.
-     - open: 20.12 mW in run F9; the leaves take 12.46 mW, as they did in 1.1, so 17 mW was missed in four runs (``signoff/pending``). Larger leaf clusters (915 leaves against 1,435) did not lower clock power in release 1.2; release 1.3 gates idle registers instead (G1 to G5)
+     - pass in run F12: 15.39 mW against the 17 mW goal, after release 1.3 gated the slot storage
+       and the running peaks (G1 to G5). Release 1.2 had missed it at 20.12 mW in run F9, where the
+       leaves took 12.46 mW as in 1.1 and larger leaf clusters did not lower it
    * - K3
      - high
      - Ten of the twelve clock gates drive only SRAM clock pins. Fed from a tap, a ring gate's macro
@@ -271,10 +273,12 @@ commit that the row names, or that it comes from the release 1.3 run.
        measured arrival suits it.
      - ``make clock-check-cts`` at the clock tree stage, with the taps and levels from the stage's
        log; ``make clock-target-check`` on the final stage.
-     - open: at the clock tree stage 3.64 to 4.27 ns on the estimate, but 4.106 to 4.894 ns and
-       0.788 ns of skew on run F12's extraction, against 4.5 and 0.35 ns (release 1.2: 5.067 and
-       0.540 ns); 59 band and channel taps and 18 gate taps, two levels below each
-       (``signoff/pending``, run record *Clock gating runs*)
+     - open after three structures. In run F12 the budget held at the clock tree stage (3.64 to
+       4.27 ns on the estimate) but not after extraction, which added 0.3 to 0.5 ns on the longest
+       nets, and the slew repairs then delayed a channel tap and the bank pins: insertion 4.106 to
+       4.894 ns and skew 0.788 ns against 4.5 and 0.35 ns, with clock power at 15.39 mW (goal met).
+       59 band and channel taps and 18 gate taps, two levels below each (``signoff/pending``, run
+       record *Clock gating runs*)
    * - G5
      - medium
      - A gating check that cannot fail, such as one whose monitor reads an empty register list or
