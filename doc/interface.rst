@@ -465,17 +465,16 @@ Bits [31:4] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read as zero, and writes to
 them have no effect.
 
 Bits [2:0] are set at the ``clk`` edge after their event. ``WINDOW_PEAK`` is
-set at the second ``clk`` edge after the edge that transfers the peak record:
-the result egress first registers the transfer into a one-cycle pulse beside
-its output register, and the register file takes that pulse at the next
-edge. A peak record held on the port under backpressure sets the bit once, at
-the second edge after the edge that finally takes it, and never before.
+set at the second ``clk`` edge counted from the edge that transfers the peak
+record: that edge registers the transfer into a one-cycle pulse beside the
+result egress's output register, and the register file sets the bit at the
+next edge. A peak record held on the port under backpressure sets the bit once,
+at the edge after the edge that finally takes it, and never before.
 
 ``irq`` is high while any ``IRQ_STATUS`` bit is set together with its enable
 bit. It follows a change of either register after one ``clk`` cycle and two
 ``pclk`` edges, so for ``WINDOW_PEAK`` with ``IRQ_ENABLE[3]`` set, ``irq``
-rises three ``clk`` edges and two ``pclk`` edges after the transfer at the
-earliest.
+rises one ``clk`` cycle and two ``pclk`` edges after the bit is set.
 
 No register has a side effect on read. Two have one on write:
 
