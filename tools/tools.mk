@@ -15,7 +15,8 @@ check-tools:
 # Restricted library paths (LIB_SLOW, LIB_TYPICAL, LIB_FAST, LIB_CELL_LEF, LIB_TECH_LEF, LIB_BANNED, SRAM_LIBS, SRAM_LEFS)
 include scripts/library.mk
 
-RTL_FILES     := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+DESIGN_FILE   := design.json
+RTL_FILES     := $(if $(wildcard $(DESIGN_FILE)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'))
 LANES         ?=
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -28,7 +29,7 @@ SYNTH_SDC     := constraints/$(TOP)_func.sdc
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(LIB_DIR)/.library $(LIB_DIR)/.sram
-	@test -n "$(RTL_FILES)" || { echo "synth: design.json names no RTL file"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_FILE) names no RTL file"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) LIB_DIR=$(LIB_DIR) LIB_SLOW=$(LIB_SLOW) LIB_CELL_LEF=$(LIB_CELL_LEF) \
 	LIB_TECH_LEF=$(LIB_TECH_LEF) LIB_BANNED=$(LIB_BANNED) SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
