@@ -19,6 +19,16 @@ max = 17
 figure = "power_mw"
 max = 131.6
 
+# Runs of the window peak interrupt
+# The design description takes twelve runs at most, all of them the locked cases, so the two new runs of
+# the patched testbench stand here. They count for the bench and coverage, but not at the release bars,
+# where the four-state bench of the patched copy (make eco-bench-four-state) runs them.
+[[extra_bench]]
+top = "pulse_correlator_tb"
+files = ["build/eco/src/tb/stream_monitor.sv", "build/eco/src/tb/pulse_correlator_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=peak_irq", "+test=peak_irq_resets"]
+
 # Frozen against release 1.3's routed database
 # The three new flops join free-running clock leaves, and the fill cells under the patch are taken out and
 # the rows filled again. Fill is not counted by the frozen check, so its removal and refill are bounded by

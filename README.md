@@ -89,6 +89,15 @@ make clock-check-cts     # both on the clock tree stage's estimate
 make gating-check        # every clock gate's enable against the loads of its registers
 make clock-report  # levels, cells, leaves, sinks by band and tap, and clock power by level of the clk tree
 make bench         # the testbench, coverage and mutants through the sign-off command
+make eco-sources   # copies of rtl/ and tb/ in build/eco/src with release 1.4's patches from eco/patch applied
+make eco-synth     # synthesis of the patched RTL into build/eco/synth, with the cell-list check
+make eco-check-cells     # cell-list check of the patched netlist, and of every DEF named in ECO_DEFS
+make eco-equivalence-synth  # equivalence of the patched netlist with the patched RTL
+make eco-bench     # the patched testbench, coverage and mutants through the sign-off command
+make eco-bench-four-state  # every run of eco/design.json in the four-state simulator
+make eco-reset-x-check   # no control output of the patched RTL, irq among them, unknown after reset
+make eco-gating-check    # the gating check on the patched RTL and testbench, cross-checked against the patched netlist
+make eco-test      # every release 1.4 check above, which make test also runs
 ```
 
 `make test` is the test command that `.ci/run` calls; it takes about seven
