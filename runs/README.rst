@@ -16,7 +16,10 @@ clock structure of their row applied by hand; what was kept landed in commits 2c
 which rows F8 and F9 ran as committed. Rows T1 to T10 ran scratch copies of the flow of the commit
 they name on the gated netlist of commit 0f3f2f6, with the change of their row applied by hand;
 what was kept landed in commits 7b49d8e, 6aac4ee, 7b0efc0, 49a1f08, 569054c and 5354c83, which rows F10 to F12 ran
-as committed. Their setup and hold figures are the ECO stage's own, on its extraction.
+as committed. Their setup and hold figures are the ECO stage's own, on its extraction. Rows W1 to W5 ran scratch copies of
+the window peak ECO stage on run F12's database with the change of their row applied by hand; what was
+kept landed in commit 0b9a74a, which rows E1 and F13 ran as committed. The W and E rows give the ECO
+stage's own figures on its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -692,3 +695,73 @@ as committed. Their setup and hold figures are the ECO stage's own, on its extra
      - 0
      - 604,512
      - clock_gating.rst
+   * - W1
+     - 72c57b0 + stage
+     - window peak ECO, scratch: DPL-0036, no free piece of a row for ``irq_enable[3]``
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_window_peak.rst
+   * - W2
+     - 72c57b0 + stage
+     - window peak ECO, scratch: the whole-design repair resized a frozen cell and took the wires off 155 nets
+     - +0.264 (before routing)
+     - 0
+     - +0.028
+     -
+     -
+     -
+     - eco_window_peak.rst
+   * - W3
+     - 72c57b0 + stage
+     - window peak ECO, scratch, routed: 179 nets rerouted; the sign-off netlist reader stopped on a cell and net of one name
+     - +0.112
+     - 0
+     - +0.020
+     -
+     - 0
+     -
+     - eco_window_peak.rst
+   * - W4
+     - 72c57b0 + stage
+     - window peak ECO, scratch, routed: 108 nets rerouted; sign-off parasitics and power failed on unescaped new names
+     - +0.111
+     - 0
+     - +0.020
+     -
+     - 0
+     - 604,688
+     - eco_window_peak.rst
+   * - W5
+     - 72c57b0 + stage
+     - window peak ECO, scratch, routed: sign-off logic, timing, layout and decks groups pass (23 checks)
+     - +0.263 (sign-off)
+     - 0
+     - +0.038
+     -
+     - 0
+     - 604,688
+     - eco_window_peak.rst
+   * - E1
+     - 0b9a74a
+     - ``make eco-layout`` on the rebuilt release 1.3: 15 logic cells added, 38 nets changed
+     - +0.111
+     - 0
+     - +0.020
+     -
+     - 0
+     - 604,688
+     - eco_window_peak.rst
+   * - F13
+     - 61e1d7d
+     - clean make signoff: release 1.3 rebuilt as F12 (SIGNOFF PASS, 29 passed) and the window peak ECO ``eco1`` (SIGNOFF PASS, 30 passed); make signoff open on the clock target check of both; clk 4.11 to 4.89 ns, skew 0.79 ns, +0 ps in the ECO
+     - +0.263 (sign-off, ECO)
+     - 0
+     - +0.038
+     - as F12; ECO: 11 edges over with free tracks after the incremental route
+     - 0
+     - 604,689
+     - eco_window_peak.rst
