@@ -6,13 +6,15 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. The plan was then
 fixed. A second set of cases, found by reading the plan and the requirements,
 followed (S1 to S5), the clock structure of release 1.2 had a review of its own
-(K1 to K4), and the clock gating and distribution of release 1.3 another (G1
-to G5). Every row stays open until its test or run exists and passes. The
+(K1 to K4), the clock gating and distribution of release 1.3 another (G1
+to G5), and the window peak ECO of release 1.4 a last one (E1 to E3). Every row stays open until its test or run exists and passes. The
 fifth column names it, and the last gives its result. For R1 to K4 that is the
 result at release 1.2: run F9 (``make signoff`` on commit bb4d5a3), whose
 testbench runs, one-lane runs, LVS and routing all passed, and whose floorplan
 and placement passed the floorplan check. For G1 to G5 it is the result on the
-commit that the row names, or that it comes from the release 1.3 run.
+commit that the row names, or that it comes from the release 1.3 run. For E1
+to E3 it is the result of run F13 (``make signoff`` on commit 61e1d7d), which
+rebuilt release 1.3 and ran the ECO on it.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +293,49 @@ commit that the row names, or that it comes from the release 1.3 run.
      - pass on commit 0f3f2f6's RTL: 539 violations on each lane gate in the simulation and a
        counterexample three steps from reset in the proof; the gating check passed in run F12's
        ``make signoff``
+   * - E1
+     - high
+     - A stage that routes once and then repairs slew and hold, repairs antennas and refills leaves
+       the repair buffers on ``peak_sent`` (1.5 to 2 mm, 300 to 400 fF from a drive-1 flop whose
+       limit is 0.115 pF at ss) without wires, the old wire still reaching the far sink, and the
+       diodes and new cells unconnected to the supplies. LVS, routing, capacitance and slew fail.
+     - Repeaters planned on the long net and placed with the patch. The stage takes fill out,
+       places with the frozen cells locked, repairs on the sign-off's parasitics, runs detailed
+       placement, destroys the wires of changed nets, routes incrementally, repeats antenna repair
+       and detailed routing until clean, then fills and connects supplies. Leftover hold endpoints
+       get ordinary buffers.
+     - The ECO's sign-off run (routing, LVS, DRC, antenna, electrical) and the stage's log of each
+       step (run record *Window peak ECO*).
+     - pass in run F13: four ``buf_4`` repeaters planned on ``peak_sent`` (1,425 um) and placed with
+       the patch, one hold buffer on its D input; the sign-off's routing, LVS, DRC, antenna and
+       electrical checks pass on the ECO database; no router violation or antenna fault after the
+       first detailed routing round
+   * - E2
+     - medium
+     - Each new flop adds 4 to 10 fF to a shared leaf, 8 to 20 ps on a ``clkbuf_8`` and 13 to 35 ps
+       on a ``clkbuf_4`` at ss. On the leaf of the latest sink that worsens insertion and skew by more
+       than the 10 ps allowed.
+     - The leaf is chosen by arrival and distance: latest arrival plus computed shift at or below
+       release 1.3's latest sink, slew within the 0.21 ns aim. The shift is recorded for each leaf and
+       hold is rechecked at its registers.
+     - ``make clock-drift-check`` and the clock slew and target checks on the ECO database against
+       release 1.3's; the shifts in the run record *Window peak ECO*.
+     - pass in run F13: leaves shifted by 11.8 to 18.0 ps measured (9.2 to 17.6 ps computed), none
+       carrying the latest sink; ``clk`` insertion 4.894 ns and skew 0.788 ns, +0 ps against release
+       1.3; worst hold at the leaves' registers +0.053 ns at ff; clock slew 0.211 ns worst
+   * - E3
+     - medium
+     - Cones copied whole from the resynthesized netlist reuse none of the frozen read decode and
+       compares, and each new flop displaces at least three fill cells, so cells added and removed
+       reach about 100 each against targets sized for 23.
+     - The patch is a difference on the frozen netlist, tracing the ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` select nets from the bit 2 logic. Logic cells, fill cells and rerouted nets
+       have separate bounds, set before the first run from a count of the patch.
+     - The sign-off's frozen figures against the ECO's goals, ``make eco-cell-check`` for fill, and
+       equivalence of the ECO database with the resynthesized patched RTL.
+     - pass in run F13: 15 logic cells added (goal 27), none removed, resized or moved; 29 fill
+       cells removed and 27 added (bounds 54 and 162); 108 nets rerouted (goal 165); the sign-off's
+       equivalence of the ECO database with the resynthesized patched RTL passes
 
 One-lane runs
 -------------

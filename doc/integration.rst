@@ -289,3 +289,159 @@ top's netlist, so check the block's own netlist too. In this repository
 ``make check-cells`` runs the check on every stage, and ``make
 test-cell-check`` shows it rejecting a netlist and a DEF with one banned
 master.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds one interrupt source, ``WINDOW_PEAK``, which tells software
+that a window peak record has left on the result stream. It is made as an ECO
+on the routed layout of release 1.3 and adds three flops
+(``u_result_egress.peak_sent``, ``u_register_file.irq_status[3]`` and
+``u_register_file.irq_enable[3]``), seven gates, one hold buffer and four
+repeaters. The repeaters carry the registered transfer about 1.4 mm from the
+result egress at the east edge to the register file. The rest of the layout
+is release 1.3's, and the sections above still describe it except where this
+section says otherwise.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Bits
+     - Release 1.3
+     - Release 1.4
+   * - ``IRQ_STATUS[3]``, ``WINDOW_PEAK``
+     - reads 0
+     - set for each window peak record transferred on the result stream,
+       cleared by writing 1, reset value 0
+   * - ``IRQ_ENABLE[3]``
+     - reads 0, writes ignored
+     - enable of ``WINDOW_PEAK``, reset value 0
+   * - ``IRQ_STATUS[31:4]``, ``IRQ_ENABLE[31:4]``
+     - read 0
+     - read 0, writes have no effect
+
+Both new bits reset to 0, so ``irq`` behaves as in release 1.3 until you set
+``IRQ_ENABLE[3]``. Note that a driver that writes all ones to ``IRQ_ENABLE``
+now enables the window peak interrupt as well, and reads back 0xF where
+release 1.3 gave 0x7. Write 0x7 to keep the interrupts of release 1.3. A write of
+all ones to ``IRQ_STATUS`` now clears ``WINDOW_PEAK`` too, and a driver that
+compares ``IRQ_STATUS`` as a whole word will see bit 3 set after a peak record
+even while its enable is clear.
+
+The bit is set at the ``clk`` edge after the edge that transfers the peak
+record, which is the second edge counted from the transfer edge (*Correlator
+interface*, section Register map). A record held on the port while
+``res_tready`` is low sets it once, after the edge that finally takes it. A
+lag record never sets it. With ``IRQ_ENABLE[3]`` set, ``irq`` rises one
+``clk`` cycle and two ``pclk`` edges after the bit is set, as for the other
+bits.
+
+A clear performed in the cycle of the transfer, or in the cycle after it,
+loses to the registered event, so the bit stays set. A clear performed
+two or more cycles after the transfer clears it (*Correlator interface*,
+section Registers with side effects). ``rst_n`` clears both bits and the
+registered transfer, so a record taken in the last cycle before the reset
+sets nothing. ``presetn`` keeps both bits, and records transferred while it is
+low still set ``WINDOW_PEAK``.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+No port, pin, clock, constraint or register address changes. The pins keep
+their shapes, layers and order on the same outline, which the sign-off's
+frozen check holds, and the port budgets and the resets are those of release
+1.3. The clock trees are frozen. The three new flops are
+placed on existing ``sky130_fd_sc_hd__clkbuf_8`` leaves of the free-running
+``clk`` tree, and none of them is behind a clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Clock leaf net
+   * - ``u_result_egress.peak_sent``
+     - ``clk_tap_36_0_5_net``
+   * - ``u_register_file.irq_status[3]``
+     - ``clk_tap_9_0_8_net``
+   * - ``u_register_file.irq_enable[3]``
+     - ``clk_tap_7_0_2_net``
+
+Scan chains
+~~~~~~~~~~~
+
+Each new flop joins a chain of release 1.3, so chains 4 to 6 grow by one flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.3
+     - Release 1.4
+     - New flop
+   * - 0 to 3
+     - 1,184 flops each
+     - 1,184 flops each
+     -
+   * - 4
+     - 1,183 flops
+     - 1,184 flops
+     - ``u_register_file.irq_status[3]``
+   * - 5
+     - 1,183 flops
+     - 1,184 flops
+     - ``u_register_file.irq_enable[3]``
+   * - 6
+     - 1,183 flops
+     - 1,184 flops
+     - ``u_result_egress.peak_sent``
+   * - 7
+     - 1,183 flops
+     - 1,183 flops
+     -
+
+The chains hold 9,471 registers, 134 of them on ``pclk`` as before, and chain
+0 still begins with the ``pclk`` flops and the lockup latch. Your test flow
+must take the length and order of chains 4 to 6 from release 1.4's netlist.
+
+Views
+~~~~~
+
+``make eco-views`` writes every view again, from the ECO's database into
+build/eco/views/, under the file names of the *Views* table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - In release 1.4
+   * - ``pulse_correlator.gds``
+     - Changed, with the new cells and their wires
+   * - ``pulse_correlator.lef``
+     - Unchanged: in run F13 the abstract written from the ECO's database
+       equals release 1.3's byte for byte
+   * - ``pulse_correlator_pg.v``, ``pulse_correlator.v``
+     - Changed, with the new cells and nets
+   * - Liberty views of ``func`` and ``shift``
+     - Written again from the ECO's database, with the same pins
+   * - SPEF at ss, tt and ff
+     - Changed, with the new nets and the nets that the router rerouted
+   * - Stand-alone and interface SDCs
+     - Written again from the unchanged constraints. They differ from release
+       1.3's in the stage name of their header and in the ``clk`` arrival
+       that they record (4.220 ns at ss against 4.219 ns)
+
+The block's placement at the top needs no change, because the outline and
+the pins are the same. Replace all views with those of release 1.4 all the
+same, because the netlists, the parasitics and the timing models carry the new
+cells.
+
+In run F13 the ECO's database keeps release 1.3's figures at the boundary:
+worst setup +0.263 ns in ``func`` at ss (release 1.3: +0.265 ns), worst hold
++0.038 ns at ff, ``clk`` insertion 4.106 to 4.894 ns and skew 0.788 ns at ss,
+clock power 15.39 mW and total power 115.34 mW on the workload, and 0.24% of
+static IR drop.

@@ -886,6 +886,13 @@ the RTL once, at commit 0f3f2f6, by two clock gates and their enables for clock
 power (section *Scan and clock gating*). Ports, registers, latencies and the
 outline stay as they were, so the sign-off configuration stays too.
 
+Release 1.4 leaves rtl/ and tb/ at release 1.3. Its window peak interrupt is a
+patch that the build applies to a copy (eco/patch), and its layout is an ECO
+on release 1.3's routed database, with a sign-off configuration of its own
+that includes the same locked limits (signoff/pulse_correlator_eco1.toml).
+The interrupt adds three registers, ``peak_sent`` in the result egress and
+``irq_status[3]`` and ``irq_enable[3]`` in the register file.
+
 Cell list
 ---------
 

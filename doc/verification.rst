@@ -145,6 +145,10 @@ Runs
        hold rule must stop the sample link for at least 10,000 cycles in a
        row, and every record must still arrive in order.
 
+These are the twelve locked runs of release 1.3. Release 1.4 adds two more,
+``peak_irq`` and ``peak_irq_resets``, for the window peak interrupt (see
+*Release 1.4: window peak interrupt* below).
+
 Surviving mutants
 -----------------
 
@@ -399,3 +403,316 @@ Known weaknesses
 - The macro gates are not checked here: they clock no register. Each SRAM
   wrapper forms its gate's enable from the same selects that drive the
   macro's chip selects.
+
+Release 1.4: window peak interrupt
+----------------------------------
+
+Release 1.4 adds one interrupt source, ``IRQ_STATUS.WINDOW_PEAK`` (bit 3),
+with its enable ``IRQ_ENABLE[3]``, as *Correlator interface*, section Register
+map, describes it. The bit exists from release 1.4 on. In release 1.3 it reads
+as zero, and the sections above, which describe release 1.3, still hold for it.
+
+The change is made as an ECO on release 1.3's routed database, so rtl/ and tb/
+stay at release 1.3 and the change is kept as two patches, eco/patch/rtl.patch
+and eco/patch/tb.patch. The testbench patch was written from *Correlator
+interface* alone, without reference to the RTL patch.
+
+Patched copy
+~~~~~~~~~~~~
+
+``make eco-sources`` copies rtl/ and tb/ into build/eco/src/ and applies both
+patches with no fuzz. A missing patch, a hunk that does not match and a hunk
+that applies only at an offset all fail it. The new copy replaces the old one
+only when some file differs, because synthesis and the gating cross-check go
+by the files' dates. The design description of the patched copy,
+eco/design.json, lists the same twelve locked runs as release 1.3.
+
+``make eco-test`` runs the checks below on the patched copy, in this order.
+``make test``, and with it CI, runs ``eco-test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Target
+     - Check
+     - Result on the patched RTL
+   * - ``eco-sources``
+     - Both patches apply cleanly to rtl/ and tb/
+     - Passed
+   * - ``eco-synth``
+     - Synthesis of the patched RTL, with the cell-list check
+     - 35,389 cells, 9,471 registers (9,468 in release 1.3), no banned
+       master
+   * - ``eco-check-cells``
+     - Cell-list check of the patched netlist and of the DEFs named in
+       ``ECO_DEFS``
+     - Passed
+   * - ``eco-equivalence-synth``
+     - Equivalence of the patched netlist with the patched RTL
+     - Equivalent
+   * - ``eco-reset-x-check``
+     - No control output is unknown after reset
+     - 8 outputs passed, ``irq`` among them
+   * - ``eco-bench-four-state``
+     - The twelve locked runs and the two new runs in the four-state
+       simulator
+     - 14 runs passed
+   * - ``eco-gating-check``
+     - The gating check on all fourteen runs, cross-checked against the
+       patched netlist
+     - No violation, every proof closed
+   * - ``eco-bench``
+     - The sign-off command's lock, design, bench, coverage and mutant
+       checks on signoff/pulse_correlator_eco1.toml
+     - Passed (see *Coverage and mutants*)
+
+The reset check writes 0xF to ``IRQ_ENABLE`` before it samples the outputs,
+because a status bit left unknown by reset reaches ``irq`` only through its
+enable. On a patch that leaves ``irq_status[3]`` without a reset it fails with
+``irq: 234 edges, 130 unknown``.
+
+The checks were also shown to fail where they must:
+
+* ``eco-sources`` on a missing patch, on a hunk that does not match and on a
+  hunk three lines off
+* ``eco-check-cells`` on the banned-master case
+* ``eco-bench-four-state`` with an empty testbench patch, where three runs
+  fail
+* ``eco-gating-check`` on the gating failing case
+
+New runs
+~~~~~~~~
+
+``+test=peak_irq`` drives the workload case, with 3,416 lag records and 40
+peak records, and holds each peak record on the port until the testbench
+releases it at a chosen ``clk`` edge. ``+test=peak_irq_resets`` drives the
+workload case and then the streams case, and applies the resets around peak
+records held in the same way. Each run takes 2 to 4 s in either simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Check
+   * - ``peak_irq``
+     - While a peak record waits on the port, ``WINDOW_PEAK`` reads 0. No
+       lag record taken since the last clear sets it, and the held beat does
+       not set it before it is taken.
+   * - ``peak_irq``
+     - A read after the case's last record gives bit 3 as 0, and the counts
+       of peak and lag records taken match the case and are not zero.
+   * - ``peak_irq``
+     - A read whose setup phase begins just after the set edge sees the bit.
+   * - ``peak_irq``
+     - A write of 0x7 or 0xFFFFFFF0 to ``IRQ_STATUS`` keeps the bit, and a
+       write of 0x8 clears it.
+   * - ``peak_irq``
+     - Bits [31:4] of ``IRQ_STATUS`` read 0 in every read, also after ones
+       are written to them.
+   * - ``peak_irq``
+     - ``IRQ_ENABLE`` reads 0xF after a write of all ones, then 0x8, 0x7 and
+       0 as they are written.
+   * - ``peak_irq``
+     - With ``IRQ_ENABLE[3]`` clear, ``irq`` stays low for 12 ``pclk``
+       cycles after a peak record.
+   * - ``peak_irq``
+     - With ``IRQ_ENABLE[3]`` set, a write that sets or clears the enable, or
+       clears the bit, changes ``irq`` by the second ``pclk`` rising edge
+       after ``pready``.
+   * - ``peak_irq``
+     - Three trials check the ``pclk`` edge at which ``irq`` rises. Two of
+       them place a ``pclk`` edge in the ``clk`` cycle just before or just
+       after the one in which ``irq`` changes, so that a rise one cycle early
+       or late moves by a whole ``pclk`` period.
+   * - ``peak_irq``
+     - A clear in the cycle of the event is swept over 10 steps of one
+       ``clk`` cycle, with a read and a clear at each step. At each step one
+       and only one of "the read sees the bit" and "the clear leaves it set"
+       holds, the outcome changes once, and the sweep crosses the change (at
+       step 7).
+   * - ``peak_irq_resets``
+     - ``presetn`` alone at its minimum length, with a peak record taken
+       during it. A read of ``IRQ_STATUS`` in the first cycle after it
+       completes normally with bit 3 set, and ``irq`` returns at the fourth
+       ``pclk`` rising edge after ``presetn`` rises.
+   * - ``peak_irq_resets``
+     - ``presetn`` alone at its minimum length, with both bits set. A read of
+       ``IRQ_ENABLE`` in the first cycle after it completes normally with
+       0x8, bit 3 of ``IRQ_STATUS`` is still set, and ``irq`` returns at the
+       fourth ``pclk`` rising edge.
+   * - ``peak_irq_resets``
+     - ``rst_n`` alone in mid-traffic, with both bits set and a peak record
+       taken in the last cycle before the reset. A read of ``IRQ_ENABLE`` in
+       the first cycle after it completes with 0, or with ``pslverr``.
+       ``irq`` stays low for 12 ``pclk`` cycles after the release, and then
+       ``IRQ_ENABLE`` reads 0 and ``IRQ_STATUS`` reads 0 in bit 3 and in bits
+       [31:4].
+   * - ``peak_irq_resets``
+     - Both resets together at their minimum length, with both bits set. A
+       write of 0x8 to ``IRQ_ENABLE`` in the first cycle after them
+       completes, and ``IRQ_ENABLE`` then reads 0x8, or 0 if the write was
+       answered with ``pslverr``. Bit 3 of ``IRQ_STATUS`` reads 0 and ``irq``
+       is low.
+
+The sweep assumes that a read and a write whose setup phases begin at the
+same ``pclk`` phase are performed at the same ``clk`` edge. The RTL does so,
+but *Correlator interface* does not state it, so a bridge that keeps to the
+interface could still fail the sweep.
+
+Runs outside the design description
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command takes at most twelve runs in a design description, and
+eco/design.json holds the twelve locked runs. The two new runs are therefore
+listed under ``[[extra_bench]]`` in the ECO's sign-off configuration,
+signoff/pulse_correlator_eco1.toml. In a normal sign-off run they count for
+the bench and coverage checks. At the release bars they do not count, so
+there the new runs rest on ``make eco-bench-four-state`` and ``make
+eco-gating-check``, which run all fourteen runs and are part of ``make
+eco-test``.
+
+Changes to existing runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``registers`` run now expects ``IRQ_ENABLE`` to read 0xF after a write
+of all ones, where release 1.3 gives 0x7. The case files were generated
+before bit 3 existed, so the checks that come from a case mask bit 3 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``. The testbench tracks the bit itself, from
+the peak records taken, the writes and ``rst_n``, and checks it in 34 case
+reads of the two registers, 18 of them in the ``registers`` run. A read during
+which a peak record is taken is not checked, because the interface lets it
+return either value.
+
+Bad RTL variants
+~~~~~~~~~~~~~~~~
+
+Each variant was applied to a scratch copy of the patched RTL and run against
+the patched testbench. Every one was caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Variant
+     - Caught by
+   * - ``peak_sent`` formed without ``res_tready``
+     - ``peak_irq``, ``peak_irq_resets``
+   * - ``peak_sent`` formed without ``res_tdata[63]``
+     - ``peak_irq``, ``peak_irq_resets``, ``registers``
+   * - ``res_tlast`` used in place of the kind bit
+     - ``peak_irq``, ``peak_irq_resets``, ``registers``
+   * - The event loses to a clear in the same cycle
+     - ``peak_irq`` (the sweep)
+   * - The pulse is two cycles long
+     - ``peak_irq`` (the sweep)
+   * - The pulse is one cycle late
+     - ``peak_irq`` (the exact ``irq`` timing)
+   * - The enable is not ANDed into ``irq``
+     - ``peak_irq``
+   * - Reset value 1 of the status bit, the enable bit or ``peak_sent``
+     - all 14 runs
+   * - Status bit 3 not reset by ``rst_n``
+     - ``peak_irq_resets``, ``reset_core``
+   * - Enable bit 3 not reset by ``rst_n``
+     - ``peak_irq_resets``
+   * - ``presetn`` clears status bit 3 or enable bit 3
+     - ``peak_irq_resets``
+   * - Enable bit 3 not writable
+     - ``peak_irq``, ``peak_irq_resets``, ``registers``
+   * - Status bit 3 not readable
+     - ``peak_irq``, ``peak_irq_resets``, ``registers``
+   * - A write of 1 does not clear the status bit
+     - ``peak_irq``, ``peak_irq_resets``
+   * - A write of 0 clears the status bit
+     - ``peak_irq``, ``peak_irq_resets``, ``registers``
+   * - Bit 4 of ``IRQ_ENABLE`` readable
+     - ``peak_irq``, ``peak_irq_resets``, ``registers``
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Every locked run and both new runs pass on the patched RTL in Verilator and
+in the four-state simulator. The workload case prints ``FIGURE
+block_cycles 2625`` and ``FIGURE shared_samples 0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Patched RTL
+   * - Line coverage
+     - 99.908% (1,086 of 1,087)
+   * - Branch coverage
+     - 98.952% (472 of 477)
+   * - Mutants caught, overall
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 18 of 20
+
+Nothing in the patched code is left uncovered. No mutant was drawn in the
+new logic, and the survivors are release 1.3's three, described under
+*Surviving mutants*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant
+     - Place
+     - Mutation
+   * - 23
+     - ``block_sequencer.sv:518``
+     - ``u_bank_0.read_enable`` stuck at 1
+   * - 90
+     - ``sram_256x32.sv:43``
+     - ``read_returning`` never reset
+   * - 109
+     - ``block_sequencer.sv:542``
+     - ``replica_pending`` stuck at 0
+
+Set edge of the bit
+~~~~~~~~~~~~~~~~~~~
+
+The first wording of *Correlator interface* set ``WINDOW_PEAK`` two ``clk``
+edges after the edge that transfers the peak record. The RTL registers the
+transfer into a one-cycle pulse at the transfer edge, and the register file
+sets the bit from the pulse at the next edge, one edge earlier than that
+wording. The testbench found the difference. The RTL's timing was kept, and
+the interface now counts the set edge from the transfer's own edge, as the
+second edge. The testbench's latency constant was set to match.
+
+Checks of the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs ``make eco-checks`` on the ECO's database after its
+sign-off: the cell list on the patched netlist and every step of the ECO stage,
+the count of logic and fill cells against the ECO's bounds (``make
+eco-cell-check``), the hold buffer share, the scan shift check through every
+chain, the four-state reset check on the patched RTL, the clock slew and target
+checks on the ECO's views, the drift of ``clk`` insertion and skew against
+release 1.3's in the same run (``make clock-drift-check``, at most 10 ps), and
+the gating check on the patched copy. ``make test`` shows the two new checks
+failing on cases: ``make test-eco-cell-check`` on a DEF pair with one logic cell
+added, one moved and fill taken out and put in, against bounds of zero, and
+``make test-clock-drift-check`` on logs whose insertion and skew grew by 18 ps.
+The floorplan check is not run on the ECO database. It judges release 1.3's
+placed design, which the ECO keeps (the sign-off's frozen check holds the
+placement, pins and outline), and its density and forward chain trace do not
+read a routed DEF with fill. In run F13 every one of these checks passed but
+the clock target check, which stays open with release 1.3's figures.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- No variant checks on its own that a record taken in the last cycle before
+  ``rst_n`` sets nothing. The pulse register's input is low while the core is
+  in reset, so during a reset of at least 12 ``clk`` cycles the register
+  returns to 0 anyway, and a variant that drops its reset shows nothing at the
+  ports. The ``rst_n`` check of ``peak_irq_resets`` still holds the rule.
+- The variants above were made on scratch copies and are not kept, so ``make
+  test`` does not repeat them.
+- The sweep rests on the pairing of read and write in the bridge, as given
+  under *New runs*.
