@@ -1,5 +1,66 @@
-Release 1.3
+Release 1.4
 ===========
+
+Release 1.4 hands the pulse correlator to chip integration from the layout of run F13: ``make
+signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit 61e1d7d with an empty build
+folder. The run rebuilt release 1.3's routed database (``6_eco``, equal to run F12's), signed it off,
+made release 1.4 from it by the window peak ECO (``eco1``) and signed that off with
+``signoff/pulse_correlator_eco1.toml``. It is **not signed off**: the sign-off command gave SIGNOFF
+PASS for both databases (29 checks for release 1.3, 30 for the ECO), and its release bars on the
+same build gave SIGNOFF PASS for both (30 and 31 checks, the record among them), but the project's clock target check fails on release 1.3's ``clk``
+insertion and skew targets on both databases, which stand open in ``signoff/pending``. Every other
+project check passed on both. Release 1.1 (run F7) stays the last release signed off.
+
+What 1.4 changes
+----------------
+
+``IRQ_STATUS[3]`` (``WINDOW_PEAK``) is set when a window peak record is transferred on the result
+stream, and ``IRQ_ENABLE[3]`` enables it onto ``irq`` (*Correlator interface*, section Register
+map). No port, pin, clock, constraint or register address changes. The RTL and testbench changes
+are patches in eco/patch, applied to a copy of release 1.3's sources; the copy is synthesized with
+the same script and library and proved equal to its RTL. The ECO stage builds the change as a
+difference on release 1.3's routed netlist: three scan flops, seven gates and four repeaters on
+``peak_sent``, and one hold buffer, each flop on a free-running ``clk`` leaf and in one of the
+chains that held 1,183 flops (run record *Window peak ECO*). It adds 15 logic cells and reroutes 108
+nets against bounds of 27 and 165 set beforehand, and moves, removes and resizes no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss
+     - Release 1.3 (rebuilt in run F13)
+     - Release 1.4 (run F13)
+     - Target
+   * - ``clk`` insertion, min / mean / max
+     - 4.106 / 4.428 / 4.894 ns
+     - 4.106 / 4.429 / 4.894 ns
+     - at most 4.5 ns (open); at most 10 ps over release 1.3
+   * - ``clk`` skew, macro pins included
+     - 0.788 ns
+     - 0.788 ns
+     - at most 0.35 ns (open); at most 10 ps over release 1.3
+   * - clock power, total power
+     - 15.39 mW, 115.32 mW
+     - 15.39 mW, 115.34 mW
+     - at most 17 mW, at most 131.6 mW
+   * - worst setup, ``func``
+     - +0.265 ns
+     - +0.263 ns
+     - closed
+   * - worst hold (ff)
+     - +0.038 ns
+     - +0.038 ns
+     - closed
+   * - scan chains
+     - 1,184 flops in 4, 1,183 in 4
+     - 1,184 flops in 7, 1,183 in 1
+     - within one flop
+
+The hand-off views of release 1.4 are written from the ECO's database by ``make eco-views``
+(*Integration notes*, section Changes in release 1.4). The abstract is unchanged.
+
+Release 1.3
+-----------
 
 Release 1.3 hands the pulse correlator to chip integration from the layout of run F12: ``make
 signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit e7d2ffd with an empty build
@@ -11,7 +72,7 @@ project check passed, the clock slew check at every pin, corner and mode among t
 (run F7) stays the last release signed off.
 
 What 1.3 changes
-----------------
+~~~~~~~~~~~~~~~~
 
 The RTL gains two clock gates with their enables, chosen from a measurement of every candidate
 register group on the workload for clock power (run record *Clock power*): the ping slot storage
@@ -58,7 +119,7 @@ as open, and a target check.
      - closed
 
 What 1.3 holds
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes the hand-off from ``6_eco`` into build/views/, as the integration notes list
 them:
@@ -74,7 +135,7 @@ them:
   and checks netlists and DEFs for banned masters.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
