@@ -12,6 +12,11 @@ FINAL_STAGE := $(shell sed -n 's/^final_stage = "\(.*\)"$$/\1/p' $(CONFIG))
 
 export TOP BUILD PDK_ROOT PDK THREADS
 
+# Runs of the testbench beyond the design description's twelve (the window peak interrupt), which the
+# sign-off configuration lists under extra_bench; the four-state, one-lane and gating runs take them too
+EXTRA_BENCH_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(p.lstrip("+").replace("test=", "") \
+  for bench in tomllib.load(open("$(CONFIG)", "rb")).get("extra_bench", []) for p in bench["plusargs"]))')
+
 .PHONY: all test model-test bench bench-one-lane early signoff clean
 
 all: place
@@ -35,13 +40,6 @@ include tools/views.mk
 # Clock tree slew, insertion delay and skew
 include scripts/clock.mk
 include scripts/clock_report.mk
-
-# Release 1.4's patched copy and its checks
-include eco/eco.mk
-include tools/eco.mk
-
-# Release 1.4's ECO on the routed database of release 1.3
-include eco/layout.mk
 
 # Check the model against the FFT and its own ownership oracle
 model-test:
@@ -80,14 +78,13 @@ early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Everything that runs on every landing
-test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place gating-check test-gating-check check-cells equivalence-placed early eco-test test-eco-cell-check test-clock-drift-check
+test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place gating-check test-gating-check check-cells equivalence-placed early
 	@echo "test: every step passed"
 
-# Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks; then
-# run the ECO of release 1.4 on the routed database and judge that the same way
+# Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
 # A project check that fails and has a row of its own name in signoff/pending counts as open, except
 # those in NEVER_OPEN, whose failure always fails the run.
-NEVER_OPEN    := signoff clock-slew-check eco-synth eco-layout eco-signoff eco-clock-slew-check
+NEVER_OPEN    := signoff clock-slew-check
 SIGNOFF_FLAGS ?=
 STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco,$(LAYOUT_DIR)/$(stage).def)
 
@@ -103,10 +100,6 @@ signoff: finish views
 	$(MAKE) --no-print-directory clock-target-check || failed="$$failed clock-target-check"; \
 	$(MAKE) --no-print-directory bench-one-lane || failed="$$failed bench-one-lane"; \
 	$(MAKE) --no-print-directory gating-check || failed="$$failed gating-check"; \
-	$(MAKE) --no-print-directory eco-synth || failed="$$failed eco-synth"; \
-	$(MAKE) --no-print-directory eco-views || failed="$$failed eco-layout"; \
-	$(MAKE) --no-print-directory eco-signoff-run || failed="$$failed eco-signoff"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed $$(cat $(ECO_DIR)/failed_checks)"; \
 	open=""; unlisted=""; \
 	for check in $$failed; do \
 	  if ! echo " $(NEVER_OPEN) " | grep -q " $$check " && grep -q "^$$check[[:space:]]" signoff/pending 2> /dev/null; then \

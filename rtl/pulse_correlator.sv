@@ -115,6 +115,7 @@ module pulse_correlator #(
   logic [29:0]      sample_count;
   logic             started;
   logic             sample_stall;
+  logic             peak_sent;
 
   register_file u_register_file (
     .clk                (clk),
@@ -147,7 +148,8 @@ module pulse_correlator #(
     .tx_discard         (tx_discard),
     .sample_count       (sample_count),
     .started            (started),
-    .sample_stall       (sample_stall)
+    .sample_stall       (sample_stall),
+    .peak_sent          (peak_sent)
   );
 
   // Sample intake and history
@@ -483,7 +485,8 @@ module pulse_correlator #(
     .res_tdata        (res_tdata),
     .res_tlast        (res_tlast),
     .res_tvalid       (res_tvalid),
-    .res_tready       (res_tready)
+    .res_tready       (res_tready),
+    .peak_sent        (peak_sent)
   );
 
   // Scan outputs until the chains are stitched

@@ -11,7 +11,10 @@ module result_egress (
   output logic [63:0] res_tdata,
   output logic        res_tlast,
   output logic        res_tvalid,
-  input  logic        res_tready
+  input  logic        res_tready,
+
+  // A window peak record left on the result stream at the last edge
+  output logic        peak_sent
 );
 
   localparam int DEPTH = 16;
@@ -62,6 +65,15 @@ module result_egress (
   always_ff @(posedge clk) begin
     if (load_output) begin
       res_tdata <= entry_record[read_pointer];
+    end
+  end
+
+  // Window peak transfer, registered beside the output register so that res_tready reaches registers only here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_sent <= 1'b0;
+    end else begin
+      peak_sent <= res_tvalid & res_tready & res_tdata[63];
     end
   end
 
