@@ -8,7 +8,7 @@ GATING_CASE      := tests/cases/gating_bad
 GATING_PATCH      = $(GATING_CASE)/$(shell sed -n 's/^patch *= *"\(.*\)"/\1/p' $(GATING_CASE)/case.toml)
 GATING_BAD_GATES  = $(shell sed -n 's/^gates *= *"\(.*\)"/\1/p' $(GATING_CASE)/case.toml)
 GATING_MACROS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("macros", [])))')
-GATING_RUNS       = $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace("test=", "") for p in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
+GATING_RUNS       = $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace("test=", "") for p in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))') $(EXTRA_BENCH_RUNS)
 GATING_TB         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 GATING_MODELS    := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 GATING_JOBS      ?= 4

@@ -119,7 +119,7 @@ test-hold-share-check:
 # Four-state runs of the top-level testbench, every run of the sign-off bench
 BENCH_FOUR_STATE_DIR := $(VERIFY_DIR)/bench_four_state
 BENCH_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
-BENCH_RUNS       = $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace("test=", "") for p in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
+BENCH_RUNS       = $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace("test=", "") for p in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))') $(EXTRA_BENCH_RUNS)
 
 bench-four-state:
 	@mkdir -p $(BENCH_FOUR_STATE_DIR)
