@@ -149,3 +149,11 @@ test-clock-check: $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/clock_tree_check.
 	    $(CLOCK_DIR)/case/no_clock.log || \
 	  { echo "test-clock-check: a case failed for another reason: FAIL"; exit 1; }
 	@echo "test-clock-check: long clock wire, missing limit, missed insertion and skew targets and missing target clock rejected: PASS"
+
+# Budget the clk insertion, edges and clock power stage by stage from the Liberty
+.PHONY: clock-budget
+
+clock-budget: $(LIB_DIR)/.library scripts/clock_budget.py runs/clock_budget.json
+	@mkdir -p $(CLOCK_DIR)
+	@python3 scripts/clock_budget.py --liberty $(LIB_SLOW) --power-liberty $(LIB_TYPICAL) --plan runs/clock_budget.json \
+	  > $(CLOCK_DIR)/budget.txt; status=$$?; cat $(CLOCK_DIR)/budget.txt; exit $$status
