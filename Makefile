@@ -40,6 +40,7 @@ include tools/views.mk
 # Clock tree slew, insertion delay and skew
 include scripts/clock.mk
 include scripts/clock_report.mk
+include scripts/clock_inversions.mk
 
 # Check the model against the FFT and its own ownership oracle
 model-test:
@@ -78,13 +79,13 @@ early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Everything that runs on every landing
-test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place gating-check test-gating-check check-cells equivalence-placed early
+test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-inversion-check
 	@echo "test: every step passed"
 
 # Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
 # A project check that fails and has a row of its own name in signoff/pending counts as open, except
 # those in NEVER_OPEN, whose failure always fails the run.
-NEVER_OPEN    := signoff clock-slew-check
+NEVER_OPEN    := signoff clock-slew-check clock-inversion-check
 SIGNOFF_FLAGS ?=
 STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco,$(LAYOUT_DIR)/$(stage).def)
 
@@ -97,6 +98,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=$(FINAL_STAGE) || failed="$$failed scan-check"; \
 	$(MAKE) --no-print-directory reset-x-check || failed="$$failed reset-x-check"; \
 	$(MAKE) --no-print-directory clock-slew-check || failed="$$failed clock-slew-check"; \
+	$(MAKE) --no-print-directory clock-inversion-check || failed="$$failed clock-inversion-check"; \
 	$(MAKE) --no-print-directory clock-target-check || failed="$$failed clock-target-check"; \
 	$(MAKE) --no-print-directory bench-one-lane || failed="$$failed bench-one-lane"; \
 	$(MAKE) --no-print-directory gating-check || failed="$$failed gating-check"; \
