@@ -81,6 +81,7 @@ proc copy_slow_clock_drivers {block aim} {
       }
       held_connect $load $net
       $repeater setDoNotTouch [$driver isDoNotTouch]
+      $net setDoNotTouch [[$driver_output getNet] isDoNotTouch]
       incr repeaters
       puts [format "eco: %s drives one clock pin at %.3f ns, a repeater %s halfway" [$driver getName] $worst $name]
       continue
@@ -112,6 +113,7 @@ proc copy_slow_clock_drivers {block aim} {
     foreach load $taken {
       held_connect [lindex $load 1] $net
     }
+    $net setDoNotTouch [[$driver_output getNet] isDoNotTouch]
     incr copies
     puts [format "eco: %s at %.3f ns, %d of its %d clock pins moved to %s" [$driver getName] $worst \
       [llength $taken] [llength $loads] $name]

@@ -70,7 +70,7 @@ proc walk_sinks {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[clock_cell $inst] || [is_clock_gate $inst]} {
+    if {[clock_cell $inst] || [is_clock_gate $inst] || [regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
       lappend ::below $inst
       lappend sinks {*}[walk_sinks [[output_iterm $inst] getNet]]
     } else {
@@ -93,14 +93,17 @@ proc sink_mean {item} {
 
 # Move an item's input to another net, with any don't-touch mark held
 proc reconnect {iterm net} {
+  set inst [$iterm getInst]
   set old_net [$iterm getNet]
-  set held [list [$old_net isDoNotTouch] [$net isDoNotTouch]]
+  set held [list [$old_net isDoNotTouch] [$net isDoNotTouch] [$inst isDoNotTouch]]
   $old_net setDoNotTouch 0
   $net setDoNotTouch 0
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
   $old_net setDoNotTouch [lindex $held 0]
   $net setDoNotTouch [lindex $held 1]
+  $inst setDoNotTouch [lindex $held 2]
 }
 
 # Put a clock buffer in front of an item and the copies that split its load, beside it
@@ -120,7 +123,7 @@ proc add_pad {item} {
   set base [$item getName]
   foreach iterm [$feed_net getITerms] {
     set tail [string range [[$iterm getInst] getName] [string length $base] end]
-    if {[$iterm isInputSignal] && [string first $base [[$iterm getInst] getName]] == 0 && [regexp {^(_split)*$} $tail]} {
+    if {[$iterm isInputSignal] && [string first $base [[$iterm getInst] getName]] == 0 && [regexp {^(_split|_eco)*$} $tail]} {
       reconnect $iterm $pad_net
     }
   }
@@ -129,6 +132,8 @@ proc add_pad {item} {
   [$pad findITerm A] connect $feed_net
   $feed_net setDoNotTouch $held
   [output_iterm $pad] connect $pad_net
+  $pad setDoNotTouch [$item isDoNotTouch]
+  $pad_net setDoNotTouch $held
   return $pad
 }
 
@@ -254,6 +259,8 @@ proc remove_pad {item} {
   }
   set held [$feed_net isDoNotTouch]
   $feed_net setDoNotTouch 0
+  $pad_net setDoNotTouch 0
+  $pad setDoNotTouch 0
   odb::dbInst_destroy $pad
   $feed_net setDoNotTouch $held
   odb::dbNet_destroy $pad_net
@@ -262,7 +269,8 @@ proc remove_pad {item} {
 # Feed each coarse gate from the trunk or distribution cell whose arrival brings its taps to the target
 # The gate's edge is rebuilt from that cell, a buffer there and inverters along the way, with one
 # inverter more where the count would give the gate the falling edge. A second call takes each edge's
-# delay as the first measured it.
+# delay as the first measured it. Lateness costs more than earliness, since pads can delay a branch
+# but nothing can speed one up.
 proc structure_parities {net inverted} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -299,7 +307,7 @@ proc refeed_coarse_gates {gates target {scales {}}} {
       }
       set scale [expr {[dict exists $scales $gate] ? [dict get $scales $gate] : 1.0}]
       set arrival [expr {[dict get $arrivals $cell] + $scale * ($::clock_edge_buffer_ns + $repeaters * $::clock_edge_stage_ns)}]
-      set cost [expr {abs($arrival - $need)}]
+      set cost [expr {abs($arrival - $need) + $::clock_late_weight * max(0.0, $arrival - $need)}]
       if {$cost < $best_cost} {
         lassign [list $cell $repeaters $arrival $cost] best best_repeaters best_arrival best_cost
       }
@@ -457,7 +465,8 @@ proc feed_gates {gates target} {
         set arrival [expr {$arrival + (1 + [branch_repeaters $cell $gate]) * $::clock_pad_delay_ns}]
       }
       for {set count 0} {$count <= 2} {incr count} {
-        set cost [expr {abs($arrival + $count * $::clock_pad_delay_ns - $need) + $distance * $::clock_feed_ns_per_um \
+        set late [expr {$arrival + $count * $::clock_pad_delay_ns - $need}]
+        set cost [expr {abs($late) + $::clock_late_weight * max(0.0, $late) + $distance * $::clock_feed_ns_per_um \
           + $count * $::clock_pad_cost_ns}]
         if {$cost < $best_cost} {
           set best $cell

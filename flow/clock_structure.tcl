@@ -11,6 +11,10 @@ proc clock_master {name} {
   return $master
 }
 
+proc inverts {master} {
+  return [string match *clkinv* $master]
+}
+
 proc is_clock_gate {inst} {
   return [string match *dlclkp* [[$inst getMaster] getName]]
 }
@@ -42,6 +46,13 @@ proc gate_loads {gate} {
   }
   return $loads
 }
+
+# Count the inversions of a tap and the levels below it
+# Every register must see the port's rising edge, so a tap's input must see the port inverted
+# where the tap and its levels invert an odd number of times.
+set tap_phase [expr {([inverts $clock_tap_master] + [inverts $clock_leaf_master] \
+  + ($clock_min_levels - 1) * [inverts $clock_level_master]) % 2}]
+puts "clock structure: taps take the port's edge [expr {$tap_phase ? "inverted" : "as it is"}]"
 
 # Find the macro rows and the bands between them
 set row_bottoms {}
@@ -207,14 +218,13 @@ foreach group $channel_groups {
   }
 }
 # Allot the taps by sink count
-# Each band has the same number of columns, so that both see the same stages, and the write band
-# stacks more taps in each column for its larger share of the sinks. Registers behind the gates have
+# Each band has the same number of columns, so that both see the same stages, and a column stacks as
+# many taps as keep each within a tap's sinks. Registers behind the gates have
 # trees of their own and do not count.
-set band_sink_count [expr {[llength $write_sinks] + [llength $read_sinks]}]
-set tap_size [expr {double($band_sink_count) / $clock_tap_count}]
+set tap_size $clock_tap_sinks
 set columns {}
 foreach {band band_sinks band_y} [list write $write_sinks $write_band_y read $read_sinks $read_band_y] {
-  set taps_per_column [expr {max(1, round([llength $band_sinks] / $tap_size / $clock_columns))}]
+  set taps_per_column [expr {max(1, int(ceil([llength $band_sinks] / double($tap_size) / $clock_columns)))}]
   set weighted [lsort -real -index 1 $band_sinks]
   set bounds {}
   for {set i 1} {$i < $clock_columns} {incr i} {
@@ -326,6 +336,10 @@ puts [format "clock structure: %s stages at most %.0f um apart, %.1f fF a pin" $
 # Each edge starts with a branch driver of its own at the node, so a branch point costs no reach
 # beyond the input pins of the branch drivers at the far end, and every edge of one level gets the
 # repeaters of its longest, so that every tap sees the same stages.
+proc is_channel_tap {item} {
+  return [expr {[lindex $item 0] eq "tap" && [llength $item] > 3}]
+}
+
 proc level_edges {node level} {
   lassign $node x y children
   if {[lindex $node 0] in {tap gate}} {
@@ -335,10 +349,18 @@ proc level_edges {node level} {
     if {[lindex $child 0] in {tap gate}} continue
     lassign $child child_x child_y
     set grandchildren [llength [lmap item [lindex $child 2] {expr {[lindex $item 0] in {tap gate} ? [continue] : 1}}]]
-    set length [expr {abs($child_x - $x) + abs($child_y - $y) + max(0, $grandchildren - 1) * $::stage_pin_ff / $::clock_wire_ff_per_um}]
-    set repeaters [expr {max(0, int(ceil($length / $::stage_span_um)) - 1)}]
-    if {![dict exists $::level_repeaters $level] || [dict get $::level_repeaters $level] < $repeaters} {
-      dict set ::level_repeaters $level $repeaters
+    set lengths [list [expr {abs($child_x - $x) + abs($child_y - $y) + max(0, $grandchildren - 1) * $::stage_pin_ff / $::clock_wire_ff_per_um}]]
+    foreach item [lindex $child 2] {
+      if {[is_channel_tap $item]} {
+        lassign [lindex $item 1] tap_x tap_y
+        lappend lengths [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      }
+    }
+    foreach length $lengths {
+      set repeaters [expr {max(0, int(ceil($length / $::stage_span_um)) - 1)}]
+      if {![dict exists $::level_repeaters $level] || [dict get $::level_repeaters $level] < $repeaters} {
+        dict set ::level_repeaters $level $repeaters
+      }
     }
     level_edges $child [expr {$level + 1}]
   }
@@ -415,15 +437,6 @@ proc build_node {node net level name} {
         lassign $child kind position sinks
         lassign $position tap_x tap_y
         set tap_name clk_tap_[llength $::tap_nets]
-        if {[llength $child] > 3} {
-          set half [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 2}]
-          if {$half <= abs($tap_x - $x)} {
-            set tap_x [expr {$x + ($tap_x > $x ? $half : -$half)}]
-            set tap_y $y
-          } else {
-            set tap_y [expr {$y + ($tap_y > $y ? 1 : -1) * ($half - abs($tap_x - $x))}]
-          }
-        }
         set tap_net [new_stage $::clock_tap_master $tap_x $tap_y $net $tap_name 0]
         lappend ::tap_nets [$tap_net getName]
         foreach sink $sinks {
@@ -440,9 +453,20 @@ proc build_node {node net level name} {
         $iterm connect $net
       }
       default {
-        lassign $child child_x child_y
+        lassign $child child_x child_y grandchildren
+        set column [lmap item $grandchildren {expr {[is_channel_tap $item] ? [continue] : $item}}]
         set child_net [run_edge $net $x $y $child_x $child_y $repeaters ${name}_$index]
-        build_node $child $child_net [expr {$level + 1}] ${name}_$index
+        build_node [list $child_x $child_y $column] $child_net [expr {$level + 1}] ${name}_$index
+
+        # Give each channel tap an edge of its own from the column's parent, with the column's stages
+        # Its inverter input and long wire on the column's net would slow the band taps there.
+        foreach item $grandchildren {
+          if {![is_channel_tap $item]} continue
+          lassign [lindex $item 1] tap_x tap_y
+          set edge_name ${name}_${index}_c[llength $::tap_nets]
+          set tap_feed [run_edge $net $x $y $tap_x $tap_y $repeaters $edge_name]
+          build_node [list $tap_x $tap_y [list [lrange $item 0 2]]] $tap_feed [expr {$level + 1}] $edge_name
+        }
       }
     }
   }
@@ -455,11 +479,21 @@ set port_y [expr {([micron [$port_box yMin]] + [micron [$port_box yMax]]) / 2}]
 set trunk_length [expr {abs($middle_x - $port_x) + abs($middle_y - $port_y)}]
 set trunk_stages [expr {int(ceil($trunk_length / $stage_span_um))}]
 
-# Choose the first cell for the polarity at the taps
-# The first trunk cell is a buffer where the count of the other inverters is odd.
-set inverting [expr {$trunk_stages + [tcl::mathop::+ 0 {*}[dict values $level_repeaters]] \
-  + ([string match *clkinv* $clock_node_master] ? [dict size $level_repeaters] : 0) + 1}]
-set first_master [expr {$inverting % 2 ? $clock_port_buffer : $clock_stage_master}]
+# Choose the trunk's stage count for the phase at the taps
+# Every trunk cell is an inverter. Where the count to the taps has the wrong parity, the trunk gives
+# up a stage if its spans stay within the stretch, and takes one more otherwise.
+set above_trunk [expr {[tcl::mathop::+ 0 {*}[dict values $level_repeaters]] \
+  + ([inverts $clock_node_master] ? [dict size $level_repeaters] : 0)}]
+if {(1 + $trunk_stages + $above_trunk) % 2 != $tap_phase} {
+  if {$trunk_stages > 1 && $trunk_length / ($trunk_stages - 1) <= $clock_trunk_stretch * $stage_span_um} {
+    incr trunk_stages -1
+  } else {
+    incr trunk_stages
+  }
+}
+set first_master $clock_stage_master
+puts [format "clock structure: trunk of %d inverters over %.0f um, %d below it to a band tap" \
+  [expr {$trunk_stages + 1}] $trunk_length $above_trunk]
 set net [new_stage $first_master [expr {$port_x + $clock_port_stage_um}] $port_y $clock_port_net clk_trunk_0]
 for {set i 1} {$i <= $trunk_stages} {incr i} {
   set along [expr {$trunk_length * $i / $trunk_stages}]
@@ -477,14 +511,15 @@ build_node $distribution $net 0 clk_dist
 
 # Give each coarse gate a distribution of its own, down to taps of the band taps' size
 # Such a gate spans hundreds of micrometres of its band, so it stands at the root of a tree built like
-# the bands' trees, on a power of two of taps so that every tap sees the same stages, the larger of the
-# two nearest the band taps' size so that its tree has a level fewer, and an inverter
-# behind it keeps its taps on the rising edge where that tree's count is odd.
+# the bands' trees, on a power of two of taps so that every tap sees the same stages, the smaller of
+# the two nearest the band taps' size, since an inverter tap carries no more. The gate drives one root
+# cell, since two inverter inputs took its edge over the limit, an inverter where the taps need the
+# phase turned and a buffer otherwise.
 set band_levels $level_repeaters
 foreach gate $coarse_gates index [lsearch -all $coarse_gates *] {
   set points [lmap load [gate_loads $gate] {list $load {*}[iterm_xy $load]}]
   set items {}
-  set count [expr {2 ** max(0, int(log([llength $points] / $tap_size) / log(2)))}]
+  set count [expr {2 ** max(0, int(ceil(log([llength $points] / double($tap_size)) / log(2) - 1e-9)))}]
   foreach group [partition_points $points $count] {
     set position [mean_xy [lmap point $group {lrange $point 1 2}]]
     lappend items [list {*}$position [list [list tap $position $group]]]
@@ -501,10 +536,8 @@ foreach gate $coarse_gates index [lsearch -all $coarse_gates *] {
     set inversions 0
   }
   set gate_net [[$gate findITerm GCLK] getNet]
-  set root_net $gate_net
-  if {$inversions % 2} {
-    set root_net [new_stage $clock_node_master [lindex $tree 0] [lindex $tree 1] $gate_net clk_gate_$index]
-  }
+  set root_master [expr {$inversions % 2 != $tap_phase ? $clock_node_master : $clock_gate_root_master}]
+  set root_net [new_stage $root_master [lindex $tree 0] [lindex $tree 1] $gate_net clk_gate_$index]
   build_node $tree $root_net 0 clk_gate_$index
   puts [format "clock structure: %s at (%.1f, %.1f) um drives %d taps, repeaters by level %s" [$gate getName] \
     [lindex $tree 0] [lindex $tree 1] [llength $items] [dict values $level_repeaters]]
@@ -534,7 +567,7 @@ foreach tap $tap_nets {
   puts "clock structure: $tap drives [dict get $tap_sinks $tap] sinks"
 }
 
-# Check that every tap sees the rising edge of the port
+# Check that every tap sees the phase of the port that it needs
 proc tap_inversions {net inverted} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -546,14 +579,14 @@ proc tap_inversions {net inverted} {
       lappend found {*}[tap_inversions [[$inst findITerm GCLK] getNet] $inverted]
     } elseif {[string match clk_* [$inst getName]]} {
       set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-      lappend found {*}[tap_inversions [$output getNet] [expr {$inverted ^ [string match *clkinv* [[$inst getMaster] getName]]}]]
+      lappend found {*}[tap_inversions [$output getNet] [expr {$inverted ^ [inverts [[$inst getMaster] getName]]}]]
     }
   }
   return $found
 }
 set inversions [lsort -unique [tap_inversions $clock_port_net 0]]
-if {$inversions ne "0"} {
-  error "clock structure: taps see inversions $inversions of the port's edge"
+if {$inversions ne $tap_phase} {
+  error "clock structure: taps see inversions $inversions of the port's edge, $tap_phase needed"
 }
 
 # Check that the port now drives the trunk alone

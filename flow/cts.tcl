@@ -62,6 +62,20 @@ set scales [refeed_coarse_gates $coarse_gates $band_target]
 refeed_coarse_gates $coarse_gates $band_target $scales
 detailed_placement
 estimate_parasitics -placement
+
+# Delay a coarse gate whose taps all come early with pads in front of the gate, not of each tap
+foreach gate $coarse_gates {
+  set ::below {}
+  walk_sinks [[output_iterm $gate] getNet]
+  set latest [tcl::mathfunc::max {*}[lmap cell $::below {expr {$cell in $taps ? [sink_mean $cell] : [continue]}}]]
+  set count [expr {int(floor(($band_target - $latest) / $clock_pad_delay_ns))}]
+  for {set i 0} {$i < $count} {incr i} {
+    add_pad $gate
+  }
+  puts [format "clock balance: %s taps %.3f ns at the latest against %.3f ns, %d pads in front of the gate" \
+    [$gate getName] $latest $band_target [expr {max(0, $count)}]]
+}
+estimate_parasitics -placement
 trim_taps $taps
 detailed_placement
 estimate_parasitics -placement
@@ -90,6 +104,15 @@ foreach inst $clock_cells {
 }
 set_dont_touch [get_cells [lmap inst $clock_cells {$inst getName}]]
 
+# Hold every clock net of clk from the repairs
+# The routing stage's repair buffered a bank gate's output with a buf_8, which the balance cannot see
+# past. The ECO stage's clock rounds change these nets with the marks held.
+set ::below {}
+walk_sinks [[$block findBTerm $clock_structure_port] getNet]
+foreach cell $::below {
+  [[output_iterm $cell] getNet] setDoNotTouch 1
+}
+
 # Time behind the tree
 set_macro_hold_uncertainty
 estimate_parasitics -placement
@@ -107,4 +130,5 @@ report_clock_skew
 # Write the stage with its estimated parasitics for the clock tree check
 write_stage 3_cts
 write_verilog [file join $layout_dir 3_cts.v]
+check_clock_inversions 3_cts
 estimate_parasitics -placement -spef_file [file join $layout_dir 3_cts_estimate.spef]

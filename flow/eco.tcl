@@ -186,24 +186,43 @@ proc route_changes {block cells_before pins_before output} {
   if {[llength $changed_cells] || $unwired} {
     route_in_detail $output
   }
+  return $unwired
 }
 
-route_changes $block $cells_before $pins_before $output
+set rerouted [route_changes $block $cells_before $pins_before $output]
 
-# Give the clock nets further rounds where the extraction still leaves a pin over the aim
-# Each round extracts, copies or buffers the drivers still over the aim, and routes the change. They
-# come before the repair of limits, setup and hold, which times the clock as it then stands.
-if {[llength [info procs copy_slow_clock_drivers]]} {
-  for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
+# Balance the clock and repair slow clock nets on each extraction, in at most three rounds
+# The first round runs with the change scripts on the finish stage's extraction. Each round measures
+# every tap and macro gate at the slow corner, moves them by pads and a few earlier feeds towards the
+# smallest span, copies or buffers the drivers still over the aim, counts the inversions to every
+# clock pin, and routes the change. The rounds stop once no clock pin is over the aim and the span no
+# longer shrinks, and come before the repair of limits, setup and hold, which times the clock as it
+# then stands.
+if {[llength [info procs balance_clock]]} {
+  check_clock_inversions ${output}_round_0
+  set previous_span 1e9
+  for {set round 1} {1} {incr round} {
     extract_corners $output
+    lassign [clock_round_figures $block] low mean high span over sinks
+    puts [format "eco: clock round %d: insertion %.3f / %.3f / %.3f ns, skew %.3f ns over %d sinks, %d clock pins over %.2f ns, %d nets rerouted" \
+      [expr {$round - 1}] $low $mean $high $span $sinks $over $eco_clock_slew_ns $rerouted]
+    if {$round > $eco_clock_rounds || ($over == 0 && $span >= $previous_span - $eco_clock_span_gain_ns)} {
+      break
+    }
+    set previous_span $span
     set cells_before [cell_states $block]
     set pins_before [net_pins $block]
     global_route -start_incremental
-    if {![copy_slow_clock_drivers $block $eco_clock_slew_ns]} {
+    set changes [expr {[balance_clock $block] + [copy_slow_clock_drivers $block $eco_clock_slew_ns]}]
+    check_clock_inversions ${output}_round_$round
+    if {!$changes} {
       global_route -end_incremental
       break
     }
-    route_changes $block $cells_before $pins_before $output
+    set rerouted [route_changes $block $cells_before $pins_before $output]
+  }
+  if {$over} {
+    puts "eco: $over clock pins still over $eco_clock_slew_ns ns after the clock rounds"
   }
 }
 

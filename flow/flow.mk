@@ -20,7 +20,7 @@ LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$
   LIBERTY="$(LIB_SLOW) $(SRAM_LIBS)" LIBERTY_FAST="$(LIB_FAST) $(SRAM_LIBS)" \
   RCX_RULES=$(RCX_RULES) RCX_RULES_FAST=$(RCX_RULES_FAST)
 
-.PHONY: floorplan place cts route finish eco check-floorplan test-check-floorplan
+.PHONY: floorplan place cts route finish eco route-probe check-floorplan test-check-floorplan
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.png check-floorplan
@@ -35,13 +35,14 @@ $(LAYOUT_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETUP) $
 $(LAYOUT_DIR)/2_place.sum: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/place.tcl
 $(LAYOUT_DIR)/3_cts.sum: $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
-  flow/cts.tcl flow/clock_structure.tcl flow/clock_taps.tcl flow/clock_balance.tcl
+  flow/cts.tcl flow/clock_structure.tcl flow/clock_taps.tcl flow/clock_balance.tcl scripts/clock_inversions.py
 $(LAYOUT_DIR)/4_route.sum: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/route.tcl flow/antenna.tcl
 $(LAYOUT_DIR)/5_finish.sum: $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   $(RCX_RULES) $(RCX_RULES_FAST) flow/finish.tcl
 $(LAYOUT_DIR)/6_eco.sum: $(LAYOUT_DIR)/5_finish.def $(LAYOUT_DIR)/5_finish_slow.spef $(LAYOUT_DIR)/5_finish_fast.spef \
-  $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) flow/eco.tcl flow/antenna.tcl $(ECO_SCRIPTS)
+  $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) flow/eco.tcl flow/antenna.tcl flow/clock_balance.tcl \
+  scripts/clock_inversions.py $(ECO_SCRIPTS)
 
 # Rewrite a stage's sums only when the content of its inputs changes
 # The stage depends on its sums alone, so a touched but unchanged input rebuilds nothing.
@@ -74,6 +75,11 @@ $(LAYOUT_DIR)/5_finish.odb: $(LAYOUT_DIR)/5_finish.sum
 # The ECO applies the change scripts in eco/ to the finished stage and repairs on its extraction
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sum
 	ECO_INPUT=5_finish ECO_OUTPUT=6_eco ECO_SCRIPTS="$(ECO_SCRIPTS)" $(call layout_stage,6_eco,flow/eco.tcl)
+
+# First global route on the clock tree stage, to judge a placement draw (edges short in its log)
+route-probe: $(LAYOUT_DIR)/3_cts.odb
+	$(call layout_stage,4_route_probe,flow/route_probe.tcl)
+	@grep -h "GRT-9012\|GRT-0096\|Total overflow" $(LAYOUT_DIR)/4_route_probe.log || echo "route-probe: no overflow line in the log"
 
 $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb flow/merge_gds.py $(GDS_FILES)
 	$(call layout_gds,$*)

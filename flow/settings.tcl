@@ -82,10 +82,15 @@ set place_density_margin 0.04
 set place_pad_sites 0
 
 # Start of the global placer's random draw
-# Draws of one netlist differ several times over in the crowding of the channels between the banks:
-# the gated netlist of release 1.3 gave 417 to 11,213 gcell edges short over seeds 1 to 10, and seed 5
-# the fewest (run record Clock gating runs).
-set place_seed 5
+# Draws of one netlist differ several times over in the crowding of the channels between the banks.
+# The folded netlist of release 2.0 gave 572 to 3,380 gcell edges short over seeds 1 to 10 at
+# placement, and at the first global route seed 6 the fewest of the four best draws, where seed 5's
+# routing did not converge (run record Release 2.0 runs). A sweep of draws sets PLACE_SEED in its
+# own build folder.
+set place_seed 6
+if {[info exists ::env(PLACE_SEED)]} {
+  set place_seed $::env(PLACE_SEED)
+}
 
 # Cells whose nitride poly cut stops short of the cell edge in a notch
 # Abutted to a cell whose cut reaches that edge, they leave a gap under the kit's npc.2 spacing, so
@@ -101,14 +106,16 @@ set bin_density_max 0.90
 # A clkinv_8 stage reaches a 0.20 ns edge at the slow corner at about 100 fF of load, in the
 # Liberty. Clock wires extract at about 0.21 fF/um there, counted as 0.25 for routes that wander.
 set clock_structure_port clk
-set clock_port_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_port_stage_um 10
 set clock_stage_master sky130_fd_sc_hd__clkinv_8
 set clock_stage_load_ff 100
 set clock_wire_ff_per_um 0.25
+# The trunk gives up one stage, stretching its spans by at most this much, where the phase plan needs an odd count
+set clock_trunk_stretch 1.1
 set clock_columns 16
-set clock_tap_count 40
-set clock_tap_master sky130_fd_sc_hd__clkbuf_8
+# A clkinv_8 tap drives three levels of four leaves within the aim, so it takes at most 120 sinks.
+set clock_tap_sinks 120
+set clock_tap_master sky130_fd_sc_hd__clkinv_8
 set clock_node_master sky130_fd_sc_hd__clkinv_8
 set clock_gate_edge_master sky130_fd_sc_hd__clkbuf_8
 # A coarse gate's edge starts with a buffer, whose first segment takes four fifths of a stage's span.
@@ -121,16 +128,18 @@ set clock_channel_gap_um 100
 set clock_channel_tap_min 16
 
 # Balance of taps and gates
-# A clkbuf_4 pad in front of a tap adds about 0.22 ns at the slow corner on the estimate.
-set clock_pad_master sky130_fd_sc_hd__clkbuf_4
-set clock_pad_early_ns 0.11
-set clock_pad_delay_ns 0.22
+# A clkbuf_8 pad in front of an inverter tap adds about 0.30 ns at the slow corner on the estimate. A
+# clkbuf_4 there took a tap and its copy (41 fF) over the 0.21 ns aim.
+set clock_pad_master sky130_fd_sc_hd__clkbuf_8
+set clock_pad_early_ns 0.15
+set clock_pad_delay_ns 0.30
 set clock_pad_cost_ns 0.02
 set clock_split_slew_ns 0.17
 set clock_gate_reach_um 200
 set clock_gate_reach_stages 5
 set clock_branch_master sky130_fd_sc_hd__clkbuf_8
 set clock_feed_ns_per_um 0.0005
+set clock_late_weight 3
 set clock_macro_lead_ns 0.30
 
 # A coarse gate's edge: about 0.34 ns for its first buffer and 0.16 ns for each inverter at the slow
@@ -139,15 +148,24 @@ set clock_edge_buffer_ns 0.34
 set clock_edge_stage_ns 0.16
 
 # Clock levels below the taps and gates
-# A clkbuf_8 leaf of 20 registers left edges over 0.23 ns at the slow corner, so leaves take 14 within
-# 120 um, and a level above groups four of them.
-set clock_leaf_sinks 14
+# Taps, levels and leaves are inverters, about 0.4 ns faster than buffers over the three stages. A
+# clkinv_4 leaf reaches the 0.19 ns aim at about 52 fF at the slow corner, so it takes 10 register
+# clock pins, and a clkinv_8 level drives four leaves (41 fF of pins and their wires).
+set clock_leaf_sinks 10
 set clock_level_fanout 4
 set clock_upper_fanout 6
 set clock_min_levels 2
 set clock_leaf_span_um 120
 set clock_macro_pin_reach_um 60
-set clock_level_master sky130_fd_sc_hd__clkbuf_8
+set clock_macro_stage_master sky130_fd_sc_hd__clkinv_8
+set clock_leaf_master sky130_fd_sc_hd__clkinv_4
+set clock_level_master sky130_fd_sc_hd__clkinv_8
+# Leaves of up to 3 and up to 6 registers, and levels of up to two leaves, take smaller inverters: at
+# ss a clkinv_1 on three registers, a clkinv_2 on six and a clkinv_4 on ten take about 0.18 ns, and a
+# clkinv_4 level on two leaves about as long as a clkinv_8 on four.
+set clock_leaf_sizes [list 3 sky130_fd_sc_hd__clkinv_1 6 sky130_fd_sc_hd__clkinv_2 10 $clock_leaf_master]
+set clock_level_sizes [list 2 sky130_fd_sc_hd__clkinv_4 6 $clock_level_master]
+set clock_gate_root_master sky130_fd_sc_hd__clkbuf_8
 
 # Clock tree below the taps
 # Leaves are aimed nearer the 0.23 ns limit than the longer nets above them, which routing slows more.
@@ -185,9 +203,19 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 set eco_clock_slew_ns 0.21
 set eco_clock_repeater sky130_fd_sc_hd__clkbuf_8
 set eco_clock_copy_shift 0.15
-set eco_clock_rounds 3
+set eco_clock_rounds 2
+set eco_clock_span_gain_ns 0.005
+# The balance moves an item by at most two pads more than it has, and may feed a tap one stage
+# earlier through an inverter, whose delay at the slow corner into a tap's input is given here.
+set clock_balance_max_pads 2
+set clock_feed_inverters {sky130_fd_sc_hd__clkinv_8 0.13 sky130_fd_sc_hd__clkinv_4 0.165 sky130_fd_sc_hd__clkinv_2 0.235}
+set clock_balance_tolerance_ns 0.06
+# Each cell that the balance moves counts as this much span, to break ties towards fewer changes
+set clock_balance_move_cost_ns 0.002
+set clock_balance_max_feeds 8
 set eco_setup_margin 0.10
-set eco_hold_margin 0.02
+# The repair's own extraction read hold 0.045 ns better than the stage's final one, so it aims higher
+set eco_hold_margin 0.06
 set eco_slew_margin 15
 set eco_cap_margin 15
 

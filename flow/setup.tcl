@@ -125,6 +125,20 @@ proc extract_corners {name} {
   }
 }
 
+# Count the inversions from each clock port to every clock pin of the netlist as it stands
+set clock_inversion_script [file normalize [file join [file dirname [info script]] .. scripts clock_inversions.py]]
+
+proc check_clock_inversions {name} {
+  set netlist [file join $::layout_dir ${name}_inversions.v]
+  write_verilog $netlist
+  if {[catch {exec python3 $::clock_inversion_script --netlist $netlist --liberty {*}$::env(LIBERTY) 2>@1} output]} {
+    puts $output
+    error "$name: the clock inversion check failed"
+  }
+  puts [lindex [split [string trim $output] \n] end]
+  file delete $netlist
+}
+
 # Time a routed stage with the parasitics extracted after it
 proc read_parasitics {name} {
   foreach corner {slow fast} {
