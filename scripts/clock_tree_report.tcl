@@ -83,7 +83,7 @@ while {[llength $queue]} {
   foreach load [loads $output($driver)] {
     if {[get_property $load is_register_clock]} {
       set db_pin [sta::sta_to_db_pin $load]
-      set sink [[$db_pin getInst] getName]
+      set sink "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]"
       lappend sinks $sink
       lappend sinks_of($driver) $sink
       set sink_pin($sink) $load
@@ -197,6 +197,16 @@ proc routed_length {net} {
   }
   return $length
 }
+
+# List the macro clock pins against the registers' mean
+heading "Macro clock pins against the register mean"
+set register_mean [lindex [stats [lmap sink $sinks {expr {$is_macro($sink) ? [continue] : $delay($sink)}}]] 1]
+puts $report [format "%-44s %9s %9s" pin arrival_ns from_mean]
+foreach sink [lsort $sinks] {
+  if {!$is_macro($sink)} continue
+  puts $report [format "%-44s %9.3f %+9.3f" [string map {\\ ""} $sink] $delay($sink) [expr {$delay($sink) - $register_mean}]]
+}
+puts $report [format "register mean %.3f ns" $register_mean]
 
 # Trace the latest, earliest and nearest sinks to the port
 set ranked [lmap entry [lsort -real -index 1 [lmap sink $sinks {list $sink $delay($sink)}]] {lindex $entry 0}]
