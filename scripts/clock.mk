@@ -157,3 +157,19 @@ clock-budget: $(LIB_DIR)/.library scripts/clock_budget.py runs/clock_budget.json
 	@mkdir -p $(CLOCK_DIR)
 	@python3 scripts/clock_budget.py --liberty $(LIB_SLOW) --power-liberty $(LIB_TYPICAL) --plan runs/clock_budget.json \
 	  > $(CLOCK_DIR)/budget.txt; status=$$?; cat $(CLOCK_DIR)/budget.txt; exit $$status
+
+# Show that the budget fails on a plan whose product lane gate drives two inverters directly
+CLOCK_BUDGET_CASE := tests/cases/clock_budget_bad
+
+.PHONY: test-clock-budget
+
+test-clock-budget: $(LIB_DIR)/.library scripts/clock_budget.py $(CLOCK_BUDGET_CASE)/plan.json
+	@mkdir -p $(CLOCK_DIR)
+	@echo "test-clock-budget: $(CLOCK_BUDGET_CASE)/plan.json"
+	@if python3 scripts/clock_budget.py --liberty $(LIB_SLOW) --power-liberty $(LIB_TYPICAL) \
+	    --plan $(CLOCK_BUDGET_CASE)/plan.json > $(CLOCK_DIR)/budget_bad.txt; then \
+	  cat $(CLOCK_DIR)/budget_bad.txt; echo "test-clock-budget: plan accepted: FAIL"; exit 1; \
+	fi
+	@grep -E "^lane gate .* over$$" $(CLOCK_DIR)/budget_bad.txt || \
+	  { cat $(CLOCK_DIR)/budget_bad.txt; echo "test-clock-budget: plan failed for another reason: FAIL"; exit 1; }
+	@echo "test-clock-budget: the lane gate's edge over the limit rejected: PASS"
