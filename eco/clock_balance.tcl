@@ -51,14 +51,36 @@ proc item_cells {item} {
   return $cells
 }
 
-# Measure each item's sinks at the slow corner
+# Collect the sinks below a net, stopping at items, which are noted as the parent's children
+# A macro gate may take its clock from below a tap, so a pad on the tap moves the gate's pins too.
+proc walk_item_sinks {net parent} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $::item_set $inst]} {
+      dict set ::item_parent $inst $parent
+    } elseif {[clock_cell $inst] || [is_clock_gate $inst] || [regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[walk_item_sinks [[output_iterm $inst] getNet] $parent]
+    } else {
+      lappend sinks [pin_name $iterm]
+    }
+  }
+  return $sinks
+}
+
+# Measure each item's own sinks at the slow corner
 proc item_windows {items} {
   set windows [dict create]
+  set ::item_set [dict create]
+  set ::item_parent [dict create]
   foreach item $items {
-    set ::below {}
+    dict set ::item_set $item 1
+  }
+  foreach item $items {
     set pins {}
     foreach cell [item_cells $item] {
-      lappend pins {*}[walk_sinks [[output_iterm $cell] getNet]]
+      lappend pins {*}[walk_item_sinks [[output_iterm $cell] getNet] $item]
     }
     set arrivals [lmap pin $pins {rise_arrival $pin}]
     if {![llength $arrivals]} continue
@@ -159,8 +181,10 @@ proc choose_moves {windows step} {
     set lows {}
     set highs {}
     set feeds {}
-    dict for {item window} $windows {
-      lassign $window low high
+    set order [concat [lmap item [dict keys $windows] {expr {[dict exists $::item_parent $item] ? [continue] : $item}}] \
+      [lmap item [dict keys $windows] {expr {[dict exists $::item_parent $item] ? $item : [continue]}}]]
+    foreach item $order {
+      lassign [shifted_window $windows $changes $item] low high
       set chosen ""
       set padded ""
       foreach move [dict get $all_moves $item] {
@@ -170,6 +194,10 @@ proc choose_moves {windows step} {
             set padded $move
           }
         }
+      }
+      if {$chosen eq ""} {
+        set chosen [lindex [dict get $all_moves $item] 0]
+        set padded [expr {[lindex $chosen 1] eq "" ? $chosen : ""}]
       }
       if {$padded ne "" && [lindex $chosen 2] - [lindex $padded 2] < $::clock_balance_tolerance_ns} {
         set chosen $padded
@@ -189,14 +217,14 @@ proc choose_moves {windows step} {
     foreach feed [lrange [lsort -real -decreasing -index 0 $feeds] $::clock_balance_max_feeds end] {
       lassign $feed gain item padded
       lassign $padded count master offset
-      if {$padded eq "" || [lindex [dict get $windows $item] 1] + $offset > $bound + 1e-6} {
+      if {$padded eq "" || [lindex [shifted_window $windows $changes $item] 1] + $offset > $bound + 1e-6} {
         set padded [list 0 "" 0.0]
       }
       dict set changes $item $padded
     }
     set moved 0
     dict for {item change} $changes {
-      lassign [dict get $windows $item] low high
+      lassign [shifted_window $windows $changes $item] low high
       lassign $change count master offset
       lappend lows [expr {$low + $offset}]
       lappend highs [expr {$high + $offset}]
@@ -214,6 +242,16 @@ proc choose_moves {windows step} {
     }
   }
   return [list $best $best_span]
+}
+
+# Give an item's window as its parent's move leaves it
+proc shifted_window {windows changes item} {
+  lassign [dict get $windows $item] low high
+  set shift 0.0
+  if {[dict exists $::item_parent $item] && [dict exists $changes [dict get $::item_parent $item]]} {
+    set shift [lindex [dict get $changes [dict get $::item_parent $item]] 2]
+  }
+  return [list [expr {$low + $shift}] [expr {$high + $shift}]]
 }
 
 # Feed an item's top from the input of the inverter above it, through an inverter of its own

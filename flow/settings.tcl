@@ -160,10 +160,11 @@ set clock_macro_pin_reach_um 60
 set clock_macro_stage_master sky130_fd_sc_hd__clkinv_8
 set clock_leaf_master sky130_fd_sc_hd__clkinv_4
 set clock_level_master sky130_fd_sc_hd__clkinv_8
-# Leaves of up to 3 and up to 6 registers, and levels of up to two leaves, take smaller inverters: at
-# ss a clkinv_1 on three registers, a clkinv_2 on six and a clkinv_4 on ten take about 0.18 ns, and a
-# clkinv_4 level on two leaves about as long as a clkinv_8 on four.
-set clock_leaf_sizes [list 3 sky130_fd_sc_hd__clkinv_1 6 sky130_fd_sc_hd__clkinv_2 10 $clock_leaf_master]
+# Leaves of up to 4 registers, and levels of up to two leaves, take smaller inverters: at ss a clkinv_2
+# on four registers and a clkinv_4 on ten take about 0.18 ns, and a clkinv_4 level on two leaves about
+# as long as a clkinv_8 on four. Small leaves are often stray registers on long wires, where a
+# clkinv_1 left edges of 0.3 to 0.4 ns after extraction.
+set clock_leaf_sizes [list 4 sky130_fd_sc_hd__clkinv_2 10 $clock_leaf_master]
 set clock_level_sizes [list 2 sky130_fd_sc_hd__clkinv_4 6 $clock_level_master]
 set clock_gate_root_master sky130_fd_sc_hd__clkbuf_8
 
