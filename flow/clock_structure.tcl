@@ -512,9 +512,10 @@ build_node $distribution $net 0 clk_dist
 # Give each coarse gate a distribution of its own, down to taps of the band taps' size
 # Such a gate spans hundreds of micrometres of its band, so it stands at the root of a tree built like
 # the bands' trees, on a power of two of taps so that every tap sees the same stages, the smaller of
-# the two nearest the band taps' size, since an inverter tap carries no more. The gate drives one root
-# cell, since two inverter inputs took its edge over the limit, an inverter where the taps need the
-# phase turned and a buffer otherwise.
+# the two nearest the band taps' size, since an inverter tap carries no more. The gate drives one
+# clkbuf_8, since two inverter inputs took its edge over the limit, and an inverter follows where the
+# taps need the phase turned. The gate's cell has no copy, so the buffer's light input is what keeps
+# its edge within the limit once the tree stage splits a slow root.
 set band_levels $level_repeaters
 foreach gate $coarse_gates index [lsearch -all $coarse_gates *] {
   set points [lmap load [gate_loads $gate] {list $load {*}[iterm_xy $load]}]
@@ -536,8 +537,10 @@ foreach gate $coarse_gates index [lsearch -all $coarse_gates *] {
     set inversions 0
   }
   set gate_net [[$gate findITerm GCLK] getNet]
-  set root_master [expr {$inversions % 2 != $tap_phase ? $clock_node_master : $clock_gate_root_master}]
-  set root_net [new_stage $root_master [lindex $tree 0] [lindex $tree 1] $gate_net clk_gate_$index]
+  set root_net [new_stage $clock_gate_root_master [lindex $tree 0] [lindex $tree 1] $gate_net clk_gate_$index]
+  if {$inversions % 2 != $tap_phase} {
+    set root_net [new_stage $clock_node_master [lindex $tree 0] [lindex $tree 1] $root_net clk_gate_${index}_turn]
+  }
   build_node $tree $root_net 0 clk_gate_$index
   puts [format "clock structure: %s at (%.1f, %.1f) um drives %d taps, repeaters by level %s" [$gate getName] \
     [lindex $tree 0] [lindex $tree 1] [llength $items] [dict values $level_repeaters]]

@@ -29,8 +29,11 @@ Two findings changed the structure before it was built:
 
 * A product lane gate that drives its two taps' branch inverters directly sees 46 fF of inverter
   pins and 80 um of wire, and ``sdlclkp_4``'s rising edge reaches 0.29 ns. Every coarse gate now
-  drives one root cell beside it: an inverter where its taps need the phase turned, a
-  ``clkbuf_8`` (3.9 fF of input) otherwise.
+  drives one ``clkbuf_8`` (3.9 fF of input) beside it, with an inverter after it where its taps need
+  the phase turned. A first version drove that inverter directly; the tree stage then split the slow
+  inverter, the slot gate drove two of them, and its edge reached 0.238 ns on the final extraction
+  (run F15), so the buffer stands in front of every root. The slot gate's edge then takes two
+  repeaters fewer.
 * Release 1.3's first trunk cell is already a ``clkinv_8`` (run F12's report, level 1), so the
   saving that swapping it would bring is not available. The phase plan instead takes one stage off
   the trunk: the tap, its level and its leaf invert three times, so a tap's input must see the port
@@ -59,9 +62,9 @@ The latest sink of each kind, from ``runs/clock_budget.txt``:
      - 3.751
      - 0.749
    * - slot gate's tree, fed from the first trunk cell
-     - 3.885
-     - 4.185
-     - 0.315
+     - 3.660
+     - 3.960
+     - 0.540
    * - product lane gate's tree, fed from level 0
      - 3.831
      - 4.131
@@ -76,10 +79,10 @@ The latest sink of each kind, from ``runs/clock_budget.txt``:
      - 0.633
 
 Below the same column the three ``clkbuf_8`` stages of release 1.3 take 1.088 ns and the three
-inverters 0.639 ns, 0.449 ns less. The latest path is the slot gate's tree, with 0.165 ns of margin
-under 4.35 ns, so the structure meets the 0.15 ns margin before the balance adds any pad. The
-balance brings every branch towards the latest, so the insertion is set by the slot gate's tree and
-the pads that the earliest taps need never raise it.
+inverters 0.639 ns, 0.449 ns less. The latest path is a product lane gate's tree, with 0.219 ns of
+margin under 4.35 ns, so the structure meets the 0.15 ns margin before the balance adds any pad. The
+balance brings every branch towards the latest, so the insertion is set by that tree and the pads
+that the earliest taps need never raise it.
 
 Skew
 ----
