@@ -100,6 +100,122 @@ proc item_pads {item} {
   return $count
 }
 
+# Find the pad farthest from an item, which stays while the item keeps any pad
+proc outer_pad {item} {
+  set outer ""
+  set cell [[[input_iterm $item] getNet] getFirstDriverInst]
+  while {$cell ne "NULL" && [string first [$item getName]_pad [$cell getName]] == 0} {
+    set outer $cell
+    set cell [[[input_iterm $cell] getNet] getFirstDriverInst]
+  }
+  return $outer
+}
+
+# Give a cell another master, with its don't-touch mark held
+proc swap_held {cell master} {
+  set held [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  $cell swapMaster $master
+  $cell setDoNotTouch $held
+}
+
+# Measure the sizes of an item's outer pad on the stage's extraction
+# The pad takes each master in place and back, and the timer reads the item's output again on the
+# same wires, so that each offset is the timer's own. A size whose edge passes the aim is left out.
+# These steps lie between a whole pad and none.
+proc pad_sizes {item} {
+  set sizes [list {} 0.0]
+  set pad [outer_pad $item]
+  if {$pad eq ""} {
+    return $sizes
+  }
+  set current [$pad getMaster]
+  set probe [pin_name [output_iterm $item]]
+  set before [rise_arrival $probe]
+  foreach name $::clock_pad_sizes {
+    set master [clock_master $name]
+    if {$master eq $current} continue
+    swap_held $pad $master
+    set slew [get_property [get_pins [pin_name [output_iterm $pad]]] slew_max]
+    set after [rise_arrival $probe]
+    swap_held $pad $current
+    if {$slew <= $::clock_pad_size_slew_ns} {
+      lappend sizes $name [expr {$after - $before}]
+    }
+  }
+  return $sizes
+}
+
+# Hold back the early branches inside each item by a smaller cell, judged on the stage's extraction
+# Inside a tap the levels and leaves differ by their wires, which no move of the whole item mends. A
+# branch that ends earlier than its latest sibling takes a smaller master in place, one size at a time,
+# and keeps it only while its output edge stays under the aim and its latest sink stays no later than
+# that sibling's. The timer reads the branch again on the same wires after each swap. Siblings are
+# the cells on one net; an item's copies, which share its input, count as siblings too.
+proc branch_window {cell} {
+  set ::below {}
+  set arrivals [lmap pin [walk_sinks [[output_iterm $cell] getNet]] {rise_arrival $pin}]
+  if {![llength $arrivals]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc clock_children {cell} {
+  set children {}
+  foreach iterm [[[output_iterm $cell] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [clock_cell [$iterm getInst]] && ![is_clock_gate [$iterm getInst]]} {
+      lappend children [$iterm getInst]
+    }
+  }
+  return $children
+}
+
+proc smaller_master {cell} {
+  set name [[$cell getMaster] getName]
+  foreach ladder $::clock_trim_ladders {
+    set index [lsearch -exact $ladder $name]
+    if {$index >= 0 && $index + 1 < [llength $ladder]} {
+      return [clock_master [lindex $ladder [expr {$index + 1}]]]
+    }
+  }
+  return ""
+}
+
+proc trim_group {cells} {
+  set trimmed 0
+  if {[llength $cells] > 1} {
+    set windows [dict create]
+    foreach cell $cells {
+      set window [branch_window $cell]
+      if {[llength $window]} {
+        dict set windows $cell $window
+      }
+    }
+    if {[dict size $windows] > 1} {
+      set top [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
+      dict for {cell window} $windows {
+        set high [lindex $window 1]
+        while {$high < $top - $::clock_trim_margin_ns && [set master [smaller_master $cell]] ne ""} {
+          set old [$cell getMaster]
+          swap_held $cell $master
+          set new_high [lindex [branch_window $cell] 1]
+          if {[get_property [get_pins [pin_name [output_iterm $cell]]] slew_max] > $::clock_trim_slew_ns || $new_high > $top} {
+            swap_held $cell $old
+            break
+          }
+          set high $new_high
+          incr trimmed
+        }
+      }
+    }
+  }
+  foreach cell $cells {
+    incr trimmed [trim_group [clock_children $cell]]
+  }
+  return $trimmed
+}
+
 # Measure the pads that stand, for the step of one more or one less
 proc pad_step {block} {
   set delays {}
@@ -129,9 +245,9 @@ proc earlier_feed {item} {
 }
 
 # List each item's moves as offsets from where it stands
-# A move is a count of pads, one more or fewer at a time, and for a tap that qualifies a feed one stage
-# earlier through an inverter of one of a few sizes, whose delay less the skipped stage's gives a step
-# finer than a pad.
+# A move is a count of pads, one more or fewer at a time, a size of the outer pad where one stays, and
+# for a tap that qualifies a feed one stage earlier through an inverter of one of a few sizes, whose
+# delay less the skipped stage's gives a step finer than a pad.
 proc item_moves {item step} {
   set pads [item_pads $item]
   set feeds [list {} 0.0]
@@ -143,10 +259,14 @@ proc item_moves {item step} {
       lappend feeds $master [expr {$delay - $skipped}]
     }
   }
+  set sizes [pad_sizes $item]
   set moves {}
   for {set count -$pads} {$count <= $::clock_balance_max_pads} {incr count} {
-    foreach {master offset} $feeds {
-      lappend moves [list $count $master [expr {$count * $step + $offset}]]
+    foreach {size size_offset} $sizes {
+      if {$size ne "" && $count == -$pads} continue
+      foreach {master offset} $feeds {
+        lappend moves [list $count $master [expr {$count * $step + $offset + $size_offset}] $size]
+      }
     }
   }
   return $moves
@@ -203,14 +323,13 @@ proc choose_moves {windows step} {
         set chosen $padded
       }
       if {$high <= $bound + 1e-6 && [lindex $chosen 2] < $::clock_balance_tolerance_ns} {
-        set chosen [list 0 "" 0.0]
+        set chosen [list 0 "" 0.0 ""]
       }
       if {[lindex $chosen 1] ne ""} {
         set gain [expr {$padded eq "" ? 1e9 : [lindex $chosen 2] - [lindex $padded 2]}]
         lappend feeds [list $gain $item $padded]
       }
-      lassign $chosen count master offset
-      dict set changes $item [list $count $master $offset]
+      dict set changes $item $chosen
     }
 
     # Keep the feeds that gain most, and give the rest their pads alone
@@ -218,18 +337,18 @@ proc choose_moves {windows step} {
       lassign $feed gain item padded
       lassign $padded count master offset
       if {$padded eq "" || [lindex [shifted_window $windows $changes $item] 1] + $offset > $bound + 1e-6} {
-        set padded [list 0 "" 0.0]
+        set padded [list 0 "" 0.0 ""]
       }
       dict set changes $item $padded
     }
     set moved 0
     dict for {item change} $changes {
       lassign [shifted_window $windows $changes $item] low high
-      lassign $change count master offset
+      lassign $change count master offset size
       lappend lows [expr {$low + $offset}]
       lappend highs [expr {$high + $offset}]
-      incr moved [expr {abs($count) + ($master ne "")}]
-      if {!$count && $master eq ""} {
+      incr moved [expr {abs($count) + ($master ne "") + ($size ne "")}]
+      if {!$count && $master eq "" && $size eq ""} {
         dict unset changes $item
       }
     }
@@ -295,14 +414,33 @@ proc feed_earlier {item master} {
 # Bring the items into line by the measured difference, one pad more or less at a time
 proc balance_clock {block} {
   set items [balance_items $block]
+  set trimmed 0
+  foreach item $items {
+    incr trimmed [trim_group [item_cells $item]]
+  }
   set windows [item_windows $items]
   set step [pad_step $block]
+  set lows [lmap window [dict values $windows] {lindex $window 0}]
+  set highs [lmap window [dict values $windows] {lindex $window 1}]
+  set measured [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
   lassign [choose_moves $windows $step] changes span
+  # A round whose choice gains too little against the span measured is left alone, since every move
+  # disturbs its neighbours by more than the choice knows
+  if {$span > $measured - $::clock_balance_min_gain_ns} {
+    puts [format "eco: clock balance of %d items: %d branch cells made smaller, span %.3f ns measured, %.3f ns expected, no move" \
+      [dict size $windows] $trimmed $measured $span]
+    return $trimmed
+  }
   set added 0
   set removed 0
   set fed 0
+  set sized 0
   dict for {item change} $changes {
-    lassign $change count master
+    lassign $change count master offset size
+    if {$size ne ""} {
+      swap_held [outer_pad $item] [clock_master $size]
+      incr sized
+    }
     if {$master ne ""} {
       feed_earlier $item $master
       incr fed
@@ -317,9 +455,9 @@ proc balance_clock {block} {
     }
   }
   global_connect
-  puts [format "eco: clock balance of %d items, pad step %.3f ns: %d pads added, %d taken out, %d taps fed a stage earlier, span %.3f ns expected" \
-    [dict size $windows] $step $added $removed $fed $span]
-  return [expr {$added + $removed + $fed}]
+  puts [format "eco: clock balance of %d items, pad step %.3f ns: %d branch cells made smaller, %d pads added, %d taken out, %d resized, %d taps fed a stage earlier, span %.3f ns measured, %.3f ns expected" \
+    [dict size $windows] $step $trimmed $added $removed $sized $fed $measured $span]
+  return [expr {$trimmed + $added + $removed + $sized + $fed}]
 }
 
 # Report the insertion and skew at the slow corner over every clock pin of the port, the latest and

@@ -193,11 +193,12 @@ set rerouted [route_changes $block $cells_before $pins_before $output]
 
 # Balance the clock and repair slow clock nets on each extraction, in at most three rounds
 # The first round runs with the change scripts on the finish stage's extraction. Each round measures
-# every tap and macro gate at the slow corner, moves them by pads and a few earlier feeds towards the
-# smallest span, copies or buffers the drivers still over the aim, counts the inversions to every
-# clock pin, and routes the change. The rounds stop once no clock pin is over the aim and the span no
-# longer shrinks, and come before the repair of limits, setup and hold, which times the clock as it
-# then stands.
+# every tap and macro gate at the slow corner, holds back the early branches inside each by smaller
+# cells, moves them by pads, sizes of the outer pad and a few earlier feeds towards the smallest span
+# (and not at all where that gains too little), copies or buffers the drivers still over the aim,
+# counts the inversions to every clock pin, and routes the change. The rounds stop once no clock pin is
+# over the aim and the span no longer shrinks, and come before the repair of limits, setup and hold,
+# which times the clock as it then stands.
 if {[llength [info procs balance_clock]]} {
   check_clock_inversions ${output}_round_0
   set previous_span 1e9

@@ -214,6 +214,16 @@ set clock_balance_tolerance_ns 0.06
 # Each cell that the balance moves counts as this much span, to break ties towards fewer changes
 set clock_balance_move_cost_ns 0.002
 set clock_balance_max_feeds 8
+# The outer pad of an item may take a smaller buffer, whose offset the balance measures in place; its
+# edge is held under the aim that the tree was built to
+set clock_pad_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_pad_size_slew_ns 0.19
+# A branch inside an item that ends this much before its latest sibling may take a smaller cell
+set clock_trim_ladders {{sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2} {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}}
+set clock_trim_margin_ns 0.03
+set clock_trim_slew_ns 0.18
+# A round moves nothing unless its choice shrinks the measured span by this much
+set clock_balance_min_gain_ns 0.01
 set eco_setup_margin 0.10
 # The repair's own extraction read hold 0.045 ns better than the stage's final one, so it aims higher
 set eco_hold_margin 0.06
