@@ -19,7 +19,12 @@ what was kept landed in commits 7b49d8e, 6aac4ee, 7b0efc0, 49a1f08, 569054c and 
 as committed. Their setup and hold figures are the ECO stage's own, on its extraction. Rows W1 to W5 ran scratch copies of
 the window peak ECO stage on run F12's database with the change of their row applied by hand; what was
 kept landed in commit 0b9a74a, which rows E1 and F13 ran as committed. The W and E rows give the ECO
-stage's own figures on its extraction.
+stage's own figures on its extraction. Rows PS1 to PS10 ran ``make place`` (and ``make route-probe`` for
+the four best) of commit 2f3daed with ``PLACE_SEED`` set on the command line. Rows I1 to I10 ran scratch
+copies of the flow of the commit they name, with the change of their row applied by hand; what was
+kept landed in commits 25ca92b, d222ed8, bf96b5a and b8b7fbf, which rows F14 to F18 ran as committed. Their
+figures are ``make clock-report`` on the ECO stage's own extraction, or the clock tree stage's
+estimate where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -765,3 +770,253 @@ stage's own figures on its extraction.
      - 0
      - 604,689
      - eco_window_peak.rst
+   * - PS1
+     - 2f3daed
+     - placement, seed 1 (``make place``, one thread)
+     - -
+     - -
+     - -
+     - 2,283 edges short at placement
+     - -
+     - -
+     - release_2_0.rst
+   * - PS2
+     - 2f3daed
+     - placement, seed 2 (``make place``, one thread)
+     - -
+     - -
+     - -
+     - 3,088 edges short at placement
+     - -
+     - -
+     - release_2_0.rst
+   * - PS3
+     - 2f3daed
+     - placement, seed 3 (``make place``, one thread)
+     - -
+     - -
+     - -
+     - 2,811 edges short at placement
+     - -
+     - -
+     - release_2_0.rst
+   * - PS4
+     - 2f3daed
+     - first global route, seed 4 (``make route-probe``)
+     - -
+     - -
+     - -
+     - 1,386 edges short at placement, 1,035 at the first global route
+     - -
+     - -
+     - release_2_0.rst
+   * - PS5
+     - 2f3daed
+     - first global route, seed 5 (``make route-probe``)
+     - -
+     - -
+     - -
+     - 572 edges short at placement, 350 at the first global route
+     - -
+     - -
+     - release_2_0.rst
+   * - PS6
+     - 2f3daed
+     - first global route, seed 6 (``make route-probe``)
+     - -
+     - -
+     - -
+     - 1,326 edges short at placement, 303 at the first global route
+     - -
+     - -
+     - release_2_0.rst
+   * - PS7
+     - 2f3daed
+     - placement, seed 7 (``make place``, one thread)
+     - -
+     - -
+     - -
+     - 2,535 edges short at placement
+     - -
+     - -
+     - release_2_0.rst
+   * - PS8
+     - 2f3daed
+     - first global route, seed 8 (``make route-probe``)
+     - -
+     - -
+     - -
+     - 1,369 edges short at placement, 1,204 at the first global route
+     - -
+     - -
+     - release_2_0.rst
+   * - PS9
+     - 2f3daed
+     - placement, seed 9 (``make place``, one thread)
+     - -
+     - -
+     - -
+     - 3,380 edges short at placement
+     - -
+     - -
+     - release_2_0.rst
+   * - PS10
+     - 2f3daed
+     - placement, seed 10 (``make place``, one thread)
+     - -
+     - -
+     - -
+     - 2,514 edges short at placement
+     - -
+     - -
+     - release_2_0.rst
+   * - I1
+     - 1cad6fb + change
+     - clock tree stage, seed 5, inverter taps allotted as release 1.3: skew 0.58 ns (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - I2
+     - 1cad6fb + change
+     - ECO stage, seed 6, taps of at most 120 registers: skew 0.62 ns after the balance
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - I3
+     - 1cad6fb + change
+     - ECO stage, eight feeds a round, ``clkbuf_8`` pads, bank pin rows: skew 0.40 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - I4
+     - 1cad6fb + change
+     - clock tree stage, coarse gates fed from the trunk; stopped: skew 0.58 ns (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - I5
+     - 1cad6fb + change
+     - ECO stage, bank pins on a ``clkinv_8`` root; 1,438 sinks unmeasured behind a repair buffer: skew 0.66 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - I6
+     - 1cad6fb + change
+     - ECO stage, smaller leaves and levels: skew 0.82 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - I7
+     - 1cad6fb + change
+     - ECO stage, clock nets held from the repairs, bank pin pairs: skew 0.40 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - I8
+     - b1d98bf + change
+     - ECO stage on F14's finish stage, nested item windows: skew 0.42 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - I9
+     - b1d98bf + change
+     - ECO stage from the clock tree stage on F14's placement, ``clkinv_2`` small leaves: skew 0.36 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - F14
+     - b1d98bf
+     - clean make signoff: SIGNOFF PASS (29 passed); make signoff open on the clock target check: clk 3.857 to 4.343 ns, skew 0.486 ns
+     - +0.369 (sign-off)
+     - 0
+     - +0.039
+     - 1,326 edges short at placement, 172 at the first global route, 1,758 after repair, 1,642 after antennas
+     - 0
+     - 605,440
+     - release_2_0.rst
+   * - F15
+     - d222ed8
+     - clean make signoff: SIGNOFF PASS (29 passed); make signoff failed on the clock slew check (0.238 ns at ``clk_gate_0/A``); skew 0.358 ns
+     - +0.378 (sign-off)
+     - 0
+     - +0.040
+     -
+     - 0
+     -
+     - release_2_0.rst
+   * - F16
+     - bf96b5a
+     - clean make signoff: SIGNOFF PASS (29 passed), release bars SIGNOFF PASS; make signoff open on the clock target check: clk 3.764 to 4.186 ns, skew 0.422 ns
+     - +0.281 (sign-off)
+     - 0
+     - +0.047
+     -
+     - 0
+     - 603,859
+     - release_2_0.rst
+   * - F17
+     - b1d98bf
+     - clean make signoff, F14 repeated: every figure equal to F14's
+     - +0.369 (sign-off)
+     - 0
+     - +0.039
+     - as F14
+     - 0
+     - 605,440
+     - release_2_0.rst
+   * - I10
+     - bf96b5a + change
+     - ECO stage alone on F16's finish stage, finer balance steps (landed as b8b7fbf; the trial allowed a fourth round, which moved nothing): clk 3.760 to 4.087 ns, skew 0.327 ns (``make clock-target-check`` on the stage's extraction)
+     - +0.188
+     - 0
+     - +0.029
+     -
+     -
+     -
+     - release_2_0.rst
+   * - F18
+     - b8b7fbf
+     - clean make signoff, release 2.0: SIGNOFF PASS (29 passed) and every project check passed; clk 3.760 to 4.087 ns, skew 0.327 ns; release bars SIGNOFF PASS (30 passed)
+     - +0.245 (sign-off)
+     - 0
+     - +0.047
+     - 1,326 edges short at placement, 471 at the first global route, 1,349 after repair, 1,652 after antennas
+     - 0
+     - 603,400
+     - release_2_0.rst
