@@ -6,15 +6,18 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. The plan was then
 fixed. A second set of cases, found by reading the plan and the requirements,
 followed (S1 to S5), the clock structure of release 1.2 had a review of its own
-(K1 to K4), the clock gating and distribution of release 1.3 another (G1
-to G5), and the window peak ECO of release 1.4 a last one (E1 to E3). Every row stays open until its test or run exists and passes. The
-fifth column names it, and the last gives its result. For R1 to K4 that is the
-result at release 1.2: run F9 (``make signoff`` on commit bb4d5a3), whose
-testbench runs, one-lane runs, LVS and routing all passed, and whose floorplan
-and placement passed the floorplan check. For G1 to G5 it is the result on the
-commit that the row names, or that it comes from the release 1.3 run. For E1
-to E3 it is the result of run F13 (``make signoff`` on commit 61e1d7d), which
-rebuilt release 1.3 and ran the ECO on it.
+(K1 to K4), the clock gating and distribution of release 1.3 another (G1 to
+G5), the window peak ECO of release 1.4 another (E1 to E3), and the clock
+structure of release 2.0 a last one (V1 to V5). Every row stays open until its
+test or run exists and passes. The fifth column names it, and the last gives
+its result. For R1 to K4 that is the result at release 1.2: run F9 (``make
+signoff`` on commit bb4d5a3), whose testbench runs, one-lane runs, LVS and
+routing all passed, and whose floorplan and placement passed the floorplan
+check. For G1 to G5 it is the result on the commit that the row names, or that
+it comes from the release 1.3 run. For E1 to E3 it is the result of run F13
+(``make signoff`` on commit 61e1d7d), which rebuilt release 1.3 and ran the
+ECO on it. For V1 to V5 it is the result of run F18 (``make signoff`` on
+commit b8b7fbf), the release run of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +339,88 @@ rebuilt release 1.3 and ran the ECO on it.
      - pass in run F13: 15 logic cells added (goal 27), none removed, resized or moved; 29 fill
        cells removed and 27 added (bounds 54 and 162); 108 nets rerouted (goal 165); the sign-off's
        equivalence of the ECO database with the resynthesized patched RTL passes
+   * - V1
+     - high
+     - A ``clkinv_4`` leaf reaches a 0.19 ns edge at about 52 fF and the 0.23 ns limit at about
+       64 fF at ss, so release 1.3's leaves of 14 registers overrun the limit as inverters. A coarse or
+       lane gate's tap of 180 to 228 registers needs five or six ``clkinv_8`` level inputs (102 to
+       122 fF of pins), and the tap's edge reaches 0.27 to 0.30 ns.
+     - Leaf, level and tap sizes come from the Liberty at the 0.19 ns aim: leaves of at most 10
+       registers, levels of four leaves, taps of at most 120 registers (``clock_tap_sinks``). A
+       column stacks as many taps as that needs, and a coarse gate's tree takes the next power of two
+       of taps (16 for the slot gate, 16 for the peak gate, 2 for each product lane gate).
+     - ``make clock-budget`` (cell, load, delay and edge of every stage in the run record *Clock
+       budget*), and the clock slew check at every pin, corner and mode on the final stage.
+     - pass in run F18: leaves of at most 10 registers (1,082 leaf drivers, 8.64 registers each
+       on average), 57 distribution taps and 36 gate taps of at most 120 registers; the clock slew
+       check passes at every pin, corner and mode, worst 0.215 ns at ss against 0.23 ns
+   * - V2
+     - high
+     - A ``clkinv_8`` input takes 20.4 fF against 3.9 fF for a ``clkbuf_8``. Run F12's latest sink
+       hangs on a channel tap that the ECO copied twice beside a band tap, so with inverters that
+       column net carries 81 fF of pins, about 131 fF with its wire, and a 0.248 ns edge. A copy of a
+       level then loads the tap's net over the 0.21 ns aim, and the ECO's rounds can end with a pin
+       over it.
+     - Every net that feeds inverters is budgeted with their input pins, column nets included. Each
+       channel tap has an edge of its own from the column's parent with the column's stages. Every
+       ECO round measures all clock nets again on a new extraction, the input nets of the last
+       round's copies among them, and the stage logs any clock pin still over 0.21 ns after its
+       rounds.
+     - The ECO stage's log of each round (clock pins over 0.21 ns) and the clock slew check on the
+       final stage.
+     - pass in run F18: the ECO's rounds ended with 4 clock pins over the 0.21 ns aim and none over
+       the 0.23 ns limit; the clock slew check passes on the final stage (worst 0.215 ns at ss)
+   * - V3
+     - high
+     - A ``clkbuf_4`` pad in front of a ``clkinv_8`` tap adds about 0.27 ns and moves the taps beside
+       it on the column 0.04 ns earlier, a step of 0.31 ns, so a tap 0.12 ns early ends 0.19 ns
+       late. Leaves of 7 and 14 registers differ by 0.07 ns and levels of two and four leaves by
+       0.05 ns more. An inversion check at the clock tree stage alone misses a feed that the ECO
+       moves.
+     - The ECO's balance feeds a few taps one stage earlier through an inverter of their own
+       (``clkinv_8``, ``clkinv_4`` or ``clkinv_2``), a step finer than a pad, sizes an item's outer
+       pad down (0.01 to 0.045 ns), holds back early levels and leaves inside an item by a smaller
+       cell, and moves taps by ``clkbuf_8`` pads only for larger differences; sizes are judged by
+       the timer on the stage's extraction, and a round that gains under 10 ps moves nothing. The
+       skew budget is the largest step (0.15 ns),
+       the spread inside a tap (0.10 ns) and the extraction residue (0.05 ns). The inversion check
+       runs after every ECO round.
+     - The ECO stage's log of each round (insertion and skew at ss), ``make clock-target-check``
+       on the final stage, and ``make clock-inversion-check`` with its failing case
+       (``make test-clock-inversion-check`` in ``make test``).
+     - pass in run F18: the rounds read 0.428, 0.453 and 0.329 ns of skew at ss, and ``make
+       clock-target-check`` reads 0.327 ns on the final stage against 0.35 ns; the inversion check
+       passed after every round and on the final stage (9,500 clock pins at an even count)
+   * - V4
+     - medium
+     - Release 1.3's 4.894 ns less a saving of 0.38 ns is 4.51 ns, with no margin. The latest path
+       saves least: its column stage slows to about 0.26 ns with inverter pins, its tap sees a slower
+       edge, and the ECO's halfway ``clkbuf_8`` stays, so it lands near 4.62 ns, which pads cannot
+       pull in.
+     - Insertion is budgeted stage by stage from the Liberty to every kind of latest sink, with the
+       5% derate and 0.30 ns of extraction residue, and must keep 0.15 ns of margin before the tree
+       is built. A coarse gate's feed counts lateness three times earliness, since pads can delay a
+       branch but nothing can speed one up. Release 1.3's first trunk cell is already a
+       ``clkinv_8``, so the trunk takes five or six inverters, whichever gives the taps their phase.
+     - ``make clock-budget`` in ``make test`` (run record *Clock budget*: latest sink 4.131 ns with
+       the residue, in a product lane gate's tree), and the stage delays to the latest sink on the final
+       extraction beside it.
+     - pass in run F18: ``clk`` insertion 3.760 to 4.087 ns at ss on the final stage, 0.413 ns under
+       the 4.5 ns target, against 4.131 ns budgeted with the residue; the latest sink hangs on band
+       tap 3 (stage delays in the run record *Release 2.0 runs*)
+   * - V5
+     - high
+     - Seed 5 was the best of ten draws of release 1.3's netlist, which ranged from 417 to 11,213
+       gcell edges short, and the only one under 589; the default draw left 652 router violations
+       after seven rounds. The folded netlist synthesizes to 35,389 cells, 72 more than release
+       1.3's, so it is a new draw.
+     - Seeds 1 to 10 are swept again on the folded netlist, and the draw is chosen by the edges
+       short at placement and at the first global route (``make route-probe``).
+     - Runs PS1 to PS10 in the run record *Release 2.0 runs*, and the release run's overflow after
+       each routing step.
+     - pass in run F18: seed 6, 1,326 gcell edges short at placement, 471 at the first global route,
+       1,349 after the repair on global routes and 1,652 after the antenna repair; the detailed
+       router ended with no violation in its first round
 
 One-lane runs
 -------------

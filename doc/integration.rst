@@ -7,11 +7,13 @@ at the SoC top from its Liberty views, or flat from its netlist and
 parasitics. ``make views`` writes every view into build/views/ from the layout
 stage that ``make signoff`` judges, which is the ECO stage (``6_eco``). No view needs the sign-off command or the block's build folder.
 
-Release 1.3 comes from run F12 (``make signoff`` on commit e7d2ffd). Every check
-of the sign-off command passed in both modes at every corner, the clock power
-goal of 17 mW is met at 15.39 mW, and the ``clk`` insertion and skew targets of
-the project's clock target check stay open (the release note). The figures
-below come from that run.
+Release 2.0 comes from run F18 (``make signoff`` on commit b8b7fbf). It is a new
+implementation of the RTL that holds release 1.4's window peak interrupt, with
+the pins, outline, power grid and constraints of release 1.3 and a new ``clk``
+tree. The outcome of the sign-off command and of the project's checks in that
+run is SIGNOFF PASS with every project check passed, the ``clk`` insertion and
+skew targets among them, so release 2.0 is signed off (the release note). The
+figures below come from that run.
 
 Views
 -----
@@ -121,26 +123,27 @@ are connected to the same nets inside the block.
 Join every strap at both its west and its east end with the top's met5, for
 example with the top's own straps on the block's tracks, continued over the
 block or stopped at its edges. The block's drop was judged fed at exactly
-those points. Run F12 read 0.24% (4.4 mV) on the worst rail, at 115.3 mW for
-the whole block, of which the macros draw 74.6 mW. The drop limit is 3% for each
-rail, and the block's and the top's drops add, so the top's grid up to the
-strap ends may drop at most 2.76%. The power and the drop rest on the SRAMs'
-typical-only views and on 8 mW for each 512x32 macro and 6 mW for each 256x32
-macro, so both are estimates.
+those points. Run F18 read 0.25% (4.45 mV) on the worst rail, at 114.87 mW for
+the whole block, of which the macros draw 74.62 mW. The drop limit is 3% for
+each rail, and the block's and the top's drops add, so the top's grid up to
+the strap ends may drop at most 3% less the block's 0.25%. The power and the
+drop rest on the SRAMs' typical-only views and on 8 mW for each 512x32 macro
+and 6 mW for each 256x32 macro, so both are estimates.
 
 Clocks
 ------
 
 Drive ``clk`` at 76.8 MHz and ``pclk`` at 25 MHz from unrelated sources in
 use, and both at 20 MHz from one source in scan shift. The block builds its own
-trees. ``clk`` runs from its pin on the west edge through a trunk to the middle
-of the core, then through a distribution to 59 taps, with two levels below each
-tap, and through the clock gates of the ping slots, the running peaks and the two
-product lanes to 18 taps of their own (the specification's *Clock tree*
-section). The table gives the insertion delay from each clock pin to the block's
-registers and macro clock pins, and the skew between them, as ``make
-clock-slew-check`` measured them on the ``6_eco`` stage of run F12 (commit
-e7d2ffd).
+trees. ``clk`` runs from its pin on the west edge through a trunk of inverters
+to the middle of the core, then through a distribution to 57 taps of at most
+120 registers, with two inverting levels below each tap, and through the clock
+gates of the ping slots, the running peaks and the two product lanes to 36 taps
+of their own (the specification's *Clock tree* section). Every register and
+macro clock pin takes the rising edge of ``clk``. The table gives the
+insertion delay from each clock pin to the block's registers and macro clock
+pins, and the skew between them, as ``make clock-slew-check`` measured them on
+the ``6_eco`` stage of run F18 (commit b8b7fbf).
 
 .. list-table::
    :header-rows: 1
@@ -151,40 +154,39 @@ e7d2ffd).
      - ``pclk`` insertion, min / mean / max
      - ``pclk`` skew
    * - ss_100C_1v60
-     - 4.106 / 4.428 / 4.894 ns
-     - 0.788 ns
-     - 1.431 / 1.502 / 1.523 ns
-     - 0.092 ns
+     - 3.760 / 3.967 / 4.087 ns
+     - 0.327 ns
+     - 1.302 / 1.348 / 1.372 ns
+     - 0.070 ns
    * - tt_025C_1v80
-     - 2.234 / 2.422 / 2.671 ns
-     - 0.436 ns
-     - 0.778 / 0.818 / 0.829 ns
-     - 0.052 ns
+     - 2.069 / 2.191 / 2.262 ns
+     - 0.193 ns
+     - 0.701 / 0.731 / 0.745 ns
+     - 0.044 ns
    * - ff_n40C_1v95
-     - 1.477 / 1.607 / 1.761 ns
-     - 0.284 ns
-     - 0.514 / 0.542 / 0.549 ns
-     - 0.035 ns
+     - 1.367 / 1.463 / 1.515 ns
+     - 0.148 ns
+     - 0.462 / 0.485 / 0.494 ns
+     - 0.033 ns
 
-The mean ``clk`` insertion at ss is 0.46 ns shorter than in release 1.2
-(4.890 ns), but the spread is wider: the bank row's channel registers come
-latest and banks 2 and 3's macro pins earliest. Every port budget counts from the
-mean clock arrival at the block's registers, and the port registers lie within
-0.298 ns of that mean (run F12). You must therefore clock the block's clock pins
-early by the mean insertion delay, so that the block's registers are clocked
-together with the top's own. The Liberty views give the insertion delay as the
-clock tree path of ``clk`` and ``pclk``, which a clock tree builder can balance
-against (in OpenROAD, ``clock_tree_synthesis -insertion_delay``). Release 1.3
-misses its own targets of 4.5 ns insertion and 0.35 ns skew at ss, as the release
+Release 1.3 read 4.106 / 4.428 / 4.894 ns and 0.788 ns of ``clk`` skew at ss
+(run F12). Every port budget counts from the mean clock arrival at the block's
+registers, and the sign-off's port skew figure reads 0.140 ns (run F18).
+You must therefore clock the block's clock pins early by the mean insertion
+delay, so that the block's registers are clocked together with the top's own.
+The Liberty views give the insertion delay as the clock tree path of ``clk``
+and ``pclk``, which a clock tree builder can balance against (in OpenROAD,
+``clock_tree_synthesis -insertion_delay``). Against the block's targets of
+4.5 ns insertion and 0.35 ns skew at ss, release 2.0 reads 4.087 ns and 0.327 ns, as the release
 note says. The table and the views come from the flow's own extraction.
 Sign-off, on its own extraction, read the mean ``clk`` arrival at the port
-registers as 4.14 ns at ss (run F12), 0.29 ns below the table's mean, which also
-counts the macro clock pins. Cover that difference in the top's clock
+registers as 3.733 ns at ss (run F18), 0.234 ns below the table's mean, which
+also counts the macro clock pins. Cover that difference in the top's clock
 uncertainty.
 
 The block gates the clocks of its idle registers itself, so its clock power
-follows its activity: on the workload it takes 15.4 mW of clock power out of
-115.3 mW in all. With no block in flight the ping slots, the running peaks and
+follows its activity: on the workload it takes 15.00 mW of clock power out of
+114.87 mW in all. With no block in flight the ping slots, the running peaks and
 the product lanes stop, and the rest of the tree runs on.
 
 Resets
@@ -230,22 +232,23 @@ before the next edge.
 
    * - Chains
      - From, to
-     - Length
+     - Order
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 1,184 flops: the ``pclk`` flops, the lockup latch ``scan_lockup_0``
+     - the ``pclk`` flops, the lockup latch ``scan_lockup_0``
        (``sky130_fd_sc_hd__dlxtn_1``) and then ``clk`` flops
-   * - 1 to 3
+   * - 1 to 7
      - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,184 flops each
-   * - 4 to 7
-     - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,183 flops each
+     - ``clk`` flops
 
-The chains hold all 9,468 registers, 134 of them on ``pclk``. The lockup latch
-is open while ``pclk`` is low, so it holds the last ``pclk`` flop's bit for
-half a period and the shift crosses into ``clk`` without a hold race. ``make scan-check`` shifted patterns through every
-chain of run F12's ``6_eco`` stage without a mismatch.
+The chains hold all 9,471 registers, 134 of them on ``pclk``. The scan plan
+keeps their lengths equal within one flop, which for 9,471 registers means
+seven chains of 1,184 flops and one of 1,183. Placement stitches them afresh,
+so take the length and order of each chain from release 2.0's netlist, not
+from release 1.3's or 1.4's. The lockup latch is open while ``pclk`` is
+low, so it holds the last ``pclk`` flop's bit for half a period and the shift
+crosses into ``clk`` without a hold race. ``make scan-check`` shifts patterns
+through every chain of the ``6_eco`` stage (run F18: every chain shifts, 128 or 129 bits compared in each, no mismatch).
 
 The chains leave untested:
 
@@ -282,7 +285,7 @@ files, gzipped or not:
    python3 restricted_library.py check soc.v soc_route.def
 
 For each banned instance it prints ``banned master MASTER at instance NAME``,
-and for each file a summary, such as ``pulse_correlator.v: 132323 cells, 0
+and for each file a summary, such as ``pulse_correlator.v: 35389 cells, 0
 banned: PASS`` for the block's netlist. It exits with 1 if a file holds a banned master, is missing, or holds
 no ``sky130_fd_sc_hd__`` instance. A hardened block is a single instance in the
 top's netlist, so check the block's own netlist too. In this repository
@@ -293,15 +296,18 @@ master.
 Changes in release 1.4
 ----------------------
 
-Release 1.4 adds one interrupt source, ``WINDOW_PEAK``, which tells software
-that a window peak record has left on the result stream. It is made as an ECO
-on the routed layout of release 1.3 and adds three flops
+Release 1.4 added one interrupt source, ``WINDOW_PEAK``, which tells software
+that a window peak record has left on the result stream. It was made as an ECO
+on the routed layout of release 1.3 and added three flops
 (``u_result_egress.peak_sent``, ``u_register_file.irq_status[3]`` and
 ``u_register_file.irq_enable[3]``), seven gates, one hold buffer and four
-repeaters. The repeaters carry the registered transfer about 1.4 mm from the
-result egress at the east edge to the register file. The rest of the layout
-is release 1.3's, and the sections above still describe it except where this
-section says otherwise.
+repeaters. The repeaters carried the registered transfer about 1.4 mm from the
+result egress at the east edge to the register file.
+
+Release 2.0 supersedes release 1.4. The interrupt is in its RTL, and its
+layout is the new implementation that the sections above describe. The
+registers below behave in release 2.0 exactly as in release 1.4. The rest of
+this section describes release 1.4 alone.
 
 Registers
 ~~~~~~~~~
@@ -312,7 +318,7 @@ Registers
 
    * - Bits
      - Release 1.3
-     - Release 1.4
+     - Releases 1.4 and 2.0
    * - ``IRQ_STATUS[3]``, ``WINDOW_PEAK``
      - reads 0
      - set for each window peak record transferred on the result stream,
@@ -348,21 +354,23 @@ registered transfer, so a record taken in the last cycle before the reset
 sets nothing. ``presetn`` keeps both bits, and records transferred while it is
 low still set ``WINDOW_PEAK``.
 
-What stays the same
-~~~~~~~~~~~~~~~~~~~
+What stayed the same
+~~~~~~~~~~~~~~~~~~~~
 
-No port, pin, clock, constraint or register address changes. The pins keep
+No port, pin, clock, constraint or register address changed. The pins kept
 their shapes, layers and order on the same outline, which the sign-off's
-frozen check holds, and the port budgets and the resets are those of release
-1.3. The clock trees are frozen. The three new flops are
-placed on existing ``sky130_fd_sc_hd__clkbuf_8`` leaves of the free-running
-``clk`` tree, and none of them is behind a clock gate.
+frozen check held, and the port budgets and the resets were those of release
+1.3. The clock trees were frozen, and the three new flops were placed on
+existing ``sky130_fd_sc_hd__clkbuf_8`` leaves of the free-running ``clk``
+tree, none of them behind a clock gate. In release 2.0 the three flops are
+placed and clocked like every other register of the new tree, and the ports,
+pins, constraints and register addresses are still those of release 1.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Flop
-     - Clock leaf net
+     - Clock leaf net in release 1.4
    * - ``u_result_egress.peak_sent``
      - ``clk_tap_36_0_5_net``
    * - ``u_register_file.irq_status[3]``
@@ -373,7 +381,7 @@ placed on existing ``sky130_fd_sc_hd__clkbuf_8`` leaves of the free-running
 Scan chains
 ~~~~~~~~~~~
 
-Each new flop joins a chain of release 1.3, so chains 4 to 6 grow by one flop.
+Each new flop joined a chain of release 1.3, so chains 4 to 6 grew by one flop.
 
 .. list-table::
    :header-rows: 1
@@ -403,15 +411,19 @@ Each new flop joins a chain of release 1.3, so chains 4 to 6 grow by one flop.
      - 1,183 flops
      -
 
-The chains hold 9,471 registers, 134 of them on ``pclk`` as before, and chain
-0 still begins with the ``pclk`` flops and the lockup latch. Your test flow
-must take the length and order of chains 4 to 6 from release 1.4's netlist.
+The chains held 9,471 registers, 134 of them on ``pclk`` as before, and chain
+0 still began with the ``pclk`` flops and the lockup latch. A test flow for
+release 1.4 takes the length and order of chains 4 to 6 from release 1.4's
+netlist. Release 2.0's chains are stitched afresh (section Test).
 
 Views
 ~~~~~
 
-``make eco-views`` writes every view again, from the ECO's database into
-build/eco/views/, under the file names of the *Views* table.
+``make eco-views`` wrote every view of release 1.4 again, from the ECO's
+database into build/eco/views/, under the file names of the *Views* table.
+That target was retired with the ECO stage, and commit 79ac24c rebuilds
+release 1.4 with its views. Release 2.0's views come from ``make views`` on the
+``6_eco`` stage, as release 1.3's did (section Views).
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +435,7 @@ build/eco/views/, under the file names of the *Views* table.
      - Changed, with the new cells and their wires
    * - ``pulse_correlator.lef``
      - Unchanged: in run F13 the abstract written from the ECO's database
-       equals release 1.3's byte for byte
+       equalled release 1.3's byte for byte
    * - ``pulse_correlator_pg.v``, ``pulse_correlator.v``
      - Changed, with the new cells and nets
    * - Liberty views of ``func`` and ``shift``
@@ -435,12 +447,12 @@ build/eco/views/, under the file names of the *Views* table.
        1.3's in the stage name of their header and in the ``clk`` arrival
        that they record (4.220 ns at ss against 4.219 ns)
 
-The block's placement at the top needs no change, because the outline and
-the pins are the same. Replace all views with those of release 1.4 all the
-same, because the netlists, the parasitics and the timing models carry the new
-cells.
+The block's placement at the top needed no change, because the outline and
+the pins were the same, but every view was replaced, because the netlists, the
+parasitics and the timing models carried the new cells. The same holds for
+release 2.0: place it as release 1.3 or 1.4 and replace every view.
 
-In run F13 the ECO's database keeps release 1.3's figures at the boundary:
+In run F13 the ECO's database kept release 1.3's figures at the boundary:
 worst setup +0.263 ns in ``func`` at ss (release 1.3: +0.265 ns), worst hold
 +0.038 ns at ff, ``clk`` insertion 4.106 to 4.894 ns and skew 0.788 ns at ss,
 clock power 15.39 mW and total power 115.34 mW on the workload, and 0.24% of

@@ -1,28 +1,124 @@
-Release 1.4
+Release 2.0
 ===========
 
-Release 1.4 hands the pulse correlator to chip integration from the layout of run F13: ``make
+Release 2.0 hands the pulse correlator to chip integration from the layout of run F18: ``make
+signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit b8b7fbf with an empty build
+folder, then ``signoff run signoff/pulse_correlator.toml --release`` on the same build, both judged
+on the ECO stage ``6_eco``. It is the next full implementation after release 1.4, which was an ECO
+on release 1.3's layout. It is **signed off**: the sign-off command gave SIGNOFF PASS (29 checks
+passed), its release bars SIGNOFF PASS (30 checks passed, the record among them), and every project check passed, the ``clk`` insertion and skew
+targets among them, which no release before met. Release 1.1 (run F7) was the last release signed
+off before it.
+
+What 2.0 changes
+----------------
+
+rtl/ and tb/ take release 1.4's window peak patches exactly (commit af6c141), so
+``IRQ_STATUS.WINDOW_PEAK`` (bit 3) and ``IRQ_ENABLE[3]`` are in the RTL (*Correlator interface*,
+section Register map). The two window peak runs stand in the sign-off configuration under
+``extra_bench``, and ``make bench-four-state``, ``make bench-one-lane`` and ``make gating-check``
+run all fourteen runs. Release 1.4's ECO stage, its sign-off configuration and its patched-copy
+targets are retired from make, ``make test`` and CI. The pins, pin order, outline, macro placement,
+power grid, constraints, clock gates, scan plan and cell list are release 1.3's.
+
+The folded netlist synthesizes to 35,389 cells (9,471 registers), 72 more than release 1.3's, so its
+placement is a new draw. Seeds 1 to 10 were swept (runs PS1 to PS10, run record *Release 2.0 runs*),
+and seed 6, with the fewest gcell edges short at the first global route of the four best draws, is
+the release's draw.
+
+The ``clk`` tree is rebuilt from the taps down with inverters: ``clkinv_8`` taps of at most 120
+registers and ``clkinv_8`` levels of four leaves, with ``clkinv_4`` leaves of at most 10 registers.
+Every trunk cell is an inverter, and the trunk takes five or six for the phase at the taps. Each
+coarse gate drives one ``clkbuf_8`` and a tree of the next power of two of taps, each channel tap has
+an edge of its own, and each bank gate reaches its macro pins through a ``clkbuf_8`` root and a
+pair of ``clkinv_8`` for each pin. Every ``clk`` net is held from the repairs once built. The ECO
+stage balances the tree on its own extraction in at most three rounds before setup and hold are
+repaired: it holds back early levels and leaves inside each tap by smaller cells, moves taps and
+macro gates by whole ``clkbuf_8`` pads and by smaller outer pads, and feeds a few taps one stage
+earlier through an inverter (*Correlator specification*, section Clock tree). The structure was
+budgeted before it was built (run record *Clock budget*): its latest sink comes to 4.131 ns at ss
+with the extraction residue, and its skew to 0.30 ns.
+
+Two checks are new (*Verification plan*, section Clock structure checks). ``make
+clock-inversion-check`` fails on any clock pin at an odd count of inversions from its port, and
+``make signoff`` runs it on the final stage and never counts it as open. ``make clock-budget`` runs
+the budget in ``make test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss
+     - Release 1.3 (run F12)
+     - Release 1.4 (run F13)
+     - Release 2.0 (run F18)
+     - Target
+   * - ``clk`` insertion, min / mean / max
+     - 4.106 / 4.428 / 4.894 ns
+     - 4.106 / 4.429 / 4.894 ns
+     - 3.760 / 3.967 / 4.087 ns
+     - at most 4.5 ns
+   * - ``clk`` skew, macro pins included
+     - 0.788 ns
+     - 0.788 ns
+     - 0.327 ns
+     - at most 0.35 ns
+   * - clock power, total power
+     - 15.39 mW, 115.32 mW
+     - 15.39 mW, 115.34 mW
+     - 15.00 mW, 114.87 mW
+     - at most 17 mW, at most 131.6 mW
+   * - worst setup, ``func``
+     - +0.265 ns
+     - +0.263 ns
+     - +0.245 ns
+     - closed
+   * - worst hold (ff)
+     - +0.038 ns
+     - +0.038 ns
+     - +0.047 ns
+     - closed
+   * - scan chains
+     - 1,184 flops in 4, 1,183 in 4
+     - 1,184 flops in 7, 1,183 in 1
+     - 1,184 flops in 7, 1,183 in 1
+     - within one flop
+
+``make views`` writes the hand-off from ``6_eco`` into build/views/, as for release 1.3
+(*Integration notes*, section Views). The outline and pins are release 1.3's, and every view
+changes with the new layout.
+
+``signoff/pending`` is empty: the clock target check's row, open since the targets came with release
+1.2, left it with run F18. Nothing is open. The run record *Release 2.0 runs* gives the seed sweep,
+the trials I1 to I10, the clean runs F14 to F17 (F14 and F17 of one commit, with equal figures) and
+run F18's clock rounds, stage delays, clock power by level, macro pins and worst paths.
+
+Release 1.4
+-----------
+
+Release 1.4 handed the pulse correlator to chip integration from the layout of run F13: ``make
 signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit 61e1d7d with an empty build
 folder. The run rebuilt release 1.3's routed database (``6_eco``, equal to run F12's), signed it off,
 made release 1.4 from it by the window peak ECO (``eco1``) and signed that off with
-``signoff/pulse_correlator_eco1.toml``. It is **not signed off**: the sign-off command gave SIGNOFF
+``signoff/pulse_correlator_eco1.toml``. It was **not signed off**: the sign-off command gave SIGNOFF
 PASS for both databases (29 checks for release 1.3, 30 for the ECO), and its release bars on the
-same build gave SIGNOFF PASS for both (30 and 31 checks, the record among them), but the project's clock target check fails on release 1.3's ``clk``
-insertion and skew targets on both databases, which stand open in ``signoff/pending``. Every other
-project check passed on both. Release 1.1 (run F7) stays the last release signed off.
+same build gave SIGNOFF PASS for both (30 and 31 checks, the record among them), but the project's
+clock target check failed on release 1.3's ``clk`` insertion and skew targets on both databases,
+which stood open in ``signoff/pending``. Every other project check passed on both. Release 2.0
+supersedes it. Its ECO stage and sign-off configuration are retired from make, and commit 79ac24c
+rebuilds it: that commit's ``make signoff`` rebuilds release 1.3 and runs the ECO on it.
 
 What 1.4 changes
-----------------
+~~~~~~~~~~~~~~~~
 
 ``IRQ_STATUS[3]`` (``WINDOW_PEAK``) is set when a window peak record is transferred on the result
 stream, and ``IRQ_ENABLE[3]`` enables it onto ``irq`` (*Correlator interface*, section Register
 map). No port, pin, clock, constraint or register address changes. The RTL and testbench changes
-are patches in eco/patch, applied to a copy of release 1.3's sources; the copy is synthesized with
-the same script and library and proved equal to its RTL. The ECO stage builds the change as a
+were patches in eco/patch, applied to a copy of release 1.3's sources; the copy was synthesized with
+the same script and library and proved equal to its RTL. The ECO stage built the change as a
 difference on release 1.3's routed netlist: three scan flops, seven gates and four repeaters on
 ``peak_sent``, and one hold buffer, each flop on a free-running ``clk`` leaf and in one of the
-chains that held 1,183 flops (run record *Window peak ECO*). It adds 15 logic cells and reroutes 108
-nets against bounds of 27 and 165 set beforehand, and moves, removes and resizes no cell.
+chains that held 1,183 flops (run record *Window peak ECO*). It added 15 logic cells and rerouted 108
+nets against bounds of 27 and 165 set beforehand, and moved, removed and resized no cell.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +152,8 @@ nets against bounds of 27 and 165 set beforehand, and moves, removes and resizes
      - 1,184 flops in 7, 1,183 in 1
      - within one flop
 
-The hand-off views of release 1.4 are written from the ECO's database by ``make eco-views``
-(*Integration notes*, section Changes in release 1.4). The abstract is unchanged.
+The hand-off views of release 1.4 were written from the ECO's database by ``make eco-views``
+(*Integration notes*, section Changes in release 1.4). The abstract was unchanged.
 
 Release 1.3
 -----------

@@ -727,61 +727,137 @@ Clock tree
 ``pclk`` has a small tree of its own near the south channel, built by the tree
 builder. ``clk`` is built by script in the clock tree stage
 (``flow/clock_structure.tcl``, ``flow/clock_taps.tcl``), and the tree builder
-does not touch it:
+does not touch it. Every register and macro clock pin takes the rising edge of
+the port, so every path from ``clk`` to a clock pin passes an even number of
+inverters. The sizes below come from the Liberty at ss (run record *Clock
+budget*):
 
-* A trunk of ``clkinv_8`` stages runs from the ``clk`` pin (west edge, y = 642 um)
-  east along the top of the write band and up the channel between banks 1 and 2
-  to the middle of the core (1,099, 846 um). Each stage is spaced by the load that
-  keeps its edge near 0.20 ns at ss: the Liberty gives ``clkinv_8`` that edge at
-  about 100 fF, its input takes 21.6 fF, and clock wires are counted at
-  0.25 fF/um, so a stage reaches about 310 um. The 1,303 um trunk takes five
-  stages after a first cell at the pin, which is a ``clkbuf_8`` where the count of
-  inverters to the taps would otherwise be odd.
+* A trunk of ``clkinv_8`` cells runs from the ``clk`` pin (west edge,
+  y = 642 um) east along the top of the write band and up the channel between
+  banks 1 and 2 to the middle of the core (1,099, 846 um). Each stage is spaced
+  by the load that keeps its edge near 0.20 ns at ss: the Liberty gives
+  ``clkinv_8`` that edge at about 100 fF, its input takes 21.6 fF, and clock
+  wires are counted at 0.25 fF/um, so a stage reaches about 310 um. The 1,303 um
+  trunk takes six inverters, or five with spans of about 326 um where that count
+  gives the taps the phase that they need. The trunk gives up a stage only while
+  its spans stay within a tenth over a stage's reach.
 * From the middle, a binary distribution reaches sixteen columns in each band.
   Every edge starts with a ``clkinv_8`` branch driver of its own at its node, so
   that a branch point costs no reach, and every edge of a level gets the
   repeaters of that level's longest, so that every tap sees the same stages. The
   edges into the columns get one repeater at least, so that a column's taps hang
   on a net of their own.
-* Taps (``clkbuf_8``) carry about 130 registers each and are split within a column
-  into compact groups. The registers in the channels of the bank row get taps of
-  their own, halfway between their column and their registers, one such tap on a
-  column. A channel group of fewer than 16 registers joins its band.
-* Below each tap stand exactly two levels: leaves of at most 14 registers within
-  120 um, and a level above that groups four leaves.
+* Taps are ``clkinv_8`` cells of at most 120 registers (``clock_tap_sinks``). A
+  column stacks as many taps as keep each within that, in compact groups. The
+  registers in the channels of the bank row get taps of their own at their
+  registers, one such tap on a column. Each channel tap has an edge of its own
+  from the column's parent, with the column's stages, because its inverter input
+  and long wire on the column's net would slow the band taps there. A channel
+  group of fewer than 16 registers joins its band.
+* Below each tap stand exactly two levels: ``clkinv_4`` leaves of at most 10
+  registers within 120 um, and ``clkinv_8`` levels that drive four leaves each.
+  A ``clkinv_4`` reaches the 0.19 ns aim at about 52 fF and the 0.23 ns limit at
+  64 fF, so a leaf takes 10 register clock pins (17 fF) and about 110 um of wire. A
+  ``clkinv_8`` reaches 0.19 ns at about 100 fF, so a level drives four leaves
+  (83 fF with their wires) and a tap three levels (95 fF), 120 registers in all.
+  A leaf of at most 4 registers is a ``clkinv_2`` and a level of at most two
+  leaves is a ``clkinv_4``, so that small leaves and levels take about as long
+  as full ones (about 0.18 ns at ss) and the sinks of one tap arrive together.
+  No ``clkinv_1`` is used: its extracted edges reached 0.3 to 0.4 ns.
+* Tap, level and leaf invert three times, so the input of every tap must see
+  the port inverted, which sets the count of inverters in the trunk.
 * Each register gate of more than 200 registers (the ping slots, the running
-  peaks and the two product lanes) stands at the root of a tree of its own, built
-  like a band's on a power of two of taps of about the band taps' size, with an
-  inverter behind the gate where that tree's count of inverters is odd. Its edge
-  is a ``clkbuf_8`` and ``clkinv_8`` repeaters from the trunk or distribution
-  cell whose measured arrival brings its taps to the latest band tap.
+  peaks and the two product lanes) stands at the root of a tree of its own,
+  built like a band's on the next power of two of taps of at most 120 registers:
+  16 taps of 111 registers for the slot gate, 16 of 90 for the peak gate and 2
+  of 114 for each product lane gate. The gate drives one ``clkbuf_8`` beside it,
+  followed by an inverter where its taps need the phase turned, because an
+  ``sdlclkp_4`` that drives two branch inverters reaches a 0.29 ns edge, and a
+  gate that drove its root inverter directly reached 0.238 ns once the tree
+  stage had split that inverter. Its edge is a ``clkbuf_8`` and ``clkinv_8`` repeaters from the trunk or
+  distribution cell whose arrival brings its taps to the latest band tap. A late
+  arrival counts three times an early one in that choice, since pads can delay a
+  branch but nothing can speed one up.
 * The ring and replica gates stand at their one macro pin. A bank gate stands in
-  the channel beside its bank and drives a root buffer with a buffer halfway to
-  each of its two macro pins. Each macro gate is fed from the clock cell whose
-  arrival brings its pins to the taps' mean.
+  the channel beside its bank, halfway between its two macro pins some 400 um
+  apart, and drives a ``clkbuf_8`` root beside it, whose light input keeps the
+  gate's edge fast. Each pin has a pair of ``clkinv_8`` of its own, one beside
+  the root and one halfway, which keeps the phase and drives those runs within
+  the aim. A ``clkbuf_8`` halfway, as in release 1.3, left runs of 240 um whose
+  extracted edges reached 0.24 to 0.33 ns, and a row of ``clkbuf_8`` every
+  160 um made the branch 0.9 ns long. Each macro gate is fed from the clock cell
+  whose arrival brings its pins to the taps' mean.
+
+Once built, every ``clk`` net below the port is marked so that the repairs of
+later stages leave it alone. The routing stage's repair had put a ``buf_8`` on
+a bank gate's output, which the balance did not see past. Only the ECO stage's
+clock rounds change these nets.
 
 On wires estimated with the extraction rules, the stage splits each tree cell
 whose edge exceeds 0.17 ns at ss with a copy beside it, and brings the taps into
-line: a tap that comes early by half a ``clkbuf_4`` pad or more (about 0.22 ns a
-pad) gets pads in front of it and of the copies that split its load, and a second
-look adds or takes out one pad where the first count missed. The estimate reads
-long clock edges about a fifth short of the extraction, so the ECO stage
-(``eco/clock_slew.tcl``) gives every clock driver below the bands' distribution
-whose net still leaves a pin over 0.21 ns on the extraction a copy for the farther
-half of its loads, or a buffer halfway where it drives one pin, and routes and
-extracts again, in up to three rounds before the repair of setup and hold.
+line with ``clkbuf_8`` pads of about 0.30 ns at ss. A tap that comes early by
+half a pad or more gets pads in front of it and of the copies that split its
+load, and a second look adds or takes out one pad where the first count missed.
+A ``clkbuf_4`` pad is not used, because in front of a tap and its copy (41 fF)
+its edge exceeds the 0.21 ns aim.
+
+The estimate reads long clock edges about a fifth short of the extraction, so
+the ECO stage (``eco/clock_balance.tcl``, ``eco/clock_slew.tcl``) balances the
+tree again on its own extraction at ss, in at most three rounds before the
+repair of setup and hold. Each round first holds back the early branches inside
+each tap and macro gate: a level or leaf whose latest sink comes more than
+30 ps before its latest sibling's takes the next smaller inverter or buffer, one
+size at a time, while its edge stays under 0.18 ns and its latest sink no later
+than that sibling's. The round then measures every tap and macro gate and moves
+each towards the smallest span by whole pads, added or taken out, and by the
+size of its outer pad (``clkbuf_4`` or ``clkbuf_2`` where its edge stays under
+0.19 ns, offsets of about 0.01 to 0.045 ns). Sizes are judged by the timer on
+the stage's own extraction, the cell swapped in place and back. A pad is too
+coarse a step for the skew target, so a few taps (eight at most in a round) are
+also fed one stage earlier, from the input of the inverter above them, through
+an inverter of their own (``clkinv_8``, ``clkinv_4`` or ``clkinv_2``). That
+gives offsets of about -0.07 to +0.08 ns around each count of pads. A round
+whose choice shrinks the measured span by less than 10 ps moves nothing, since
+each move disturbs its neighbours by more than the choice knows. The round then
+gives every clock driver whose net still leaves a pin over 0.21 ns a
+copy for the farther half of its loads, or a buffer halfway where it drives one
+pin, counts the inversions to every clock pin, routes the changes and extracts
+again. The rounds stop once no clock pin is over 0.21 ns and the span shrinks
+by less than 5 ps. After the third round the stage stops in any case and logs
+the clock pins still over 0.21 ns. The stage's log gives each round's insertion (min, mean and
+max), skew, clock pins over 0.21 ns and nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Budget at ss, 5% derate (run record *Clock budget*)
+     - ns
+   * - latest sink, in a product lane gate's tree
+     - 3.831
+   * - the same with 0.30 ns of extraction residue, the most that release
+       1.3's extraction added on its longest nets
+     - 4.131
+   * - insertion target less 0.15 ns of margin
+     - 4.35
+   * - skew: the balance's largest step between reachable offsets, the
+       spread inside a tap and the residue after the last round, against the
+       0.35 ns target
+     - 0.15 + 0.10 + 0.05 = 0.30
 
 The sign-off allows 150 ps of slew at the clock pins at the typical corner. The
 clock network's edges are 1.7 times as slow at the slow corner as at the
 typical one, so the SDC limits the slew on every clock path to 0.23 ns, and the
 project's clock slew check (``make clock-slew-check``) holds every pin of both
-trees (buffers, clock gates, the lockup latch, register and macro clock pins) to
-that limit at all three corners in both modes. A failure of that check always
+trees (buffers, inverters, clock gates, the lockup latch, register and macro
+clock pins) to that limit at all three corners in both modes. The clock
+inversion check (``make clock-inversion-check``) fails on any clock pin that
+sees an odd count of inversions from its port. A failure of either check always
 fails ``make signoff``. The clock target check (``make clock-target-check``)
 holds ``clk`` in ``func`` at ss, macro clock pins among the sinks, to insertion
 delay at most 4.5 ns at every sink and skew at most 0.35 ns. The run records
-*Clock tree runs* and *Clock gating runs* give what the structure reaches
-against them.
+*Clock gating runs* and *Release 2.0 runs* give what the structures of release
+1.3 and release 2.0 reach against them.
 
 Timing targets
 --------------
@@ -886,12 +962,16 @@ the RTL once, at commit 0f3f2f6, by two clock gates and their enables for clock
 power (section *Scan and clock gating*). Ports, registers, latencies and the
 outline stay as they were, so the sign-off configuration stays too.
 
-Release 1.4 leaves rtl/ and tb/ at release 1.3. Its window peak interrupt is a
-patch that the build applies to a copy (eco/patch), and its layout is an ECO
-on release 1.3's routed database, with a sign-off configuration of its own
-that includes the same locked limits (signoff/pulse_correlator_eco1.toml).
-The interrupt adds three registers, ``peak_sent`` in the result egress and
-``irq_status[3]`` and ``irq_enable[3]`` in the register file.
+Release 1.4 left rtl/ and tb/ at release 1.3. Its window peak interrupt was a
+patch applied to a copy of the sources, and its layout an ECO on release 1.3's
+routed database with a sign-off configuration of its own. Release 2.0 takes
+both patches into rtl/ and tb/ exactly (commit af6c141), so
+``IRQ_STATUS.WINDOW_PEAK`` (bit 3) and ``IRQ_ENABLE[3]`` are in the RTL from
+release 2.0 on. The interrupt adds three registers, ``peak_sent`` in the result
+egress and ``irq_status[3]`` and ``irq_enable[3]`` in the register file. Ports,
+pins, pin order, outline and constraints stay those of release 1.3, so the
+sign-off configuration stays too, with the two window peak runs added beside
+the design description's twelve.
 
 Cell list
 ---------

@@ -145,9 +145,9 @@ Runs
        hold rule must stop the sample link for at least 10,000 cycles in a
        row, and every record must still arrive in order.
 
-These are the twelve locked runs of release 1.3. Release 1.4 adds two more,
-``peak_irq`` and ``peak_irq_resets``, for the window peak interrupt (see
-*Release 1.4: window peak interrupt* below).
+These are the twelve locked runs of the design description. Two more,
+``peak_irq`` and ``peak_irq_resets``, check the window peak interrupt (section
+*Window peak interrupt* below). The bench is the fourteen runs together.
 
 Surviving mutants
 -----------------
@@ -270,8 +270,8 @@ new word into the register before the word is taken. No output changes.
 Running the checks
 ~~~~~~~~~~~~~~~~~~
 
-The twelve runs take about 13 s together in Verilator, against the limit of
-40 s. The replica sequence adds 22 us of simulated time to the
+The twelve locked runs take about 13 s together in Verilator, against the
+limit of 40 s. The replica sequence adds 22 us of simulated time to the
 ``registers`` run. To see the caught mutant fail, run the ``.cmd`` file of
 its number in the mutant check's runs folder.
 
@@ -302,9 +302,10 @@ every rising edge of ``clk``, compares each gated register with its value at
 the previous edge; a register that changed across an edge at which its gate's
 enable (sampled at that edge, the value the latch passes) was low is a
 violation. Cycles in which the unit's ``rst_n`` was low at any time are left
-out. All twelve runs of design.json run with ``+period_ns=13.0208`` in the
-simulator, and the check fails on any violation, on a run that does not end
-in ``BENCH PASS`` and on a missing or unparsed per-gate report.
+out. All fourteen runs, the twelve of design.json and the two window peak
+runs, run with ``+period_ns=13.0208`` in the simulator, and the check fails on
+any violation, on a run that does not end in ``BENCH PASS`` and on a missing or
+unparsed per-gate report.
 
 *Proof.* For each gate, a generated wrapper instantiates the gate's unit
 (``window_snapshot``, ``ping_scheduler``, ``product_lane``) with the
@@ -331,7 +332,7 @@ high in every cycle in which the valid bit is. A rule that matches no register
 fails the check. The qualifiers are written by hand; the register list they
 apply to is not.
 
-Results on the RTL of commit 0f3f2f6:
+Results over the twelve runs on the RTL of commit 0f3f2f6:
 
 .. list-table::
    :header-rows: 1
@@ -368,15 +369,19 @@ Results on the RTL of commit 0f3f2f6:
      - 0
      - closed at 1
 
+On release 1.4's patched RTL, which rtl/ now equals, the fourteen runs gave no
+violation and every proof closed.
+
 *Failing case.* tests/cases/gating_bad/ holds a patch that drops
 ``sum_valid`` from the product lane's enable, so ``product`` misses its load
 in the cycle after the last product of a run enters the lane. ``make
 test-gating-check`` applies it to a copy of rtl/ in ``build/gating_bad/``,
 runs the check and passes only if the check fails and names both lane gates,
-in the simulation and in the proof, and no other gate. Both catch it: the
-simulation finds 539 violations on each lane over the twelve runs (every run
-ends in ``BENCH PASS``, since the transparent gate hides the fault from the
-testbench), and the proof finds a counterexample three steps from reset.
+in the simulation and in the proof, and no other gate. Both catch it: on
+commit 0f3f2f6 the simulation found 539 violations on each lane over the
+twelve runs (every run ends in ``BENCH PASS``, since the transparent gate hides
+the fault from the testbench), and the proof a counterexample three steps from
+reset.
 
 *Run time.* About 20 s on the build machine for either target (the proofs
 take 2 to 12 s each in parallel, the twelve runs about 15 s in a row).
@@ -392,7 +397,7 @@ Known weaknesses
   (``u_peak_clock_gate`` enable ``running`` stuck at 1) and the product-lane
   gate (enable ``in_valid | tree_valid | sum_valid`` stuck at 1), whose
   registers then take values nothing uses.
-- The simulation covers only the trajectories of the twelve cases; the proof
+- The simulation covers only the trajectories of the fourteen runs; the proof
   covers every state of each unit, with its inputs free.
 - The proof takes each unit with its default parameters, as the top
   instantiates them today; a top that overrides a unit's parameters would be
@@ -404,85 +409,112 @@ Known weaknesses
   wrapper forms its gate's enable from the same selects that drive the
   macro's chip selects.
 
-Release 1.4: window peak interrupt
-----------------------------------
+Clock structure checks
+----------------------
 
-Release 1.4 adds one interrupt source, ``IRQ_STATUS.WINDOW_PEAK`` (bit 3),
-with its enable ``IRQ_ENABLE[3]``, as *Correlator interface*, section Register
-map, describes it. The bit exists from release 1.4 on. In release 1.3 it reads
-as zero, and the sections above, which describe release 1.3, still hold for it.
+The ``clk`` tree is built of inverters from the trunk down to the leaves, so a
+feed moved by one stage puts a tap's registers on the falling edge. Two project
+checks stand beside the clock slew and target checks for that structure.
 
-The change is made as an ECO on release 1.3's routed database, so rtl/ and tb/
-stay at release 1.3 and the change is kept as two patches, eco/patch/rtl.patch
-and eco/patch/tb.patch. The testbench patch was written from *Correlator
-interface* alone, without reference to the RTL patch.
+*Clock inversions.* ``make clock-inversion-check`` (scripts/clock_inversions.py)
+reads a flat netlist and the Liberty, walks ``clk`` and ``pclk`` forward
+through buffers, inverters and clock gates, and counts the inversions from the
+port to every register, latch, macro and gate clock pin. It fails on a pin at
+an odd count, on a net reached at both counts or from both ports, on a cell on
+a clock net that is none of those kinds, and on a clock pin that no port
+reaches. A clock pin held by a constant is listed and passes, because the RTL
+ties ``clk1`` of the unused read port of each 512x32 macro low (six pins). The
+check runs on the clock tree stage's netlist, after every clock round of the
+ECO stage, and in ``make signoff`` on the final stage, where its failure is
+never counted as open. Release 1.3's and 1.4's final netlists and release 1.3's
+clock tree stage pass it.
 
-Patched copy
-~~~~~~~~~~~~
+*Failing case.* tests/cases/clock_inversions_bad/ holds a small inverter tree
+twice: good.v, in which every clock pin sees an even count, and bad.v, in which
+tap ``clk_tap_1`` is fed one stage early. ``make
+test-clock-inversion-check``, in ``make test``, passes only if good.v passes
+and bad.v fails on exactly the six flops below that tap.
 
-``make eco-sources`` copies rtl/ and tb/ into build/eco/src/ and applies both
-patches with no fuzz. A missing patch, a hunk that does not match and a hunk
-that applies only at an offset all fail it. The new copy replaces the old one
-only when some file differs, because synthesis and the gating cross-check go
-by the files' dates. The design description of the patched copy,
-eco/design.json, lists the same twelve locked runs as release 1.3.
+*Clock budget.* ``make clock-budget`` (scripts/clock_budget.py) runs the stage
+list in runs/clock_budget.json through the Liberty, at ss for delays and edges
+(0.15 ns of input slew at the port, 5% derate on every stage) and at tt for
+energy. It fails on an edge over 0.23 ns, on a sink that sees the falling edge
+and on a sink later than 4.35 ns once 0.30 ns of extraction residue is added.
+It runs in ``make test`` and passes on release 2.0's plan. It judges the plan,
+not the tree as built, since its wire lengths come from one clock tree stage
+of the folded netlist, rounded up. The tree as built is judged by the clock
+slew and target checks on the final stage. While the plan was drawn up, it
+found a product lane gate that drove its two taps' branch inverters directly at
+0.29 ns, over the limit, which led to one root cell below every coarse gate, now a ``clkbuf_8``
+(run record *Clock budget*). That plan is kept as the failing case
+(tests/cases/clock_budget_bad/plan.json), and ``make test-clock-budget``, in
+``make test``, passes only if the budget fails on it at the lane gate's edge.
 
-``make eco-test`` runs the checks below on the patched copy, in this order.
-``make test``, and with it CI, runs ``eco-test``.
+Window peak interrupt
+---------------------
+
+``IRQ_STATUS.WINDOW_PEAK`` (bit 3) and its enable ``IRQ_ENABLE[3]`` exist from
+release 1.4 on, as *Correlator interface*, section Register map, describes
+them. Release 1.4 made them by an ECO on release 1.3's routed database and kept
+the RTL and testbench changes as two patches applied to a copy of rtl/ and tb/.
+Release 2.0 takes both patches into rtl/ and tb/ exactly (commit af6c141), and
+tb/ equals the testbench lock. The testbench patch was written from
+*Correlator interface* alone, without reference to the RTL patch.
+
+Release 1.4's patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4, ``make eco-sources`` built the patched copy in build/eco/src/
+and ``make eco-test``, part of ``make test``, checked it. Those targets, the
+ECO stage of release 1.4, its sign-off configuration and the checks of its
+database (section *Checks of the ECO database*) are retired from make, ``make
+test`` and CI. Commit 79ac24c rebuilds release 1.4. rtl/ and tb/ equal the
+patched copy that run F13 signed off, so the results on that copy hold for
+them, and each check now runs under its ordinary target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 30
+   :widths: 24 22 54
 
-   * - Target
-     - Check
+   * - Release 1.4 target
+     - Target now
      - Result on the patched RTL
    * - ``eco-sources``
-     - Both patches apply cleanly to rtl/ and tb/
-     - Passed
+     - none
+     - Both patches applied cleanly
    * - ``eco-synth``
-     - Synthesis of the patched RTL, with the cell-list check
+     - ``synth``
      - 35,389 cells, 9,471 registers (9,468 in release 1.3), no banned
        master
    * - ``eco-check-cells``
-     - Cell-list check of the patched netlist and of the DEFs named in
-       ``ECO_DEFS``
+     - ``check-cells``
      - Passed
    * - ``eco-equivalence-synth``
-     - Equivalence of the patched netlist with the patched RTL
+     - ``equivalence-synth``
      - Equivalent
    * - ``eco-reset-x-check``
-     - No control output is unknown after reset
+     - ``reset-x-check``
      - 8 outputs passed, ``irq`` among them
    * - ``eco-bench-four-state``
-     - The twelve locked runs and the two new runs in the four-state
-       simulator
+     - ``bench-four-state``
      - 14 runs passed
    * - ``eco-gating-check``
-     - The gating check on all fourteen runs, cross-checked against the
-       patched netlist
+     - ``gating-check``
      - No violation, every proof closed
    * - ``eco-bench``
-     - The sign-off command's lock, design, bench, coverage and mutant
-       checks on signoff/pulse_correlator_eco1.toml
+     - ``bench``
      - Passed (see *Coverage and mutants*)
 
 The reset check writes 0xF to ``IRQ_ENABLE`` before it samples the outputs,
 because a status bit left unknown by reset reaches ``irq`` only through its
-enable. On a patch that leaves ``irq_status[3]`` without a reset it fails with
-``irq: 234 edges, 130 unknown``.
+enable. On a patch that leaves ``irq_status[3]`` without a reset it failed with
+``irq: 234 edges, 130 unknown``. The checks were also shown to fail on the
+patched copy where they must: ``eco-check-cells`` on the banned-master case,
+``eco-bench-four-state`` with an empty testbench patch, where three runs
+failed, and ``eco-gating-check`` on the gating failing case.
 
-The checks were also shown to fail where they must:
-
-* ``eco-sources`` on a missing patch, on a hunk that does not match and on a
-  hunk three lines off
-* ``eco-check-cells`` on the banned-master case
-* ``eco-bench-four-state`` with an empty testbench patch, where three runs
-  fail
-* ``eco-gating-check`` on the gating failing case
-
-New runs
-~~~~~~~~
+Window peak runs
+~~~~~~~~~~~~~~~~
 
 ``+test=peak_irq`` drives the workload case, with 3,416 lag records and 40
 peak records, and holds each peak record on the port until the testbench
@@ -565,13 +597,13 @@ Runs outside the design description
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command takes at most twelve runs in a design description, and
-eco/design.json holds the twelve locked runs. The two new runs are therefore
-listed under ``[[extra_bench]]`` in the ECO's sign-off configuration,
-signoff/pulse_correlator_eco1.toml. In a normal sign-off run they count for
-the bench and coverage checks. At the release bars they do not count, so
-there the new runs rest on ``make eco-bench-four-state`` and ``make
-eco-gating-check``, which run all fourteen runs and are part of ``make
-eco-test``.
+design.json holds the twelve locked runs. The two window peak runs therefore
+stand under ``[[extra_bench]]`` in signoff/pulse_correlator.toml, and make reads
+them from there for ``make bench-four-state``, ``make bench-one-lane`` and
+``make gating-check``, which run all fourteen. In a normal sign-off run they
+count for the bench and coverage checks. At the release bars they do not count,
+so there they rest on ``make bench-four-state`` in ``make test`` and on ``make
+bench-one-lane`` and ``make gating-check``, which ``make signoff`` runs.
 
 Changes to existing runs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,8 +620,8 @@ return either value.
 Bad RTL variants
 ~~~~~~~~~~~~~~~~
 
-Each variant was applied to a scratch copy of the patched RTL and run against
-the patched testbench. Every one was caught.
+Each variant was applied to a scratch copy of release 1.4's patched RTL and run
+against the patched testbench. Every one was caught.
 
 .. list-table::
    :header-rows: 1
@@ -633,24 +665,30 @@ the patched testbench. Every one was caught.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Every locked run and both new runs pass on the patched RTL in Verilator and
-in the four-state simulator. The workload case prints ``FIGURE
-block_cycles 2625`` and ``FIGURE shared_samples 0``.
+Every locked run and both window peak runs passed on release 1.4's patched
+RTL, which rtl/ now equals, in Verilator and in the four-state simulator. The
+workload case prints ``FIGURE block_cycles 2625`` and ``FIGURE
+shared_samples 0``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Figure
-     - Patched RTL
+     - Patched RTL (release 1.4)
+     - Run F18
    * - Line coverage
+     - 99.908% (1,086 of 1,087)
      - 99.908% (1,086 of 1,087)
    * - Branch coverage
      - 98.952% (472 of 477)
+     - 98.952% (472 of 477)
    * - Mutants caught, overall
      - 29 of 30
+     - 29 of 30 (survivor 23)
    * - Mutants caught, control logic
      - 18 of 20
+     - 18 of 20 (survivors 90 and 109)
 
 Nothing in the patched code is left uncovered. No mutant was drawn in the
 new logic, and the survivors are release 1.3's three, described under
@@ -687,22 +725,16 @@ second edge. The testbench's latency constant was set to match.
 Checks of the ECO database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs ``make eco-checks`` on the ECO's database after its
-sign-off: the cell list on the patched netlist and every step of the ECO stage,
-the count of logic and fill cells against the ECO's bounds (``make
-eco-cell-check``), the hold buffer share, the scan shift check through every
-chain, the four-state reset check on the patched RTL, the clock slew and target
-checks on the ECO's views, the drift of ``clk`` insertion and skew against
-release 1.3's in the same run (``make clock-drift-check``, at most 10 ps), and
-the gating check on the patched copy. ``make test`` shows the two new checks
-failing on cases: ``make test-eco-cell-check`` on a DEF pair with one logic cell
-added, one moved and fill taken out and put in, against bounds of zero, and
-``make test-clock-drift-check`` on logs whose insertion and skew grew by 18 ps.
-The floorplan check is not run on the ECO database. It judges release 1.3's
-placed design, which the ECO keeps (the sign-off's frozen check holds the
-placement, pins and outline), and its density and forward chain trace do not
-read a routed DEF with fill. In run F13 every one of these checks passed but
-the clock target check, which stays open with release 1.3's figures.
+In release 1.4, ``make signoff`` ran ``make eco-checks`` on the ECO's database
+after its sign-off. Beside the project's usual checks on that database, two
+belonged to the ECO alone: ``make eco-cell-check`` counted the logic and fill
+cells that the ECO added, removed and moved against its bounds, and ``make
+clock-drift-check`` held ``clk`` insertion and skew within 10 ps of release
+1.3's in the same run. ``make test`` showed both failing on cases of their own.
+In run F13 every one of these checks passed but the clock target check, which
+stayed open with release 1.3's figures. Both checks and their cases are
+retired with the ECO stage, because release 2.0 builds a new layout, and
+commit 79ac24c still runs them.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -715,4 +747,4 @@ Known weaknesses
 - The variants above were made on scratch copies and are not kept, so ``make
   test`` does not repeat them.
 - The sweep rests on the pairing of read and write in the bridge, as given
-  under *New runs*.
+  under *Window peak runs*.
