@@ -118,8 +118,10 @@ set_macro_hold_uncertainty
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners with a cap on hold buffers
+hold_spare_registers 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+hold_spare_registers 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -53,7 +53,8 @@ proc report_misses {} {
 
 # Give every load of a buffered tie net a tie cell of its own
 # The timer holds a tie net constant and skips its slew, so the repairs leave a tie that the
-# placement repair buffered across the die, which the sign-off times as a slow net.
+# placement repair buffered across the die, which the sign-off times as a slow net. The spare tie cells
+# are left out, since their low nets hold the spare buffers' inputs by design and are don't-touch.
 proc tie_tree_loads {net buffers} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -76,7 +77,7 @@ proc tie_tree_loads {net buffers} {
 proc local_ties {block} {
   set tie [[ord::get_db] findMaster $::tie_master]
   set count 0
-  set ties [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $tie ? $inst : [continue]}}]
+  set ties [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $tie && ![string match spare_* [$inst getName]] ? $inst : [continue]}}]
   set unloaded [dict create]
   foreach inst $ties {
     foreach output [$inst getITerms] {
@@ -128,9 +129,11 @@ foreach script $::env(ECO_SCRIPTS) {
   source $script
 }
 if {!$own_loop} {
+  hold_spare_registers 1
   repair_design {*}$repair_design_options -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  hold_spare_registers 0
 }
 
 # Legalize the new and changed cells only, with every other cell held where it stands, then route them
@@ -230,7 +233,9 @@ if {[llength [info procs balance_clock]]} {
 # Repair in rounds that each route and extract again, and keep only rounds that gain
 if {$own_loop} {
   report_misses
+  hold_spare_registers 1
   repair_on_extraction $::env(RCX_RULES)
+  hold_spare_registers 0
   puts "$output: [check_antennas] antenna faults after the repair on extracted wires"
 }
 

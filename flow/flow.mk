@@ -5,7 +5,7 @@ include tools/layout.mk
 LAYOUT_DIR     := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= constraints/$(TOP)_func.sdc
-LAYOUT_SETUP   := flow/settings.tcl flow/setup.tcl $(LAYOUT_HOOKS)
+LAYOUT_SETUP   := flow/settings.tcl flow/spares.tcl flow/setup.tcl $(LAYOUT_HOOKS)
 LAYOUT_VIEWS   := $(LIB_TECH_LEF) $(LIB_CELL_LEF) $(SRAM_LEFS) $(LIB_SLOW) $(LIB_FAST) $(SRAM_LIBS)
 ECO_SCRIPTS    ?= $(sort $(wildcard eco/*.tcl))
 RCX_RULES      := $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.$(PDK).max.calibre
@@ -23,7 +23,7 @@ LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$
 .PHONY: floorplan place cts route finish eco route-probe check-floorplan test-check-floorplan
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
-place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.png check-floorplan
+place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.png $(LAYOUT_DIR)/2_place_spares.png check-floorplan
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/5_finish.gds eco
@@ -86,6 +86,12 @@ $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb flow/merge_gds.py $(GDS_FILES)
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
 	$(call layout_picture,$*)
+
+# Map the placed spare groups over the bands and their planned regions
+$(LAYOUT_DIR)/2_place_spares.png: $(LAYOUT_DIR)/2_place.def scripts/spare_map.py scripts/congestion_map.py
+	python3 scripts/spare_map.py --def $< --lef $(LIB_CELL_LEF) $(SRAM_LEFS) \
+	  --core-margin $$(sed -n 's/^set core_margin_um {\(.*\)}$$/\1/p' flow/settings.tcl) \
+	  --groups $$(sed -n 's/^set spare_groups_per_band //p' flow/settings.tcl) --png $@
 
 # Check the placed floorplan against the plan
 check-floorplan: $(LAYOUT_DIR)/2_place.def

@@ -35,6 +35,9 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Create the spare groups at their planned points, before the scan stitch takes their registers
+create_spares $block
+
 # Move each SRAM read capture register to its data pin, just outside the halo
 # A macro output drives only its own wire, and the global placer pulled some of these registers up to
 # 200 um away, where the pin's slew and the half-period read path both failed.
@@ -184,6 +187,9 @@ puts "scan stitch: $flop_total flops, [llength $pclk_flops] of them on pclk"
 # Tell whether a flop is the first stage of a synchronizer: by name, by a data input from another
 # clock, or as a reset synchronizer's flop with its data input tied
 proc sync_first_stage {inst} {
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
   foreach pattern $::sync_first_stage {
     if {[string match $pattern [$inst getName]]} {
       return 1
@@ -306,7 +312,9 @@ buffer_ports
 # Legalize, repair and legalize again
 detailed_placement
 estimate_parasitics -placement
+hold_spare_registers 1
 repair_design {*}$repair_design_options
+hold_spare_registers 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

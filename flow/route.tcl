@@ -19,6 +19,7 @@ set_routing
 global_route -allow_congestion -congestion_report_file [file join $layout_dir 4_route_congestion.rpt]
 estimate_parasitics -global_routing
 global_route -start_incremental
+hold_spare_registers 1
 repair_design {*}$repair_design_options -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -32,6 +33,7 @@ repair_antennas -iterations 5 -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}$repair_design_options -slew_margin $slew_margin -cap_margin $cap_margin
+hold_spare_registers 0
 detailed_placement
 global_route -end_incremental
 check_antennas

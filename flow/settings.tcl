@@ -243,3 +243,27 @@ set macro_hold_uncertainty 0.30
 
 # Pictures
 set picture_height_px 900
+
+# Spare cells in the base layers
+# Each group is one cluster of restricted-list cells that a metal-only change can rewire: two scan
+# registers, gates, repeaters, two tie cells and two antenna diodes, about 205 um2. Eight groups in
+# each logic band, one in each eighth of its length, alternating between the band's lower and upper
+# half, starting low. Entries are a name inside the group, the master and the count.
+set spare_group {
+  sdfrtp sky130_fd_sc_hd__sdfrtp_1 2
+  nand2  sky130_fd_sc_hd__nand2_1  4
+  nor2   sky130_fd_sc_hd__nor2_1   4
+  nand3  sky130_fd_sc_hd__nand3_1  1
+  nor3   sky130_fd_sc_hd__nor3_1   1
+  a21oi  sky130_fd_sc_hd__a21oi_1  2
+  o21ai  sky130_fd_sc_hd__o21ai_1  2
+  a22oi  sky130_fd_sc_hd__a22oi_1  1
+  mux2   sky130_fd_sc_hd__mux2_1   2
+  xor2   sky130_fd_sc_hd__xor2_1   2
+  inv    sky130_fd_sc_hd__inv_2    2
+  buf    sky130_fd_sc_hd__buf_4    2
+  tie    sky130_fd_sc_hd__conb_1   2
+  diode  sky130_fd_sc_hd__diode_2  2
+}
+set spare_bands {write read}
+set spare_groups_per_band 8

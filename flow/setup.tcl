@@ -1,6 +1,7 @@
 # Shared layout setup
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # Options that only the installed place-and-route tool takes come from its hook file
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
@@ -228,6 +229,7 @@ proc report_congestion {name} {
 }
 
 proc write_stage {name} {
+  report_spares $name
   write_db [file join $::layout_dir $name.odb]
   write_def [file join $::layout_dir $name.def]
 }

@@ -281,13 +281,20 @@ def main():
 
     start_cells = {n: c for n, c in start["components"].items()
                    if not masters[c["master"]]["class"].startswith("BLOCK") and c["master"] != tap}
+
+    # The spare groups enter detailed placement with the netlist, so they count in the starting
+    # utilization; they are created after global placement and read from the placed design
+    spares = {n: c for n, c in placed["components"].items() if n.startswith("spare_")}
+    spare_area = sum(cell_area(c) for c in spares.values())
+    start_cells.update(spares)
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in macro_boxes.values())
     free = core_width * core_height - macro_area
     start_area = sum(cell_area(c) for c in start_cells.values())
     utilization = start_area / free
     target = settings["start_utilization"]
     report.item("starting utilization", abs(utilization - target) <= 0.005,
-                f"{100 * utilization:.2f} % ({start_area:.0f} um2 of {len(start_cells)} cells over {free:.0f} um2), plan {100 * target:.0f} %")
+                f"{100 * utilization:.2f} % ({start_area:.0f} um2 of {len(start_cells)} cells over {free:.0f} um2, "
+                f"{len(spares)} spare cells of {spare_area:.0f} um2 among them), plan {100 * target:.0f} %")
 
     cells = {n: c for n, c in placed["components"].items() if not masters[c["master"]]["class"].startswith("BLOCK")}
     netlist_area = sum(cell_area(c) for n, c in cells.items() if n in start_cells)
