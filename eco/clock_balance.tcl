@@ -227,7 +227,8 @@ proc pad_step {block} {
 }
 
 # Find the cell that feeds an item's top, above its pads, where a feed one stage earlier can take its place
-# Only a tap fed by a distribution or gate tree inverter qualifies, and only once.
+# Only a tap fed by a distribution or gate tree inverter qualifies, only once, and only where its top
+# has no copies, since the feed delays of clock_feed_inverters hold for one load.
 proc earlier_feed {item} {
   if {![regexp {^clk_tap_\d+$} [$item getName]] || [$::block findInst [$item getName]_feed] ne "NULL"} {
     return ""
@@ -241,13 +242,26 @@ proc earlier_feed {item} {
   if {$cell eq "NULL" || ![regexp {^clk_(dist|gate)_} [$cell getName]] || ![string match *clkinv* [[$cell getMaster] getName]]} {
     return ""
   }
+
+  set base [$top getName]
+  set pins 0
+  foreach iterm [[[input_iterm $top] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string first $base [[$iterm getInst] getName]] == 0} {
+      incr pins
+    }
+  }
+  if {$pins > 1} {
+    return ""
+  }
   return [list $top $cell]
 }
 
 # List each item's moves as offsets from where it stands
 # A move is a count of pads, one more or fewer at a time, a size of the outer pad where one stays, and
 # for a tap that qualifies a feed one stage earlier through an inverter of one of a few sizes, whose
-# delay less the skipped stage's gives a step finer than a pad.
+# delay less the skipped stage's gives a step finer than a pad. The feed drives the outer pad, so it is
+# not offered with a move that takes every pad out, which hung a tap and its copies on a small feed
+# inverter at a 0.58 ns edge.
 proc item_moves {item step} {
   set pads [item_pads $item]
   set feeds [list {} 0.0]
@@ -265,6 +279,7 @@ proc item_moves {item step} {
     foreach {size size_offset} $sizes {
       if {$size ne "" && $count == -$pads} continue
       foreach {master offset} $feeds {
+        if {$master ne "" && $pads > 0 && $count == -$pads} continue
         lappend moves [list $count $master [expr {$count * $step + $offset + $size_offset}] $size]
       }
     }
@@ -484,5 +499,3 @@ proc clock_round_figures {block} {
   set high [tcl::mathfunc::max {*}$arrivals]
   return [list $low [mean $arrivals] $high [expr {$high - $low}] $over [llength $arrivals]]
 }
-
-balance_clock $block

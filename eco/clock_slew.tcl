@@ -122,5 +122,3 @@ proc copy_slow_clock_drivers {block aim} {
   puts "eco: $copies clock drivers copied and $repeaters repeaters put in for slew over $aim ns"
   return [expr {$copies + $repeaters}]
 }
-
-copy_slow_clock_drivers $block $eco_clock_slew_ns

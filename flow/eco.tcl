@@ -153,9 +153,22 @@ proc route_changes {block cells_before pins_before output} {
     }
   }
 
+  # Free the changed clock cells for this legalization too
+  # The balance resizes held clock cells in place, and a larger pad then overlapped the held feed
+  # inverter beside it, which the legalizer leaves where it stands and the router cannot mend.
+  set firm {}
+  foreach inst $changed_cells {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
   }
 
   # Take the wires off every net whose pins changed or moved, so that the router draws it anew
@@ -194,14 +207,14 @@ proc route_changes {block cells_before pins_before output} {
 
 set rerouted [route_changes $block $cells_before $pins_before $output]
 
-# Balance the clock and repair slow clock nets on each extraction, in at most three rounds
-# The first round runs with the change scripts on the finish stage's extraction. Each round measures
+# Balance the clock and repair slow clock nets on each extraction, in at most five rounds
+# Round 0 measures the finish stage's routes with the change scripts applied. Each round measures
 # every tap and macro gate at the slow corner, holds back the early branches inside each by smaller
 # cells, moves them by pads, sizes of the outer pad and a few earlier feeds towards the smallest span
 # (and not at all where that gains too little), copies or buffers the drivers still over the aim,
 # counts the inversions to every clock pin, and routes the change. The rounds stop once no clock pin is
-# over the aim and the span no longer shrinks, and come before the repair of limits, setup and hold,
-# which times the clock as it then stands.
+# over the aim and the span is within its aim or no longer shrinks, and come before the repair of
+# limits, setup and hold, which times the clock as it then stands.
 if {[llength [info procs balance_clock]]} {
   check_clock_inversions ${output}_round_0
   set previous_span 1e9
@@ -210,7 +223,7 @@ if {[llength [info procs balance_clock]]} {
     lassign [clock_round_figures $block] low mean high span over sinks
     puts [format "eco: clock round %d: insertion %.3f / %.3f / %.3f ns, skew %.3f ns over %d sinks, %d clock pins over %.2f ns, %d nets rerouted" \
       [expr {$round - 1}] $low $mean $high $span $sinks $over $eco_clock_slew_ns $rerouted]
-    if {$round > $eco_clock_rounds || ($over == 0 && $span >= $previous_span - $eco_clock_span_gain_ns)} {
+    if {$round > $eco_clock_rounds || ($over == 0 && ($span <= $eco_clock_span_aim_ns || $span >= $previous_span - $eco_clock_span_gain_ns))} {
       break
     }
     set previous_span $span

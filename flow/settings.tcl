@@ -204,7 +204,9 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 set eco_clock_slew_ns 0.21
 set eco_clock_repeater sky130_fd_sc_hd__clkbuf_8
 set eco_clock_copy_shift 0.15
-set eco_clock_rounds 2
+set eco_clock_rounds 5
+# The rounds stop at this span, 20 ps under the skew target, once no clock pin is over the aim
+set eco_clock_span_aim_ns 0.33
 set eco_clock_span_gain_ns 0.005
 # The balance moves an item by at most two pads more than it has, and may feed a tap one stage
 # earlier through an inverter, whose delay at the slow corner into a tap's input is given here.
