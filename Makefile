@@ -28,6 +28,9 @@ include tools/tools.mk
 # Layout stages
 include flow/flow.mk
 
+# Spare cells in the base layers
+include scripts/spares.mk
+
 # Project checks beside the sign-off command
 include tools/verify.mk
 
@@ -79,7 +82,7 @@ early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Everything that runs on every landing
-test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
+test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place test-spare-check gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
 	@echo "test: every step passed"
 
 # Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
@@ -102,6 +105,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory clock-target-check || failed="$$failed clock-target-check"; \
 	$(MAKE) --no-print-directory bench-one-lane || failed="$$failed bench-one-lane"; \
 	$(MAKE) --no-print-directory gating-check || failed="$$failed gating-check"; \
+	$(MAKE) --no-print-directory spare-check SPARE_STAGE=$(FINAL_STAGE) || failed="$$failed spare-check"; \
 	open=""; unlisted=""; \
 	for check in $$failed; do \
 	  if ! echo " $(NEVER_OPEN) " | grep -q " $$check " && grep -q "^$$check[[:space:]]" signoff/pending 2> /dev/null; then \

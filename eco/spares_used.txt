@@ -1,0 +1,1 @@
+# Spare cells used by the metal-only ECO
