@@ -7,9 +7,12 @@ through it and reported only faults that they could show. The plan was then
 fixed. A second set of cases, found by reading the plan and the requirements,
 followed (S1 to S5), the clock structure of release 1.2 had a review of its own
 (K1 to K4), the clock gating and distribution of release 1.3 another (G1 to
-G5), the window peak ECO of release 1.4 another (E1 to E3), and the clock
-structure of release 2.0 a last one (V1 to V5). Every row stays open until its
-test or run exists and passes. The fifth column names it, and the last gives
+G5), the window peak ECO of release 1.4 another (E1 to E3), the clock
+structure of release 2.0 another (V1 to V5), and the spare cells of release
+2.1 with the metal-only ECO of release 2.2 a last one. The last review's rows
+are again named S1 to S5, and they stand in a table of their own (section
+*Review of the spare cells (releases 2.1 and 2.2)*). Every row stays open until
+its test or run exists and passes. The fifth column names it, and the last gives
 its result. For R1 to K4 that is the result at release 1.2: run F9 (``make
 signoff`` on commit bb4d5a3), whose testbench runs, one-lane runs, LVS and
 routing all passed, and whose floorplan and placement passed the floorplan
@@ -428,3 +431,96 @@ One-lane runs
 The sign-off bench never overrides a parameter, so it runs the top's two
 lanes. ``make bench-one-lane`` builds a copy of the top with one lane and runs
 every case on it, which covers the one-lane figures of R1.
+
+Review of the spare cells (releases 2.1 and 2.2)
+------------------------------------------------
+
+The spare cells of release 2.1 and the metal-only ECO planned on them for
+release 2.2 had a review of their own, by a reviewer who had no part in that
+plan. The cases were worked by reading and arithmetic, and no flow was run. The
+plan was changed for every finding. This table's S1 to S5 share their names
+with the plan's second set of cases in the table above, but they are a separate
+set, the findings on the spare cells. The result of S1, S2, S4 and S5 will come
+from the release run of release 2.1, and that of S3 from release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 27 27 24 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - S1
+     - high
+     - The plan tied every spare register's ``D``, ``SCD`` and ``SCE`` low and
+       also stitched it into a chain. A spare created as ``sdfrtp_1`` is never
+       swapped, so its ``SCE`` stays tied and in shift it loads ``D`` = 0 on
+       every edge. A chain with a spare at position 600 of 1,188 returns the
+       588 bits behind it and then only zeros, and the scan shift check fails
+       on every chain that holds a spare.
+     - Ties are set pin by pin: ``D`` low, ``RESET_B`` high, ``CLK`` on the
+       free-running tree, ``SCE`` on the scan-enable net and ``SCD`` on the
+       chain. The spare check's tie rule is per pin.
+     - The scan shift check through all eight chains (``make scan-check``,
+       seven of 1,188 and one of 1,187), and the spare check's failing case of
+       a tied ``SCE`` (``make test-spare-check``).
+     - pending the release 2.1 run
+   * - S2
+     - high
+     - The ECO stage's local tie repair rebuilds every tie net that carries a
+       buffer, giving each other load a tie cell of its own and removing the
+       buffers. Each group's low tie net carries its spare ``buf_4`` inputs,
+       so the first don't-touch load stops the stage and release 2.1 has no
+       final database. Without the marks the spare buffers would be deleted.
+     - Every stage that edits tie nets or buffers leaves the cells named
+       ``spare_*`` alone, the ECO stage's local tie repair among them, and
+       every stage's log counts the spares and their ties.
+     - The spare check on the final database of the release run, and every
+       stage's spare count in the release run's logs, the ECO stage's among
+       them.
+     - pending the release 2.1 run
+   * - S3
+     - medium
+     - A metal-only ECO can add no diode, but the ECO stage's detailed routing
+       repairs antennas by inserting ``diode_2``. With a ``buf_4`` driver a
+       run of about 233 um on one layer into a ``mux2_1`` input (266 um into
+       an ``sdfrtp_1`` ``D``) breaks the antenna rule, and groups are about
+       270 um apart, so a repeater one group away already fails.
+     - Two ``diode_2`` in every group. In release 2.2 diode insertion is off,
+       antennas are repaired by layer hops near the sink and by the spare
+       diodes, and long runs are planned on ``met2`` and ``met3`` with sink
+       segments of about 200 um or less.
+     - Release 2.2's sign-off antenna check, and its frozen base-layer check
+       with no cell added.
+     - open until release 2.2
+   * - S4
+     - medium
+     - The spare check read the final database, and ``make signoff`` rebuilds
+       the ECO too. In release 2.2 every used spare has a connected output and
+       untied inputs by design, so the check would fail on each, about 25 for
+       a change of release 1.4's size.
+     - The check reads a list of the spares that an ECO has used, empty in
+       release 2.1, and applies the tie rules to the rest.
+     - The spare check with its used list (empty in release 2.1), and the
+       case of ``make test-spare-check`` whose used list names the untied
+       gate.
+     - pending the release 2.1 run
+   * - S5
+     - low
+     - The floorplan check took its starting cells from the floorplan
+       database, which holds no spares, since they are created after global
+       placement. It would report 48.10% and never measure the planned
+       48.40%.
+     - The floorplan check adds the spares' area from the placed database.
+     - The floorplan check's starting-utilization line in the release run.
+     - pending the release 2.1 run
+
+The same review found the group's area, the room to 48.5%, the chain lengths,
+the masters and the tied inputs' states sound, and found that a metal-only
+change needs no ``li1`` edit, since its routes start on ``met1`` through
+``mcon``. It did not show whether ``clk`` skew stays under 0.35 ns once the
+layout is rebuilt with the spares (release 2.0 kept 23 ps of margin), nor hold
+repair with spare ``buf_4`` cells at ff.

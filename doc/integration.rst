@@ -293,6 +293,60 @@ top's netlist, so check the block's own netlist too. In this repository
 test-cell-check`` shows it rejecting a netlist and a DEF with one banned
 master.
 
+Spare cells
+-----------
+
+From release 2.1 on, the block's base layers hold 464 spare cells, so that a
+later change of function can be made in the metal masks alone. Release 2.1
+changes no RTL, and its ports, pins, outline, macros and power grid are those
+of release 2.0. Place it as release 2.0 and replace every view.
+
+The spares stand in sixteen groups of 29 cells: two scan registers
+(``sdfrtp_1``), nineteen logic gates, two inverters, two ``buf_4`` buffers,
+two tie cells and two antenna diodes. Eight groups lie in the write band
+(y = 421.98 to 647.74 um) and eight in the read band (y = 1,045.24 to
+1,231.78 um), one in each eighth of the core's width and alternately in the
+lower and upper half of the band, so that every cell of a band has a group
+within about 140 um. *Correlator specification*, section *Spare cells*, lists
+every group's planned point and region and gives the tie rules. Every spare is
+named ``spare_<band>_<group>_<kind>_<letter>`` (for example
+``spare_write_3_nand2_c``).
+
+The spare gates' inputs are tied low and their outputs are open. The spare
+registers are ordinary sinks of the free-running ``clk`` tree and are in the
+scan chains, so in release 2.1 the chains hold 9,503 registers, seven chains of
+1,188 and one of 1,187. Take the length and order of each chain from release
+2.1's netlist. An unused spare register loads 0 on every ``clk`` edge outside
+scan shift.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A later release (2.2) may change the function by rewiring spares and cutting
+their ties. It changes only the layers that the table allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer or item
+     - In a metal-only change
+   * - ``mcon`` contacts from ``li1`` to ``met1``
+     - may change
+   * - ``met1`` to ``met4`` signal wiring and the vias between them
+     - may change
+   * - every cell and its place, the spares included
+     - stays
+   * - fill and taps
+     - stay
+   * - the ``met4`` and ``met5`` power grid
+     - stays
+   * - the pins and the outline
+     - stay
+
+Because the pins, the outline and the supply straps stay, a metal-only release
+needs no change to the block's placement or power connection at the top.
+Replace every view of such a release, as for release 1.4.
+
 Changes in release 1.4
 ----------------------
 

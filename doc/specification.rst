@@ -982,3 +982,322 @@ build time and only removes cells: ``nand4*``, ``nor4*``, ``and4*``, ``or4*``,
 ``o2111a*``, ``o2111ai*``, the delay cells ``dlygate4sd*``, ``dlymetal6s*`` and
 ``clkdlybuf4s*``, and every cell of drive 16. The same script checks the
 netlist of every stage for a banned master.
+
+Spare cells
+-----------
+
+From release 2.1 on, the base layers hold 464 spare cells in sixteen groups,
+so that a later change of function can be made in the metal masks alone
+(release 2.2). The RTL is not changed. The placement stage creates the groups
+after global placement, each at its planned point and before the scan stitch,
+and detailed placement legalizes them with the rest of the design. The group
+and the bands are set at the end of ``flow/settings.tcl``, and
+``flow/spares.tcl`` plans and creates the groups.
+
+Group
+~~~~~
+
+A group holds 29 cells of the restricted list, none of them banned, placed
+together so that a change finds a register and its gates within a short
+route. The buffers serve a metal-only change as repeaters or hold buffers, and
+the diodes as its antenna repair, because such a change can add no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind in the name
+     - Master
+     - Count
+     - Area (um2)
+   * - ``sdfrtp``
+     - ``sdfrtp_1``, the design's reset scan flop
+     - 2
+     - 62.56
+   * - ``nand2``, ``nor2``
+     - ``nand2_1``, ``nor2_1``
+     - 4 each
+     - 30.03
+   * - ``nand3``, ``nor3``
+     - ``nand3_1``, ``nor3_1``
+     - 1 each
+     - 10.01
+   * - ``a21oi``, ``o21ai``
+     - ``a21oi_1``, ``o21ai_1``
+     - 2 each
+     - 20.02
+   * - ``a22oi``
+     - ``a22oi_1``
+     - 1
+     - 7.51
+   * - ``mux2``, ``xor2``
+     - ``mux2_1``, ``xor2_1``
+     - 2 each
+     - 40.04
+   * - ``inv``, ``buf``
+     - ``inv_2``, ``buf_4``
+     - 2 each
+     - 22.52
+   * - ``tie``
+     - ``conb_1``
+     - 2
+     - 7.51
+   * - ``diode``
+     - ``diode_2``
+     - 2
+     - 5.00
+   * - group
+     -
+     - 29
+     - 205.20
+
+The sixteen groups take 3,283 um2, 0.6% of the standard-cell area.
+
+Placement
+~~~~~~~~~
+
+Eight groups sit in each logic band. The write band runs from the top of the
+south row (y = 421.98 um) to the bottom of the banks (647.74 um), and the read
+band from the top of the banks (1,045.24 um) to the bottom of the north row
+(1,231.78 um). Both span the core's width, from x = 5.52 to 2,173.04 um, cut
+into eight pieces of 270.94 um. Group g takes piece g from the west, even
+groups in the lower half of the band and odd groups in the upper half. A
+group's planned point is the middle of its piece at the middle of its half, and
+its planned region is its piece by its half. Every cell of a band therefore has
+a group within about 140 um along the band. The flow finds the bands from the
+placed macros, and every coordinate below is from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Group
+     - Half
+     - Planned point x, y (um)
+     - Region x (um)
+     - Region y (um)
+   * - write
+     - 0
+     - lower
+     - 140.99, 478.42
+     - 5.52 to 276.46
+     - 421.98 to 534.86
+   * - write
+     - 1
+     - upper
+     - 411.93, 591.30
+     - 276.46 to 547.40
+     - 534.86 to 647.74
+   * - write
+     - 2
+     - lower
+     - 682.87, 478.42
+     - 547.40 to 818.34
+     - 421.98 to 534.86
+   * - write
+     - 3
+     - upper
+     - 953.81, 591.30
+     - 818.34 to 1,089.28
+     - 534.86 to 647.74
+   * - write
+     - 4
+     - lower
+     - 1,224.75, 478.42
+     - 1,089.28 to 1,360.22
+     - 421.98 to 534.86
+   * - write
+     - 5
+     - upper
+     - 1,495.69, 591.30
+     - 1,360.22 to 1,631.16
+     - 534.86 to 647.74
+   * - write
+     - 6
+     - lower
+     - 1,766.63, 478.42
+     - 1,631.16 to 1,902.10
+     - 421.98 to 534.86
+   * - write
+     - 7
+     - upper
+     - 2,037.57, 591.30
+     - 1,902.10 to 2,173.04
+     - 534.86 to 647.74
+   * - read
+     - 0
+     - lower
+     - 140.99, 1,091.88
+     - 5.52 to 276.46
+     - 1,045.24 to 1,138.51
+   * - read
+     - 1
+     - upper
+     - 411.93, 1,185.15
+     - 276.46 to 547.40
+     - 1,138.51 to 1,231.78
+   * - read
+     - 2
+     - lower
+     - 682.87, 1,091.88
+     - 547.40 to 818.34
+     - 1,045.24 to 1,138.51
+   * - read
+     - 3
+     - upper
+     - 953.81, 1,185.15
+     - 818.34 to 1,089.28
+     - 1,138.51 to 1,231.78
+   * - read
+     - 4
+     - lower
+     - 1,224.75, 1,091.88
+     - 1,089.28 to 1,360.22
+     - 1,045.24 to 1,138.51
+   * - read
+     - 5
+     - upper
+     - 1,495.69, 1,185.15
+     - 1,360.22 to 1,631.16
+     - 1,138.51 to 1,231.78
+   * - read
+     - 6
+     - lower
+     - 1,766.63, 1,091.88
+     - 1,631.16 to 1,902.10
+     - 1,045.24 to 1,138.51
+   * - read
+     - 7
+     - upper
+     - 2,037.57, 1,185.15
+     - 1,902.10 to 2,173.04
+     - 1,138.51 to 1,231.78
+
+In the development build (seed 6, release 2.0's netlist) detailed placement
+left every group within about 35 by 17 um of its planned point. ``make place``
+draws the placed groups over their bands and regions in
+``build/layout/2_place_spares.png``.
+
+Names
+~~~~~
+
+Every spare instance is named ``spare_<band>_<group>_<kind>_<letter>``, with
+the band ``write`` or ``read``, the group 0 to 7, the kind of the group table
+and a letter from ``a`` within the kind (for example ``spare_write_3_nand2_c``,
+``spare_read_0_sdfrtp_a`` and ``spare_read_0_tie_b``). Tie cell ``a`` of a
+group drives ``spare_<band>_<group>_tie_a_low`` and
+``spare_<band>_<group>_tie_a_high``, and tie cell ``b`` the two nets named
+with ``b``. The flow's exceptions and the checks find the spares by these
+names.
+
+Ties
+~~~~
+
+Ties are set pin by pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Pin
+     - Connection
+   * - register ``a``, ``b``
+     - ``D``
+     - low net of tie cell ``a`` or ``b``, the register's own letter
+   * -
+     - ``RESET_B``
+     - high net of the same tie cell
+   * -
+     - ``CLK``
+     - ``clk``, on the free-running tree
+   * -
+     - ``SCE``
+     - the scan-enable net
+   * -
+     - ``SCD``, ``Q``
+     - the scan chain, as stitched for every other register
+   * - gate, inverter, buffer
+     - every input
+     - low, on tie cells ``a`` and ``b`` in turn, one gate at a time in the
+       order of the group table
+   * -
+     - output
+     - open
+   * - tie cell
+     - ``LO``, ``HI``
+     - its own low and high net
+   * - diode
+     - ``DIODE``
+     - open
+
+Every tied input leaves a defined state. In ``func`` a spare register loads 0
+on every edge, and a ``mux2_1`` with ``S`` low passes its low ``A0``. ``SCE``
+and ``SCD`` are never tied. With ``SCE`` tied low a register loads ``D`` = 0 in
+shift instead of its chain input, so the chain returns only zeros behind it,
+and a tied ``SCD`` would cut the chain.
+
+Scan and clock
+~~~~~~~~~~~~~~
+
+The 32 spare registers are scan registers like every other, so the eight
+chains hold 9,503 registers: seven chains of 1,188 and one of 1,187. A change
+that uses a spare register keeps its place in a chain, and the register is
+tested with the rest. When the scan stitch keeps the first stage of a
+synchronizer off the end of a chain, it passes over the spares by name,
+because their tied ``D`` would otherwise mark them as reset synchronizers.
+
+The 32 spare ``CLK`` pins are ordinary sinks of the free-running ``clk`` tree,
+so a change that uses a spare register needs no change to the tree. They are
+counted like every other sink in the clock balance, the clock inversion,
+target and slew checks, and the clock power.
+
+Don't-touch marks
+~~~~~~~~~~~~~~~~~
+
+The spare gates, inverters, buffers, tie cells and diodes and the spare tie
+nets are marked don't-touch, which puts 432 of the 464 cells under the mark.
+The registers carry no mark in any stage's database, because the tree builder
+stops on a don't-touch register and the clock balance moves sinks between
+leaves. Each repair of slew, capacitance, setup and hold marks them for its own
+run and clears the mark after it, since an unheld repair upsized a spare
+register that drives a long chain wire.
+
+Every step that edits cells, tie nets or buffers must leave the spares alone.
+These are the repairs of slew, capacitance and fanout and the removal of
+buffers, hold repair, antenna repair and fill in every stage, and the ECO
+stage's local tie repair. The marks keep the repairs and the buffer removal
+off the marked cells and nets. The local tie repair gives every load of a tie
+net that carries a buffer a tie cell of its own and removes the buffers. Each
+spare low tie net carries its group's ``buf_4`` inputs, so the repair skips
+the spare tie cells by name. Every stage from placement on reports its spares
+in its log, and each must keep all 464 with their ties (*Verification plan*,
+section *Spare cells*).
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The spares enter detailed placement with the netlist, so they count in the
+starting utilization, which must stay within half a point of 48% of the core
+area less the macro footprints (1,090,894 um2). The floorplan check adds the
+spares from the placed design, since the floorplan database holds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Utilization (%)
+   * - starting cells of release 2.0
+     - 524,737
+     - 48.10
+   * - limit of the floorplan check
+     - 529,084
+     - 48.50
+   * - room for spares
+     - about 4,300
+     - 0.40
+   * - sixteen groups
+     - 3,283
+     - 0.30
+   * - starting cells with the spares (development build, seed 6)
+     - 528,020
+     - 48.40

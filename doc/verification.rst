@@ -450,6 +450,49 @@ found a product lane gate that drove its two taps' branch inverters directly at
 (tests/cases/clock_budget_bad/plan.json), and ``make test-clock-budget``, in
 ``make test``, passes only if the budget fails on it at the lane gate's edge.
 
+Spare cells
+-----------
+
+From release 2.1 on, the placement stage creates 464 spare cells in sixteen
+groups (*Correlator specification*, section *Spare cells*). They are judged by
+a check of their own, by the floorplan check and the scan shift check, and by
+every stage's log.
+
+*Spare check.* ``make spare-check`` (scripts/spare_check.tcl) reads the final
+stage's database and a list of the spares that a metal-only change has used
+(eco/spares_used.txt, empty in release 2.1). It plans the groups again from
+the floorplan, and for every spare that is not on the list it fails on a group
+that is missing or outside its planned region, a pin that is not tied as the
+specification's tie rules say, a gate output that is connected, a missing
+don't-touch mark, or a banned master. A database or list that it cannot read
+fails it too. It runs in ``make signoff``. The used list keeps the check
+usable on release 2.2, where every used spare has a connected output and
+untied inputs by design.
+
+*Failing cases.* ``make test-spare-check`` runs the check on a database with
+one spare gate input untied and on one with a spare register's ``SCE`` tied,
+and passes only if the check fails on both. It then runs the check on the
+first database with a used list that names the untied gate, and passes only if
+the check passes there.
+
+*Floorplan check.* ``make check-floorplan`` counts the spares in the starting
+utilization. It takes the starting cells from the floorplan database, which
+holds no spares, adds the spare cells of the placed design, and names their
+count and area on its starting-utilization line. The development build (seed
+6) read 48.40% with 464 spare cells of 3,283 um2, against 48.10% in release
+2.0 and the limit of 48.5%.
+
+*Scan.* The spare registers are in the chains, so ``make scan-check`` shifts
+through 9,503 registers, seven chains of 1,188 and one of 1,187. A spare
+register with ``SCE`` tied would fail it on its chain.
+
+*Stage logs.* Every stage reports its spares when it writes its database, in
+a line such as ``6_eco: 464 spare cells, 432 of them don't-touch, 896 spare
+input pins on spare tie nets``. In release 2.1 every stage from placement on
+must show these three counts, which follow from the group and its tie rules.
+A stage that removed a spare, its mark or one of its ties shows a smaller
+count.
+
 Window peak interrupt
 ---------------------
 

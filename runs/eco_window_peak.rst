@@ -9,7 +9,7 @@ netlist after each step (``eco1_1_unfill`` to ``eco1_7_fill``) and writes
 ``eco1.odb``, its DEF, netlist and extraction; ``make eco-views`` writes the
 hand-off views and ``make eco-signoff-run`` signs it off with
 ``signoff/pulse_correlator_eco1.toml``. Runs W1 to W6 ran scratch copies of the
-stage on run F12's database (``/var/cache`` copies, never committed), with the
+stage on run F12's database (copies in the build folder, never committed), with the
 change of the row applied by hand; what was kept landed in commit 0b9a74a,
 which run E1 (``make eco-layout`` on the rebuilt release 1.3) and run F13 ran
 as committed.
