@@ -24,7 +24,10 @@ the four best) of commit 2f3daed with ``PLACE_SEED`` set on the command line. Ro
 copies of the flow of the commit they name, with the change of their row applied by hand; what was
 kept landed in commits 25ca92b, d222ed8, bf96b5a and b8b7fbf, which rows F14 to F18 ran as committed. Their
 figures are ``make clock-report`` on the ECO stage's own extraction, or the clock tree stage's
-estimate where the row says so.
+estimate where the row says so. Rows SP1 to SP7 ran scratch copies of the working flow on release
+2.0's netlist with the spare groups and the change of their row applied by hand (SP3 to SP7 the ECO
+stage alone on SP2's finish stage); what was kept landed in commits 610bf86 and e3257f6, which row
+F19 ran as committed. Their figures are the ECO stage's own on its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1020,3 +1023,83 @@ estimate where the row says so.
      - 0
      - 603,400
      - release_2_0.rst
+   * - SP1
+     - 0226583 + spares
+     - ECO stage failed: 54 ``li1`` spacing violations in the third clock round (a resized held pad overlapping a held feed); skew 0.367, 0.504, 0.519 ns by round
+     -
+     -
+     -
+     - 27 edges short at the first global route
+     - 54
+     -
+     - release_2_1.rst
+   * - SP2
+     - SP1 + change
+     - ECO stage: resized held cells legalized, spare registers held for repairs, slow drivers copied before the balance; skew 0.721, 0.606, 0.481, 0.438 ns
+     - +0.131
+     - 0
+     - +0.036
+     -
+     - 0
+     -
+     - release_2_1.rst
+   * - SP3
+     - SP2 + change
+     - ECO stage alone: copies after the balance, feed only for a top without copies, up to five rounds to a 0.33 ns aim; skew 0.396, 0.440, 0.409, 0.356, 0.356 ns
+     - +0.214
+     - 0
+     - +0.027
+     -
+     - 0
+     -
+     - release_2_1.rst
+   * - SP4
+     - SP2 + change
+     - ECO stage alone: SP3 without the feed rule; skew 0.396, 0.561, 0.381 ns, then no move
+     - +0.236
+     - 0
+     - +0.029
+     -
+     - 0
+     -
+     - release_2_1.rst
+   * - SP5
+     - SP2 + change
+     - ECO stage alone: SP3 with the copies before the balance; skew 0.357, 0.440, 0.335, 0.435 ns
+     - +0.206
+     - 0
+     - +0.027
+     -
+     - 0
+     -
+     - release_2_1.rst
+   * - SP6
+     - SP2 + change
+     - ECO stage alone: SP3 and no feed with a move that takes every pad out (landed as e3257f6); skew 0.404, 0.368, 0.320 ns; clk 3.799 to 4.118 ns, skew 0.318 ns, clock slew 0.220 ns (``make clock-target-check``, ``make clock-slew-check``)
+     - +0.169
+     - 0
+     - +0.032
+     -
+     - 0
+     -
+     - release_2_1.rst
+   * - SP7
+     - SP2 + change
+     - ECO stage alone: SP6 with the rounds also stopping while clock pins lie between 0.21 and 0.22 ns; every figure equal to SP6's, not kept
+     - +0.169
+     - 0
+     - +0.032
+     -
+     - 0
+     -
+     - release_2_1.rst
+   * - F19
+     - c0017dd
+     - clean make signoff, release 2.1 with 464 spare cells: SIGNOFF PASS (29 passed) and every project check passed, the spare check among them; clk 3.799 to 4.118 ns, skew 0.318 ns; release bars SIGNOFF PASS (30 passed)
+     - +0.420 (sign-off)
+     - 0
+     - +0.033
+     - 1,341 edges short at placement, 265 at the first global route, 863 after repair, 1,186 after antennas
+     - 0
+     - 612,878
+     - release_2_1.rst

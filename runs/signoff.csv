@@ -1,16 +1,16 @@
 name,figure,value
 pulse_correlator,bench_block_cycles,2625
 pulse_correlator,bench_shared_samples,0
-pulse_correlator,cell_area_um2,603400
+pulse_correlator,cell_area_um2,612878
 pulse_correlator,core_area_um2,3.56098e+06
 pulse_correlator,die_area_um2,3.60282e+06
 pulse_correlator,excepted_endpoints,12081
 pulse_correlator,exceptions,17
-pulse_correlator,hold_slack_ns,0.046625
+pulse_correlator,hold_slack_ns,0.032739
 pulse_correlator,max_delays_ns,103.021
 pulse_correlator,period_ns,13.0208
-pulse_correlator,power_mw,114.875
-pulse_correlator,setup_slack_ns,0.245407
+pulse_correlator,power_mw,115.187
+pulse_correlator,setup_slack_ns,0.419535
 pulse_correlator,synth_cells,35389
-pulse_correlator,timed_endpoints,53206
-pulse_correlator,wire_length_um,2.98362e+06
+pulse_correlator,timed_endpoints,53270
+pulse_correlator,wire_length_um,3.02841e+06
