@@ -440,8 +440,9 @@ release 2.2 had a review of their own, by a reviewer who had no part in that
 plan. The cases were worked by reading and arithmetic, and no flow was run. The
 plan was changed for every finding. This table's S1 to S5 share their names
 with the plan's second set of cases in the table above, but they are a separate
-set, the findings on the spare cells. The result of S1, S2, S4 and S5 will come
-from the release run of release 2.1, and that of S3 from release 2.2.
+set, the findings on the spare cells. The result of S1, S2, S4 and S5 is that
+of run F19 (``make signoff`` on commit c0017dd), the release run of release
+2.1, and that of S3 will come from release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +468,8 @@ from the release run of release 2.1, and that of S3 from release 2.2.
      - The scan shift check through all eight chains (``make scan-check``,
        seven of 1,188 and one of 1,187), and the spare check's failing case of
        a tied ``SCE`` (``make test-spare-check``).
-     - pending the release 2.1 run
+     - pass in run F19: every chain shifts (7 x 1,188, 1,187, no mismatch);
+       ``make test-spare-check`` fails the tied ``SCE`` in CI
    * - S2
      - high
      - The ECO stage's local tie repair rebuilds every tie net that carries a
@@ -481,7 +483,8 @@ from the release run of release 2.1, and that of S3 from release 2.2.
      - The spare check on the final database of the release run, and every
        stage's spare count in the release run's logs, the ECO stage's among
        them.
-     - pending the release 2.1 run
+     - pass in run F19: 464 spares, 432 marks and 896 tied pins in every
+       stage's log from placement to ``6_eco``; spare check 0 faults
    * - S3
      - medium
      - A metal-only ECO can add no diode, but the ECO stage's detailed routing
@@ -507,7 +510,8 @@ from the release run of release 2.1, and that of S3 from release 2.2.
      - The spare check with its used list (empty in release 2.1), and the
        case of ``make test-spare-check`` whose used list names the untied
        gate.
-     - pending the release 2.1 run
+     - pass in run F19 (empty list, 0 faults); the used-list case passes in
+       CI
    * - S5
      - low
      - The floorplan check took its starting cells from the floorplan
@@ -516,11 +520,13 @@ from the release run of release 2.1, and that of S3 from release 2.2.
        48.40%.
      - The floorplan check adds the spares' area from the placed database.
      - The floorplan check's starting-utilization line in the release run.
-     - pending the release 2.1 run
+     - pass in run F19: 48.40%, 464 spare cells of 3,283 um2
 
 The same review found the group's area, the room to 48.5%, the chain lengths,
 the masters and the tied inputs' states sound, and found that a metal-only
 change needs no ``li1`` edit, since its routes start on ``met1`` through
 ``mcon``. It did not show whether ``clk`` skew stays under 0.35 ns once the
 layout is rebuilt with the spares (release 2.0 kept 23 ps of margin), nor hold
-repair with spare ``buf_4`` cells at ff.
+repair with spare ``buf_4`` cells at ff. The first was settled by run F19
+(0.318 ns, after the ECO stage's clock rounds were mended, run record
+*Release 2.1 runs*); the second belongs to release 2.2.

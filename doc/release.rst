@@ -1,17 +1,99 @@
-Release 2.0
+Release 2.1
 ===========
 
-Release 2.0 hands the pulse correlator to chip integration from the layout of run F18: ``make
+Release 2.1 hands the pulse correlator to chip integration from the layout of run F19: ``make
+signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit c0017dd with an empty build
+folder, then ``signoff run signoff/pulse_correlator.toml --release`` on the same build, both judged
+on the ECO stage ``6_eco``. It is release 2.0 with spare cells in the base layers, ready for a change
+in the metal masks alone. It is **signed off**: the sign-off command gave SIGNOFF PASS (29 checks
+passed), its release bars SIGNOFF PASS (30 checks passed, the record among them), and every project check passed, the ``clk`` targets and
+the new spare check among them.
+
+What 2.1 changes
+----------------
+
+The placement stage creates sixteen spare groups of 29 cells after global placement, eight in each
+logic band, one in each eighth of its length and alternately in its lower and upper half: two
+``sdfrtp_1`` registers, gates, two ``inv_2`` and two ``buf_4``, two ``conb_1`` tie cells and two
+``diode_2``, 464 cells and 3,283 um2 in all (*Correlator specification*, section Spare cells). The
+ties are set pin by pin. Gate inputs are low and gate outputs open; a spare register's ``D`` is low
+and ``RESET_B`` high on its group's tie cell, its ``CLK`` on the free-running ``clk`` tree and its
+``SCE`` and ``SCD`` on the scan-enable net and its chain. Gates, diodes, tie cells and tie nets are
+don't-touch; the registers are held only while a repair runs. The ECO stage's local tie repair
+leaves the spare tie cells alone, and every stage's log counts the spares and their ties.
+
+rtl/ and tb/ are release 2.0's, and synthesis still gives 35,389 cells. The outline, pins, pin
+order, macro placement, power grid, constraints, clock gates, clock structure and cell list are
+release 2.0's, and so is the placement draw (seed 6). The 32 spare registers are ordinary sinks of
+the clock and members of the chains, which now hold 1,188 registers in seven chains and 1,187 in the
+eighth. The ECO stage's clock rounds run up to five times and stop at a span of 0.33 ns, a feed one
+stage earlier is offered only for a single load, and held clock cells that a round resizes are
+legalized with the new ones (run record *Release 2.1 runs*).
+
+``make spare-check`` is new (*Verification plan*, section Spare cells). It fails on a group out of
+its region, a pin not tied as the rules say, a connected gate output, a missing don't-touch mark or
+a banned master, for every spare that the used list (eco/spares_used.txt, empty) does not name.
+``make test-spare-check`` shows it fail on a copy of the placed database with one spare gate input
+untied and on one with a spare register's ``SCE`` tied, and ``make signoff`` runs it on the final
+stage. The floorplan check counts the spares in the starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run F18)
+     - Release 2.1 (run F19)
+     - Target
+   * - ``clk`` insertion at ss, min / mean / max
+     - 3.760 / 3.967 / 4.087 ns
+     - 3.799 / 3.986 / 4.118 ns
+     - at most 4.5 ns
+   * - ``clk`` skew at ss, macro pins and spare registers included
+     - 0.327 ns
+     - 0.318 ns
+     - at most 0.35 ns
+   * - clock power, total power
+     - 15.00 mW, 114.87 mW
+     - 15.10 mW, 115.19 mW
+     - at most 17 mW, at most 131.6 mW
+   * - worst setup, ``func``
+     - +0.245 ns
+     - +0.420 ns
+     - closed
+   * - worst hold (ff)
+     - +0.047 ns
+     - +0.033 ns
+     - closed
+   * - starting utilization
+     - 48.10%
+     - 48.40%, spares included
+     - 48% within half a point
+   * - scan chains
+     - 1,184 flops in 7, 1,183 in 1
+     - 1,188 flops in 7, 1,187 in 1
+     - within one flop
+
+``make views`` writes the hand-off from ``6_eco`` into build/views/. The outline, pins and grid are
+release 2.0's, and every view changes with the new layout. The integration notes say where the
+spares lie and what a metal-only change may touch (*Integration notes*, section Spare cells).
+
+``signoff/pending`` is empty, and nothing is open for release 2.1. The metal-only change of release
+2.2 is planned on release 2.1's routed database and is not made yet.
+
+Release 2.0
+-----------
+
+Release 2.0 handed the pulse correlator to chip integration from the layout of run F18: ``make
 signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit b8b7fbf with an empty build
 folder, then ``signoff run signoff/pulse_correlator.toml --release`` on the same build, both judged
-on the ECO stage ``6_eco``. It is the next full implementation after release 1.4, which was an ECO
-on release 1.3's layout. It is **signed off**: the sign-off command gave SIGNOFF PASS (29 checks
+on the ECO stage ``6_eco``. It was the next full implementation after release 1.4, which was an ECO
+on release 1.3's layout. It was **signed off**: the sign-off command gave SIGNOFF PASS (29 checks
 passed), its release bars SIGNOFF PASS (30 checks passed, the record among them), and every project check passed, the ``clk`` insertion and skew
 targets among them, which no release before met. Release 1.1 (run F7) was the last release signed
-off before it.
+off before it. Release 2.1 supersedes it, and commit b8b7fbf rebuilds it.
 
 What 2.0 changes
-----------------
+~~~~~~~~~~~~~~~~
 
 rtl/ and tb/ take release 1.4's window peak patches exactly (commit af6c141), so
 ``IRQ_STATUS.WINDOW_PEAK`` (bit 3) and ``IRQ_ENABLE[3]`` are in the RTL (*Correlator interface*,
@@ -87,8 +169,8 @@ the budget in ``make test``.
 (*Integration notes*, section Views). The outline and pins are release 1.3's, and every view
 changes with the new layout.
 
-``signoff/pending`` is empty: the clock target check's row, open since the targets came with release
-1.2, left it with run F18. Nothing is open. The run record *Release 2.0 runs* gives the seed sweep,
+``signoff/pending`` was empty: the clock target check's row, open since the targets came with release
+1.2, left it with run F18. Nothing was open. The run record *Release 2.0 runs* gives the seed sweep,
 the trials I1 to I10, the clean runs F14 to F17 (F14 and F17 of one commit, with equal figures) and
 run F18's clock rounds, stage delays, clock power by level, macro pins and worst paths.
 

@@ -1172,7 +1172,7 @@ placed macros, and every coordinate below is from the block's origin.
      - 1,902.10 to 2,173.04
      - 1,138.51 to 1,231.78
 
-In the development build (seed 6, release 2.0's netlist) detailed placement
+In the release run F19 (seed 6, release 2.0's netlist) detailed placement
 left every group within about 35 by 17 um of its planned point. ``make place``
 draws the placed groups over their bands and regions in
 ``build/layout/2_place_spares.png``.
@@ -1298,6 +1298,6 @@ spares from the placed design, since the floorplan database holds none.
    * - sixteen groups
      - 3,283
      - 0.30
-   * - starting cells with the spares (development build, seed 6)
+   * - starting cells with the spares (run F19)
      - 528,020
      - 48.40

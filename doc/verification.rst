@@ -478,9 +478,9 @@ the check passes there.
 *Floorplan check.* ``make check-floorplan`` counts the spares in the starting
 utilization. It takes the starting cells from the floorplan database, which
 holds no spares, adds the spare cells of the placed design, and names their
-count and area on its starting-utilization line. The development build (seed
-6) read 48.40% with 464 spare cells of 3,283 um2, against 48.10% in release
-2.0 and the limit of 48.5%.
+count and area on its starting-utilization line. Run F19 read 48.40% with
+464 spare cells of 3,283 um2, against 48.10% in release 2.0 and the limit of
+48.5%.
 
 *Scan.* The spare registers are in the chains, so ``make scan-check`` shifts
 through 9,503 registers, seven chains of 1,188 and one of 1,187. A spare
