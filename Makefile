@@ -40,6 +40,9 @@ include tools/verify.mk
 # Hand-off views
 include tools/views.mk
 
+# Release 2.2's patched copy
+include eco/eco.mk
+
 # Clock tree slew, insertion delay and skew
 include scripts/clock.mk
 include scripts/clock_report.mk
