@@ -218,7 +218,7 @@ module reset_x_tb;
     // Access the registers, send samples, then let the sink take results
     // Every enable bit that a release may have is set, because a status bit left unknown by reset
     // reaches irq only through its enable.
-    apb_access(1'b1, IRQ_ENABLE, 32'hf);
+    apb_access(1'b1, IRQ_ENABLE, 32'h1f);
     apb_access(1'b0, STATUS, 32'h0);
     apb_access(1'b0, HOLE, 32'h0);
     apb_access(1'b0, IRQ_STATUS, 32'h0);
