@@ -40,8 +40,9 @@ include tools/verify.mk
 # Hand-off views
 include tools/views.mk
 
-# Release 2.2's patched copy
+# Release 2.2's patched copy, and its synthesis and checks
 include eco/eco.mk
+include tools/eco.mk
 
 # Clock tree slew, insertion delay and skew
 include scripts/clock.mk
@@ -85,7 +86,7 @@ early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Everything that runs on every landing
-test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place test-spare-check gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
+test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane eco-sources eco-model-test eco-bench-short place test-spare-check gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
 	@echo "test: every step passed"
 
 # Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
