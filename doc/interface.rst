@@ -340,10 +340,13 @@ access takes at least three ``pclk`` cycles in the access phase, because it
 crosses to ``clk`` and back. The access is performed once in the ``clk``
 domain, at some cycle after its setup phase begins and before ``pready``
 rises, so a write has taken effect when ``pready`` rises. An access is
-answered with ``pslverr`` high, ``prdata`` of zero and no effect when the core
-is in reset, when it addresses a hole in the map, or when it writes a replica
-word of a code that is enabled or used by the running block. Writes to
-read-only registers are ignored without error.
+refused, that is answered with ``pslverr`` high and ``prdata`` of zero, when
+the core is in reset, when it addresses a hole in the map, or when it writes a
+replica word of a code that is enabled or used by the running block. A refused
+access changes no register and no replica word. From release 2.2 on, a hole
+access or refused replica write sets ``IRQ_STATUS.ACCESS_ERROR``, and that is
+its only effect. An access refused because the core is in reset sets nothing.
+Writes to read-only registers are ignored without error.
 
 Register map
 ~~~~~~~~~~~~
@@ -386,7 +389,8 @@ Register map
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0] one enable for each ``IRQ_STATUS`` bit (bit 3 from release 1.4 on)
+     - [4:0] one enable for each ``IRQ_STATUS`` bit (bit 3 from release 1.4 on,
+       bit 4 from release 2.2 on)
    * - 0x018
      - ``BLOCK_CYCLES``
      - RO
@@ -460,9 +464,15 @@ All other word addresses below 0x1000 are holes. Unused bits read as zero.
        on the result stream, that is at a ``clk`` edge with ``res_tvalid`` and
        ``res_tready`` both high; once for each such record, never for a lag
        record. From release 1.4 on; in earlier releases the bit reads as zero
+   * - [4]
+     - ``ACCESS_ERROR``
+     - the register file performs an access that it refuses: a read or write
+       of a hole, or a write of a replica word of a code that is enabled or
+       used by the running block. From release 2.2 on; in earlier releases
+       the bit reads as zero
 
-Bits [31:4] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read as zero, and writes to
-them have no effect.
+Bits [31:5] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read as zero, and writes to
+them have no effect. Before release 2.2 this holds for bits [31:4].
 
 Bits [2:0] are set at the ``clk`` edge after their event. ``WINDOW_PEAK`` is
 set at the second ``clk`` edge counted from the edge that transfers the peak
@@ -471,10 +481,29 @@ result egress's output register, and the register file sets the bit at the
 next edge. A peak record held on the port under backpressure sets the bit once,
 at the edge after the edge that finally takes it, and never before.
 
+``ACCESS_ERROR`` is set at the ``clk`` edge that performs the refused access,
+the same edge that captures the refusal for ``pslverr``, so it is set before
+that access's ``pready`` rises and every later access sees it. These do not
+set it:
+
+* An access that is performed and not refused, whatever its address and data.
+  A write to a read-only register and a replica read of a running code are
+  such accesses.
+* An access refused while the core is in reset, or in the window after
+  ``rst_n`` rises in which the register file does not yet perform accesses
+  (see *Resets at the ports*). The bridge answers it without reaching the
+  register file.
+
+A write of 1 to bit 4 clears it. The clear is itself an access that is
+performed and not refused, and the slave takes one access at a time, so a
+clear and a new ``ACCESS_ERROR`` never fall in one ``clk`` cycle.
+
 ``irq`` is high while any ``IRQ_STATUS`` bit is set together with its enable
 bit. It follows a change of either register after one ``clk`` cycle and two
 ``pclk`` edges, so for ``WINDOW_PEAK`` with ``IRQ_ENABLE[3]`` set, ``irq``
-rises one ``clk`` cycle and two ``pclk`` edges after the bit is set.
+rises one ``clk`` cycle and two ``pclk`` edges after the bit is set. For
+``ACCESS_ERROR`` with ``IRQ_ENABLE[4]`` set, ``irq`` rises within one ``pclk``
+cycle of the refused access's ``pready``, and either may come first.
 
 No register has a side effect on read. Two have one on write:
 
@@ -509,16 +538,18 @@ order.
        once, before the next edge of ``clk``.
    * - ``rst_n`` low
      - No link takes or gives a beat. Every APB access that starts completes
-       with ``pslverr`` high, ``prdata`` zero and no effect. ``irq`` falls
-       within two ``pclk`` edges.
+       with ``pslverr`` high, ``prdata`` zero and no effect, and sets no
+       ``ACCESS_ERROR``. ``irq`` falls within two ``pclk`` edges.
    * - ``rst_n`` rises
      - ``tx_ready`` and ``dp_ready`` rise at the third edge after it,
        ``smp_tready`` at the fourth. An APB access whose setup phase begins
        within four ``pclk`` cycles after it may still be refused with
-       ``pslverr`` and no effect. Later accesses are performed.
+       ``pslverr`` and no effect, and then sets no ``ACCESS_ERROR``. Later
+       accesses are performed.
    * - ``presetn`` low
      - ``pready``, ``pslverr`` and ``irq`` are low. An access in progress is
-       dropped without ``pready``.
+       dropped without ``pready``. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep
+       their bits.
    * - ``presetn`` rises
      - The slave takes accesses again once its synchronizer releases, two
        ``pclk`` edges later. While the core is out of reset, the first access
@@ -561,7 +592,8 @@ Memories
    * - APB replica write and the product lanes
      - A write to a code that is enabled, or in the running block's
        ``BLOCK_CODES``, is refused with ``pslverr`` and the word is unchanged.
-       The check is made when the access is performed. Any other write waits
+       The check is made when the access is performed, and the refusal sets
+       ``ACCESS_ERROR`` (from release 2.2 on). Any other write waits
        behind the lanes as a read does and is then performed.
 
 Ping scheduler and configuration
@@ -654,6 +686,10 @@ Registers with side effects
        cycle of the transfer itself is also overridden, since the bit is set
        one edge later. A clear performed two or more cycles after the transfer
        clears the bit.
+   * - ``IRQ_STATUS.ACCESS_ERROR`` clear and a refused access
+     - They are two APB accesses and never meet in one ``clk`` cycle. A
+       refused access performed before the clear is cleared by it, and one
+       performed after it sets the bit again.
    * - Write of ``BLOCK_CYCLES_MAX`` and a block ending
      - In one ``clk`` cycle the register takes the ending block's figure. A
        block that ends during the access leaves either its figure or zero.
@@ -673,10 +709,10 @@ Resets
    * - ``rst_n`` alone in the middle of traffic
      - The ``clk`` domain is cleared as *What each reset does* in the
        specification lists, ``IRQ_STATUS`` and ``IRQ_ENABLE`` with all their
-       bits, ``WINDOW_PEAK`` and its enable among them, and the registered
-       peak transfer, so a record taken in the last cycle before the reset
-       sets no bit. Samples and ping events accepted but not yet
-       used are lost, the running and waiting blocks give no further record,
+       bits, ``WINDOW_PEAK``, ``ACCESS_ERROR`` and their enables among them,
+       and the registered peak transfer, so a record taken in the last cycle
+       before the reset sets no bit. Samples and ping events accepted but not
+       yet used are lost, the running and waiting blocks give no further record,
        and the records in the queue and on the port are lost. After the
        release you must load the replicas, configure and enable the codes
        again, and realign the transmit sequencer to ``SAMPLE_COUNT``.
@@ -684,19 +720,26 @@ Resets
      - The access completes with ``pslverr`` if the core was in reset before
        it was performed. If it was performed first, it completes normally or
        with ``pslverr``, and the reset clears what it wrote, or leaves the
-       replica undefined. It never takes effect after the reset.
+       replica undefined, and clears the ``ACCESS_ERROR`` that a refused
+       access set. It never takes effect after the reset.
    * - ``presetn`` alone in the middle of traffic
      - Only the ``pclk`` side of the bridge is cleared. Configuration,
        replicas, interrupts, links and blocks go on untouched:
-       ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep every bit, ``WINDOW_PEAK`` and
-       its enable among them, and peak records transferred meanwhile still
-       set ``WINDOW_PEAK``.
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep every bit, ``WINDOW_PEAK``,
+       ``ACCESS_ERROR`` and their enables among them, and peak records
+       transferred meanwhile still set ``WINDOW_PEAK``. ``irq`` is low while
+       ``presetn`` is low and shows the interrupt again two ``pclk`` edges
+       after its release.
    * - ``presetn`` alone during an APB access
      - The master sees no ``pready``. The access takes effect once or not at
        all, including a replica access that waits behind the lanes, and never
-       after a later access.
+       after a later access. A refused access that the register file
+       performed before ``presetn`` cut the ``pclk`` side sets
+       ``ACCESS_ERROR``, although the master sees neither ``pready`` nor
+       ``pslverr``.
    * - Both resets, together or overlapping
      - Each has its own effect above, in any order.
    * - An APB access in the first cycle after a reset
      - After ``presetn`` it completes normally. After ``rst_n`` it completes
-       normally, or with ``pslverr`` and no effect.
+       normally, or with ``pslverr`` and no effect, ``ACCESS_ERROR``
+       included.
