@@ -493,6 +493,14 @@ must show these three counts, which follow from the group and its tie rules.
 A stage that removed a spare, its mark or one of its ties shows a smaller
 count.
 
+*Mask comparison.* ``make mask-diff`` (scripts/mask_diff.py) compares release
+2.1's final GDS with release 2.2's on the flat geometry of every layer, lists
+each changed mask with its shape counts for the fab, and fails on a change
+below ``mcon``, in ``via4`` or ``met5``, or in the ``met4`` power straps.
+``make test-mask-diff``, in ``make test``, draws small layout pairs and passes
+only if a metal-only change passes and one changed shape on a base layer,
+``li1``, ``via4``, ``met5`` or a power strap fails.
+
 Window peak interrupt
 ---------------------
 
