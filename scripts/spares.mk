@@ -2,7 +2,7 @@
 
 SPARE_DIR    := $(BUILD)/spare_check
 SPARE_STAGE  ?= $(FINAL_STAGE)
-SPARE_USED   ?= eco/spares_used.txt
+SPARE_USED   ?= /dev/null
 SPARE_INPUTS  = $(LIB_DIR)/.library $(LIB_DIR)/.sram scripts/spare_check.tcl $(LAYOUT_SETUP)
 
 .PHONY: spare-check test-spare-check

@@ -47,10 +47,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Nets that the change script touches, from its own count
+# Nets that the change script touches, from its own count before the first sign-off run: 16 new nets, 14 nets
+# of release 2.1 that gain or lose pins (the two registers' chain nets among them) and the group's 4 tie nets
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 34
 
 # Modes
 [[mode]]

@@ -368,6 +368,7 @@ proc pick_spares {kinds} {
 # Rewire one pin, printing the net that it leaves and the one that it joins
 set touched_nets [dict create]
 set crossing_nets {}
+set unmarked_nets {}
 
 # A net of a small register-file driver that the change extends to the spare group, which the router takes first
 proc crossing {net} {
@@ -388,6 +389,7 @@ proc rewire {inst pin net} {
   if {$old ne "NULL"} {
     if {[$old isDoNotTouch]} {
       $old setDoNotTouch 0
+      lappend ::unmarked_nets $old
     }
     touch $old
     $iterm disconnect
@@ -511,7 +513,10 @@ proc apply_change {} {
   rewire $interrupt_gate A $interrupt_n
   rewire [dict get $nets interrupt_register] D $interrupt_next
 
-  # Keep the used gates as they are from now on
+  # Keep the used gates and the tie nets as they are from now on
+  foreach net [lsort -unique $::unmarked_nets] {
+    $net setDoNotTouch 1
+  }
   foreach {role inst} $spares {
     if {![string match *register $role]} {
       $inst setDoNotTouch 1

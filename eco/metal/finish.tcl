@@ -50,13 +50,20 @@ foreach net_name $touched {
 }
 puts "$name: $antennas antenna faults on the [llength $touched] changed nets"
 
-# Keep the used gates as they are for later changes
-foreach line [split [string trim [exec cat $::env(SPARE_USED)]] \n] {
-  set line [string trim [regsub {#.*} $line ""]]
-  if {$line ne "" && ![string match *sdfrtp* $line]} {
-    [$block findInst $line] setDoNotTouch 1
+# Mark again what release 2.1 and the change marked don't-touch
+set marked 0
+set stream [open [file join $layout_dir ${name}_marks.txt]]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign $line kind object_name
+  set object [expr {$kind eq "instance" ? [$block findInst $object_name] : [$block findNet $object_name]}]
+  if {$object eq "NULL"} {
+    error "$name: no $kind $object_name for its don't-touch mark"
   }
+  $object setDoNotTouch 1
+  incr marked
 }
+close $stream
+puts "$name: $marked don't-touch marks set again"
 
 # Write the stage and its hand-off netlist and constraints
 set ::clock_tree_built 1

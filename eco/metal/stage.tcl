@@ -96,5 +96,19 @@ if {[lsort $used] ne [lsort $committed]} {
 }
 puts "$name: [llength $used] used spares as listed in $::env(SPARE_USED)"
 
+# Note the don't-touch marks, which the DEF does not carry to the later steps
+set stream [open [file join $layout_dir ${name}_marks.txt] w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $stream [list instance [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $stream [list net [$net getName]]
+  }
+}
+close $stream
+
 write_db [file join $layout_dir ${name}_1_change.odb]
 write_def [file join $layout_dir ${name}_1_change.def]
