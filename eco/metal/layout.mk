@@ -10,7 +10,7 @@ ECO_SCRIPTS_2_2 := eco/metal/settings.tcl eco/metal/change.tcl eco/metal/stage.t
   eco/metal/splice_def.py eco/metal/finish.tcl
 ECO_ENV          = ECO_NAME=$(ECO_NAME) FLOW_DIR=flow SPARE_USED=$(ECO_SPARES)
 
-.PHONY: eco-layout eco-views eco-signoff-run eco-checks
+.PHONY: eco-layout eco-views eco-signoff-run eco-checks eco-paths
 
 eco-layout: $(ECO_DB).gds $(ECO_DB).png $(ECO_DB)_spares.png
 
@@ -85,3 +85,16 @@ eco-checks:
 	$(ECO_SUBMAKE) mask-diff || failed="$$failed mask-diff"; \
 	echo "eco-checks: failed:$${failed:- none}"; echo "$$failed" > $(ECO_DIR)/failed_checks; \
 	test -z "$$failed"
+
+# Setup and hold of the changed paths at each corner, on release 2.2's hand-off views
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+
+eco-paths: eco-views
+	@mkdir -p $(ECO_PATHS_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	  case $$corner in ss_*) lib="$(LIB_SLOW)";; tt_*) lib="$(LIB_TYPICAL)";; ff_*) lib="$(LIB_FAST)";; esac; \
+	  TOP=$(TOP) PATHS_CORNER=$$corner PATHS_LIBERTY="$$lib $(SRAM_LIBS)" PATHS_NETLIST=$(ECO_VIEWS_DIR)/$(TOP).v \
+	    PATHS_SPEF=$(ECO_VIEWS_DIR)/$(TOP)_$$corner.spef PATHS_SDC=constraints/$(TOP)_func.sdc PATHS_USED=$(ECO_SPARES) \
+	    $(CLOCK_TOOL) eco/metal/paths.tcl > $(ECO_PATHS_DIR)/$$corner.txt 2>&1 || { tail -20 $(ECO_PATHS_DIR)/$$corner.txt; exit 1; }; \
+	  echo "eco-paths: $$corner in $(ECO_PATHS_DIR)/$$corner.txt"; \
+	done
