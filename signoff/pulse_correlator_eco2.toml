@@ -47,11 +47,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Nets that the change script touches, from its own count before the first sign-off run: 16 new nets, 14 nets
+# Nets that the change script touches, from its own count before the first sign-off run: 17 new nets, 14 nets
 # of release 2.1 that gain or lose pins (the two registers' chain nets among them) and the group's 4 tie nets
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 35
 
 # Modes
 [[mode]]

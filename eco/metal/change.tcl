@@ -400,6 +400,22 @@ proc rewire {inst pin net} {
   puts "change: [$inst getName]/$pin joins [plain_name $net]"
 }
 
+# A high tie net of a spare's own group that no spare uses any more
+proc tie_high {inst} {
+  regexp {^(spare_[a-z]+_[0-9]+_)} [$inst getName] -> prefix
+  foreach letter {a b c d} {
+    set net [$::block findNet ${prefix}tie_${letter}_high]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend ::unmarked_nets $net
+      }
+      return $net
+    }
+  }
+  error "change: no free high tie in the group of [$inst getName]"
+}
+
 proc new_net {name} {
   if {[$::block findNet $name] ne "NULL"} {
     error "change: net $name exists already"
@@ -421,8 +437,8 @@ proc apply_change {} {
   set nets [trace_nets]
   set spares [pick_spares {
     status_register sdfrtp enable_register sdfrtp event_gate nand2
-    upper_gate nor3 word_gate nand2 address_inverter inv bit_gate a22oi hit_gate nor2 read_gate mux2
-    write_gate nand2 word_write_gate nor2 load_gate a21oi enable_gate mux2
+    upper_gate nor3 word_gate nand2 address_inverter inv bit_gate a22oi hit_gate nor2 read_gate a21oi read_inverter xor2
+    write_gate nand2 word_write_gate nor2 load_gate o21ai enable_gate mux2
     clear_gate nand3 keep_gate nand2 status_gate o21ai
     interrupt_term_gate a21oi interrupt_gate inv
   }]
@@ -450,9 +466,8 @@ proc apply_change {} {
   set address_2_n [gate_output $address_inverter Y eco_access_error_address_2_n]
   rewire $address_inverter A $address_2
 
-  # Read data bit 4: on a read of either word its bit, else the multiplexer of release 2.1
-  # Release 2.1's multiplexer gives 0 for bit 4 of both words, and its selects carry the read strobe, so the
-  # strobe itself stands for the bit where the word's decode and bit are both high.
+  # Read data bit 4: release 2.1's multiplexer ORed with either word's bit on a performed read
+  # Release 2.1's multiplexer gives 0 for bit 4 of both words, so the OR leaves every other word as it was.
   set bit_n [gate_output $bit_gate Y eco_access_error_bit_n]
   rewire $bit_gate A1 $address_2
   rewire $bit_gate A2 $enable_q
@@ -461,10 +476,14 @@ proc apply_change {} {
   set hit [gate_output $hit_gate Y eco_access_error_hit]
   rewire $hit_gate A $word_n
   rewire $hit_gate B $bit_n
-  set read_next [gate_output $read_gate X eco_access_error_read_next]
-  rewire $read_gate A0 [dict get $nets read_next]
+  set read_n [gate_output $read_gate Y eco_access_error_read_n]
   rewire $read_gate A1 [dict get $nets read_strobe]
-  rewire $read_gate S $hit
+  rewire $read_gate A2 $hit
+  rewire $read_gate B1 [dict get $nets read_next]
+  # The XOR2 takes B from its group's free high tie, which makes it an inverter
+  set read_next [gate_output $read_inverter X eco_access_error_read_next]
+  rewire $read_inverter A $read_n
+  rewire $read_inverter B [tie_high $read_inverter]
   rewire [dict get $nets read_register] D $read_next
 
   # Register writes of words 4 and 5: a performed write decodes to no hole and no replica there
@@ -476,10 +495,11 @@ proc apply_change {} {
   rewire $word_write_gate B $word_n
 
   # IRQ_ENABLE[4]: loaded by a register write of word 5
-  # The A21OI keeps its B1 input on its tie, low, which makes it a NAND2
+  # Both OR inputs of the O21AI take the same net, which makes it a NAND2
   set load_n [gate_output $load_gate Y eco_access_error_load_n]
   rewire $load_gate A1 $word_write
-  rewire $load_gate A2 $address_2
+  rewire $load_gate A2 $word_write
+  rewire $load_gate B1 $address_2
   set enable_next [gate_output $enable_gate X eco_access_error_enable_next]
   rewire $enable_gate A0 [dict get $nets write_data]
   rewire $enable_gate A1 $enable_q
