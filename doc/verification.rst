@@ -148,6 +148,9 @@ Runs
 These are the twelve locked runs of the design description. Two more,
 ``peak_irq`` and ``peak_irq_resets``, check the window peak interrupt (section
 *Window peak interrupt* below). The bench is the fourteen runs together.
+Release 2.2's patched testbench adds ``access_error`` and
+``access_error_resets`` (section *Access-error interrupt*), so that its bench
+is sixteen runs.
 
 Surviving mutants
 -----------------
@@ -791,3 +794,264 @@ Known weaknesses
   test`` does not repeat them.
 - The sweep rests on the pairing of read and write in the bridge, as given
   under *Window peak runs*.
+
+Access-error interrupt
+----------------------
+
+Release 2.2 adds ``IRQ_STATUS.ACCESS_ERROR`` (bit 4) and its enable
+``IRQ_ENABLE[4]``, as *Correlator interface*, section Register map, describes
+them. The RTL, model and testbench changes are patches in eco/patch/ that
+``make eco-sources`` applies to a copy in build/eco/src/, because rtl/, model/
+and tb/ stay release 2.1's. The testbench patch, eco/patch/tb.patch, was
+written from *Correlator specification* and *Correlator interface*.
+
+The patched testbench reads its cases from the tests/cases/ folder beside its
+own tb/ folder. In the copy that is build/eco/src/tests/cases/, which holds the
+cases that the patched model generates, so the expected values of the case
+reads include bit 4. In the unpatched tree the folder is tests/cases/, as
+before.
+
+Access-error runs
+~~~~~~~~~~~~~~~~~
+
+Both runs drive no case. ``access_error`` takes about 560 us of simulated time
+and ``access_error_resets`` about 20 us, each under half a second in Verilator
+and in the simulator. ``access_error_resets`` runs with background traffic on
+all three input links, with every code disabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Check
+   * - ``access_error``
+     - A read and a write of each of eight holes (0x020, 0x024, 0x03C, 0x060,
+       0x07C, 0x400, 0x800, 0xFFC) each set the bit, and a write of 0x10
+       clears it again.
+   * - ``access_error``
+     - A replica write of an enabled code sets the bit and leaves the word
+       unchanged. A replica read of that code leaves the bit clear.
+   * - ``access_error``
+     - A replica write of code 1 while a block of code 1 runs, after the code
+       has been disabled, sets the bit. ``STATUS`` shows the block before and
+       after it. A replica write of an idle code and a replica read of code 1
+       during the block leave the bit clear, and so does the same write of
+       code 1 once the block has ended.
+   * - ``access_error``
+     - Performed accesses next to every edge of the map (0x01C, 0x040,
+       0x05C, 0x05F, 0x1000, 0x1FFC), writes of the read-only registers and
+       a write of 0 to ``IRQ_STATUS`` leave the bit clear.
+   * - ``access_error``
+     - Writes of 0x0F, 0xFFFFFFEF and 0 to ``IRQ_STATUS`` keep the bit, and
+       0x10 clears it. ``IRQ_ENABLE`` reads 0x1F, 0, 0x10, 0x0F and 0 after
+       writes of all ones, 0xFFFFFFE0, 0x10, 0x0F and 0. Bits [31:5] of
+       ``IRQ_STATUS`` read 0 in every read of the run.
+   * - ``access_error``
+     - With ``IRQ_ENABLE`` = 0x10, ``irq`` rises within one ``pclk`` cycle of
+       the ``pready`` of the hole read that sets the bit. ``irq`` follows
+       writes that clear and set the enable and that clear the bit, by the
+       second ``pclk`` rising edge after ``pready``, and a write of 0x0F to
+       ``IRQ_STATUS`` keeps it high. With ``IRQ_ENABLE`` = 0x0F, ``irq``
+       stays low for 16 ``pclk`` cycles after a hole write.
+   * - ``access_error``
+     - A write of ``CODE_LEAD[2]`` and a hole read are each started at eight
+       offsets, from two ``pclk`` cycles before to five after the first
+       ``pclk`` rising edge that follows the end of ``rst_n``. Where the write
+       is refused, the hole read must leave the bit clear, and where the write
+       is performed, the hole read must set it. Writes that start in the reset
+       must be refused, and a write five cycles after it must be performed.
+       The run fails if no write after the end of the reset is refused.
+   * - ``access_error_resets``
+     - ``rst_n`` alone at its minimum length, with both bits set and ``irq``
+       high. A read of ``IRQ_ENABLE`` in the first cycle after it completes
+       with 0 or with ``pslverr``. ``irq`` stays low for 12 ``pclk`` cycles,
+       and then ``IRQ_ENABLE`` reads 0 and bit 4 of ``IRQ_STATUS`` reads 0.
+   * - ``access_error_resets``
+     - ``rst_n`` in the last ``pclk`` cycle of a hole read, after the access
+       was performed. The read completes with ``pslverr`` or is abandoned, and
+       both bits read 0 after the reset.
+   * - ``access_error_resets``
+     - ``presetn`` alone at its minimum length, twice, with both bits set. The
+       reads of ``IRQ_STATUS`` and ``IRQ_ENABLE`` in the first cycle after it
+       complete normally with bit 4 set, and ``irq`` returns at the fourth
+       ``pclk`` rising edge after ``presetn`` rises.
+   * - ``access_error_resets``
+     - ``presetn`` in the last ``pclk`` cycle of a hole read, with
+       ``IRQ_ENABLE`` = 0x10 and the bit clear. The master sees no
+       ``pready``, and the read of ``IRQ_STATUS`` in the first cycle after the
+       reset gives bit 4 set, with ``irq`` back at the fourth ``pclk`` rising
+       edge.
+   * - ``access_error_resets``
+     - Both resets together at their minimum length, with both bits set. A
+       write of 0x10 to ``IRQ_ENABLE`` in the first cycle after them
+       completes, ``IRQ_ENABLE`` then reads 0x10, or 0 if the write was
+       answered with ``pslverr``, bit 4 of ``IRQ_STATUS`` reads 0, and
+       ``irq`` is low.
+
+The reset sweep of ``access_error`` cannot tell from the ports whether a hole
+read that is answered with ``pslverr`` was refused for the reset or performed
+and refused as a hole. Each offset therefore runs twice, once with a write of
+``CODE_LEAD[2]``, whose ``pslverr`` shows the refusal for the reset, and once
+with the hole read. The two trials start in slots that lie a whole number of
+both clock periods apart, so that both meet the reset at the same phase of
+both clocks. At a resolution of 1 ps the ``clk`` period is 13.020 ns and the
+slots are 26.04 us apart. On the patched RTL
+the writes that start up to the first ``pclk`` cycle after the reset are
+refused and the later ones are performed, and the hole reads agree at every
+offset.
+
+A cut in the last ``pclk`` cycle needs the time of ``pready``. The run times
+a hole read that starts at a ``pclk`` falling edge with a known phase of
+``clk``, as the window peak sweep does, and then starts the read to be cut at
+the same phase, with the reset 15 ns before the edge at which ``pready`` rose.
+The acknowledge crosses two flops before ``pready``, so the access was
+performed at least two ``pclk`` edges before the reset. If ``pready`` comes
+before the reset, the cut is tried again, up to four times.
+
+Changes to existing runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A refused access now leaves bit 4 set, so every fixed check of the testbench
+that reads ``IRQ_STATUS`` or ``IRQ_ENABLE`` after a hole or a write of all
+ones changes with the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Release 2.1
+     - Patched
+   * - ``registers``: ``IRQ_ENABLE`` after a write of all ones
+     - 0xF
+     - 0x1F
+   * - ``registers``: ``IRQ_STATUS`` after the holes
+     - not read
+     - 0x10
+   * - ``registers``: ``IRQ_STATUS`` after the discarded ping, and after a
+       write of 0x3
+     - 0x4
+     - 0x14
+   * - ``registers``: ``IRQ_STATUS`` after a write of 0x4
+     - 0
+     - 0x10, then 0 after a write of 0x10
+   * - ``peak_irq``: ``IRQ_ENABLE`` after writes of all ones and
+       0xFFFFFFF8
+     - 0xF and 0x8
+     - 0x1F and 0x18
+   * - ``peak_irq``, ``peak_irq_resets``: bits of ``IRQ_STATUS`` that must
+       read 0 in every read of ``WINDOW_PEAK``
+     - [31:4]
+     - [31:5]
+   * - Read in the first cycle after a case's ``presetn``
+     - Hole 0x020, answered with ``pslverr``
+     - ``PRODUCT_SHIFT``, without ``pslverr``
+
+The read after a case's ``presetn`` is the testbench's own and is not among
+the case's actions, so the model cannot count a bit that it sets. A register
+read still shows that the first access after ``presetn`` completes. The
+expected values of the reads in the cases come from the patched model. Bit 3
+stays masked in them and tracked by the testbench, as in release 1.4.
+
+Results on the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pulse_correlator_eco2.toml --only
+lock,design,bench,coverage,mutants`` passed on the patched copy, with every
+one of the sixteen runs at ``BENCH PASS``. ``make eco-bench-short`` passed the
+``registers`` and both access-error runs in the simulator. The workload case
+prints ``FIGURE block_cycles 2625`` and ``FIGURE shared_samples 0``, as in
+release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Patched RTL (release 2.2)
+     - Release 2.1
+   * - Line coverage
+     - 99.908% (1,086 of 1,087)
+     - 99.908% (1,086 of 1,087)
+   * - Branch coverage
+     - 98.952% (472 of 477)
+     - 98.952% (472 of 477)
+   * - Mutants caught, overall
+     - 29 of 30 (survivor 23)
+     - 29 of 30 (survivor 23)
+   * - Mutants caught, control logic
+     - 18 of 20 (survivors 90 and 109)
+     - 18 of 20 (survivors 90 and 109)
+
+No mutant was drawn in the new logic, and the survivors are the three
+described under *Surviving mutants*.
+
+On release 2.1's RTL the patched testbench fails where it must:
+``access_error`` with 33 errors, among them every hole and refused replica
+write and the five sweep offsets where the write was performed,
+``access_error_resets`` with 11, among them the reads after ``presetn`` and
+``irq`` at the fourth edge, ``registers`` with 5 and ``peak_irq`` with 2.
+``peak_irq_resets`` passes there, because it never sets bit 4.
+
+Bad RTL variants
+~~~~~~~~~~~~~~~~
+
+Each variant was applied to a scratch copy of the patched register file and
+run against the patched testbench in ``access_error``,
+``access_error_resets``, ``registers``, ``peak_irq``, ``peak_irq_resets`` and
+``reset_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Variant
+     - Caught by
+   * - The event formed without the perform strobe
+     - ``access_error``, ``access_error_resets``
+   * - The event on holes alone
+     - ``access_error``
+   * - The event on refused replica writes alone
+     - ``access_error``, ``access_error_resets``, ``registers``
+   * - The event on replica writes of enabled codes only, not running ones
+     - ``access_error``
+   * - The event on writes only
+     - ``access_error``, ``access_error_resets``
+   * - A write of 1 does not clear bit 4
+     - ``access_error``, ``access_error_resets``, ``registers``
+   * - A write of 0 clears bit 4
+     - ``access_error``, ``registers``
+   * - ``IRQ_ENABLE[4]`` not writable
+     - ``access_error``, ``access_error_resets``, ``registers``,
+       ``peak_irq``
+   * - ``IRQ_ENABLE[4]`` not readable
+     - ``access_error``, ``access_error_resets``, ``registers``,
+       ``peak_irq``
+   * - ``IRQ_STATUS[4]`` not readable
+     - ``access_error``, ``access_error_resets``, ``registers``
+   * - Bit 4 left out of ``irq``
+     - ``access_error``, ``access_error_resets``
+   * - ``irq`` from bit 4 without its enable
+     - ``access_error``, ``registers``
+   * - Status bit 4 kept through ``rst_n``
+     - ``access_error``, ``access_error_resets``
+   * - Enable bit 4 kept through ``rst_n``
+     - ``access_error_resets``
+   * - Reset value 1 of status bit 4
+     - all six runs
+   * - The event three ``clk`` cycles late
+     - none (see below)
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- A bit that is set up to three ``clk`` cycles after the perform edge is not
+  seen at the ports. Every later access still sees the bit, and ``irq`` still rises
+  within the pclk cycle after ``pready`` that *Correlator interface* allows.
+- The reset sweep rests on the bridge refusing an access for the reset
+  whatever its address, which *Correlator interface* does not state.
+- A hole access cut by ``presetn`` before the register file performed it is
+  not checked, because the ports cannot show when that was.
+- The variants above were made on scratch copies and are not kept, so ``make
+  test`` does not repeat them.
