@@ -80,8 +80,8 @@
 +  end
 +
 +  // Read IRQ_STATUS and check ACCESS_ERROR and the unused bits above it
-+  task automatic expect_access_error(input logic value, input string why, input bit immediate = 1'b0);
-+    apb_transfer(1'b0, IRQ_STATUS, 32'h0, 32'h0, 1'b1, 1'b0, immediate, 1'b0);
++  task automatic expect_access_error(input logic value, input string why);
++    apb_transfer(1'b0, IRQ_STATUS, 32'h0, 32'h0, 1'b1, 1'b0, 1'b0, 1'b0);
 +    access_error_checks = access_error_checks + 1;
 +    if (apb_data[31:5] !== 27'h0)
 +      fail($sformatf("IRQ_STATUS reads %h, with bits [31:5] set", apb_data));
