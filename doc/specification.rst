@@ -47,14 +47,16 @@ sample counters and the time base, the sample and ping buffers, pending
 blocks, ping slots, depth predictions, running peaks and the result queue,
 and the interrupt status and enables (from release 1.4 on, also
 ``IRQ_STATUS.WINDOW_PEAK``, its enable and the result egress's registered
-peak transfer).
+peak transfer, and from release 2.2 on ``IRQ_STATUS.ACCESS_ERROR`` and its
+enable).
 Every code comes up disabled, and every channel's depth prediction reads 0.
 The replica memory is left undefined, because an access cut by the reset can
 write a wrong word, so you must load a code's replica again before you enable
 it. The history rings and work banks are never read before they are written
 again. While the ``clk`` domain is in reset, ``smp_tready``, ``tx_ready``,
 ``dp_ready`` and ``res_tvalid`` are low, and every APB access completes with
-``pslverr`` high, ``prdata`` of zero and no effect.
+``pslverr`` high and ``prdata`` of zero. Such an access never reaches the
+register file, so it has no effect and sets no ``ACCESS_ERROR``.
 
 After ``rst_n`` the time base starts again at the first accepted beat of
 channel 0, so software must read ``SAMPLE_COUNT`` and realign the transmit
@@ -62,10 +64,13 @@ sequencer before it enables any code. Ping events that arrive before that are
 discarded, because every code is disabled.
 
 ``presetn`` alone clears the pclk side of the bridge only. Configuration,
-replicas, the interrupt status and enables (``WINDOW_PEAK`` and its enable
-among them) and the data path are not touched. An access that was waiting on the
-``clk`` side is abandoned there as soon as its request is seen low, and takes
-no effect if it had not yet been performed.
+replicas, the interrupt status and enables (``WINDOW_PEAK``, ``ACCESS_ERROR``
+and their enables among them) and the data path are not touched. An access
+that was waiting on the ``clk`` side is abandoned there as soon as its request
+is seen low, and takes no effect if it had not yet been performed. An access
+that the ``clk`` side performed before ``presetn`` cut the pclk side keeps its
+effect, although the master sees no ``pready``. From release 2.2 on, such an
+access sets ``ACCESS_ERROR`` if the register file refused it.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -93,9 +98,13 @@ shows the core in reset, the pclk side answers a waiting or new access with
 ``pslverr`` and lowers its request. After its own reset the ``clk`` side acts
 on a request only once it has seen the request low. An access cut by a reset
 of either side therefore takes effect once or not at all, never twice and
-never unasked. An access answered with ``pslverr`` leaves no lasting effect:
-if it was performed just before ``rst_n``, that reset clears the register it
-wrote, or leaves the replica undefined.
+never unasked. An access that ``rst_n`` cuts is answered with ``pslverr`` and
+leaves no lasting effect. If the ``clk`` side performed it just before the
+reset, the reset clears the register it wrote, or leaves the replica
+undefined. An access that the register file itself refuses, a hole or a
+refused replica write, changes no register and no replica word. Up to release
+2.1 it has no effect at all, and from release 2.2 on it sets
+``IRQ_STATUS.ACCESS_ERROR`` (section *Access-error interrupt*).
 
 Time base, history and blocks
 -----------------------------
@@ -556,7 +565,59 @@ request to the sequencer; ``core_ready``; ``interrupt``. Its interrupt events
 are ``block_done``, ``sample_stall``, ``tx_discard`` and, from release 1.4 on,
 ``peak_sent`` as bit 3 (``WINDOW_PEAK``), each set in ``IRQ_STATUS`` at the
 edge after the event, where a new event wins over a clear in the same cycle
-(*Correlator interface*, section *Register map* under *APB3 slave*).
+(*Correlator interface*, section *Register map* under *APB3 slave*). From
+release 2.2 on, the register file's own refused accesses are a fifth event,
+bit 4 (``ACCESS_ERROR``), described below.
+
+Access-error interrupt
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.2 on, the register file records every access that it refuses
+in ``IRQ_STATUS``, so that software behind an interconnect that does not pass
+``pslverr`` on still learns of the refusal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 8 48
+
+   * - Register
+     - Bit
+     - Access
+     - Reset
+     - Content
+   * - ``IRQ_STATUS`` (0x010)
+     - [4] ``ACCESS_ERROR``
+     - W1C
+     - 0
+     - Set by a refused access. A write of 1 clears it.
+   * - ``IRQ_ENABLE`` (0x014)
+     - [4]
+     - RW
+     - 0
+     - Enable of ``ACCESS_ERROR`` into ``irq``
+
+An access is refused when it reads or writes a hole, or when it writes a
+replica word of a code that is enabled or used by the running block. The bit
+is set at the ``clk`` edge that performs the refused access, which is the edge
+that also captures the refusal for ``pslverr``, so the bit is set before that
+access's ``pready`` rises. In the RTL the event is
+``perform & (hole | (replica_access & replica_refused))``, a fifth bit of
+``irq_event``. An access refused while the core is in reset, or in the window
+after ``rst_n`` rises in which the register file does not yet perform
+accesses, is answered by the bridge alone and does not set the bit. A clear is
+itself an access that is performed and not refused, and the slave takes one
+access at a time, so a clear and a set never fall in the same cycle.
+
+``irq`` is high while any of bits [4:0] of ``IRQ_STATUS`` is set together with
+its bit of ``IRQ_ENABLE``. Bits [31:5] of both registers read as zero (bits
+[31:4] up to release 2.1).
+
+``rst_n`` alone clears both bits. ``presetn`` alone keeps them, and ``irq`` is
+low while ``presetn`` is low and returns after its release. A refused access
+that the ``clk`` side performed before ``presetn`` cut the pclk side sets the
+bit, although the master sees no ``pready``. *Correlator interface*, sections
+*Register map* and *Resets at the ports*, gives the timing of ``irq`` at the
+port.
 
 Floorplan
 ---------
@@ -973,6 +1034,13 @@ pins, pin order, outline and constraints stay those of release 1.3, so the
 sign-off configuration stays too, with the two window peak runs added beside
 the design description's twelve.
 
+Release 2.1 adds the spare cells and changes no RTL. Release 2.2 leaves rtl/,
+model/ and tb/ at release 2.1 again. Its access-error interrupt is a patch of
+the RTL, the model and the testbench in eco/patch/, which make applies to a
+copy, and its layout is a metal-only ECO on release 2.1's routed database,
+with a sign-off configuration of its own. Ports, pins, pin order, outline and
+constraints stay those of release 2.1.
+
 Cell list
 ---------
 
@@ -1301,3 +1369,27 @@ spares from the placed design, since the floorplan database holds none.
    * - starting cells with the spares (run F19)
      - 528,020
      - 48.40
+
+Use in release 2.2
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2 builds the access-error interrupt (section *Access-error
+interrupt*) from group 2 of the write band, the group nearest the register
+file. It uses 18 of the group's 29 cells: both registers, fourteen logic gates
+and both inverters. eco/spares_used.txt lists each of them with its role and
+the nets that the change connects to its pins, and the spare check applies
+the tie rules to every spare that the list does not name.
+
+The two registers hold the status and enable bits. Each keeps its master and
+place, its ``CLK`` pin on the same leaf of the ``clk`` tree, and its ``SCD``,
+``SCE`` and ``Q`` on its chain, so scan and the clock tree are those of release
+2.1. Only two pins of each register move: ``RESET_B`` from the high tie net to
+the core reset tree, and ``D`` from the low tie net to the new logic. The used
+gates take their inputs from nets that release 2.1 already has in the register
+file and the bridge, or from each other.
+
+The group's other eleven cells (two NOR2, one OAI21, both XOR2, both buffers,
+both diodes and the two tie cells, which still drive the remaining ties) are
+connected as in release 2.1, and so are the other fifteen groups. No spare
+buffer or diode was needed, because the changed paths meet hold at ff and the
+antenna rule without them.
