@@ -6,6 +6,8 @@ by 1,653.76 um with ten SRAM macros inside. You place it as a macro and time it
 at the SoC top from its Liberty views, or flat from its netlist and
 parasitics. ``make views`` writes every view into build/views/ from the layout
 stage that ``make signoff`` judges, which is the ECO stage (``6_eco``). No view needs the sign-off command or the block's build folder.
+Release 2.2's views come from its own metal-only stage (section *Changes in
+release 2.2*).
 
 Release 2.0 comes from run F18 (``make signoff`` on commit b8b7fbf). It is a new
 implementation of the RTL that holds release 1.4's window peak interrupt, with
@@ -322,8 +324,9 @@ scan shift.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A later release (2.2) may change the function by rewiring spares and cutting
-their ties. It changes only the layers that the table allows.
+A metal-only release changes the function by rewiring spares and cutting
+their ties, as release 2.2 does (section *Changes in release 2.2*). It changes
+only the layers that the table allows.
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +349,108 @@ their ties. It changes only the layers that the table allows.
 Because the pins, the outline and the supply straps stay, a metal-only release
 needs no change to the block's placement or power connection at the top.
 Replace every view of such a release, as for release 1.4.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 adds one interrupt source, ``ACCESS_ERROR``, which tells software
+that the block refused an APB access. Until then a refused access was visible
+only as ``pslverr``, which some interconnects do not pass on. The change is a
+metal-only ECO on release 2.1's routed database, which rewires 18 spare cells
+of the group next to the register file. Every cell and its place, the pins,
+the outline and the power grid stay those of release 2.1.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Bits
+     - Releases 1.4 to 2.1
+     - Release 2.2
+   * - ``IRQ_STATUS[4]``, ``ACCESS_ERROR``
+     - reads 0
+     - set by an access that the block refuses (a read or write of a hole, or
+       a replica write to a code that is enabled or used by the running
+       block), cleared by writing 1, reset value 0
+   * - ``IRQ_ENABLE[4]``
+     - reads 0, writes ignored
+     - enable of ``ACCESS_ERROR``, reset value 0
+   * - ``IRQ_STATUS[31:5]``, ``IRQ_ENABLE[31:5]``
+     - read 0
+     - read 0, writes have no effect
+
+To enable the interrupt, set ``IRQ_ENABLE[4]`` (value 0x10). For example,
+write 0x1F to enable all five sources. To clear the bit, write 0x10 to
+``IRQ_STATUS``. Both bits reset to 0, so ``irq`` behaves as in release 2.1
+until you set the enable. A driver that writes all ones to ``IRQ_ENABLE`` now
+enables ``ACCESS_ERROR`` too and reads back 0x1F. Write 0xF to keep the four
+interrupts of releases 1.4 to 2.1. A driver that compares ``IRQ_STATUS`` as a
+whole word will see bit 4 after any refused access, even while its enable is
+clear.
+
+The bit is set at the ``clk`` edge that performs the refused access, before
+that access's ``pready`` rises, so the next access already sees it. An access
+that ends with ``pslverr`` because the core is in reset, or just out of it,
+does not set it. ``rst_n`` clears both bits and ``presetn`` keeps them. A
+refused access that ``presetn`` cuts after the core performed it sets the bit,
+although the master sees no ``pready``. *Correlator interface*, section
+Register map, gives the exact rules and the timing of ``irq``.
+
+Masks
+~~~~~
+
+The masks that change are exactly ``mcon``, ``met1``, ``via``, ``met2``,
+``via2``, ``met3``, ``via3`` and ``met4``, and only in their signal wiring.
+The ``met4`` power straps, ``via4``, ``met5``, ``li1`` and every base layer
+are release 2.1's. ``make mask-diff`` compares the two releases' GDS layer by
+layer and prints the list of changed masks for the fab.
+
+Views
+~~~~~
+
+``make eco-views`` writes every view of release 2.2 from the metal-only stage
+(``7_metal``) into build/eco/views/, under the file names of the *Views*
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - In release 2.2
+   * - ``pulse_correlator.gds``
+     - Changed in the masks above
+   * - ``pulse_correlator.lef``
+     - The pins, their shapes, layers and order, the outline and the
+       obstructions are release 2.1's
+   * - ``pulse_correlator_pg.v``, ``pulse_correlator.v``
+     - Changed: the same instances, with the used spares connected to the new
+       logic
+   * - Liberty views of ``func`` and ``shift``
+     - Written again from release 2.2's extraction, with the same ports and
+       arcs
+   * - SPEF at ss, tt and ff
+     - Changed on the nets that the ECO rewired
+   * - Stand-alone and interface SDCs
+     - Written again from the unchanged constraints
+
+The pins, their order and the outline do not change, so the block's placement
+and power connection at the top stay as in release 2.1. The timing values of
+the paths through the register file may move by a few picoseconds, so you must
+reload the Liberty views of release 2.2 before you time the top. Replace the
+netlists and parasitics as well. Check the top's antennas against release
+2.2's abstract. Its antenna figures are written again from the ECO's database
+and can differ from release 2.1's on pins whose nets did not change (``pclk``,
+``smp_tid[0]``, ``tx_data[14]`` and ``tx_data[29]`` in one build).
+
+The clock trees and their wiring are release 2.1's. The two used spare
+registers stay on their leaves of the free-running ``clk`` tree and at their
+places in the scan chains, so the length and order of every chain are those
+of release 2.1. A test flow must still take release 2.2's netlist, because
+the two registers now load the new logic outside scan shift.
 
 Changes in release 1.4
 ----------------------
@@ -372,7 +477,7 @@ Registers
 
    * - Bits
      - Release 1.3
-     - Releases 1.4 and 2.0
+     - Releases 1.4 to 2.1
    * - ``IRQ_STATUS[3]``, ``WINDOW_PEAK``
      - reads 0
      - set for each window peak record transferred on the result stream,
@@ -382,12 +487,15 @@ Registers
      - enable of ``WINDOW_PEAK``, reset value 0
    * - ``IRQ_STATUS[31:4]``, ``IRQ_ENABLE[31:4]``
      - read 0
-     - read 0, writes have no effect
+     - read 0, writes have no effect. From release 2.2 on, bit 4 is
+       ``ACCESS_ERROR`` and its enable, and only bits [31:5] read 0
 
 Both new bits reset to 0, so ``irq`` behaves as in release 1.3 until you set
 ``IRQ_ENABLE[3]``. Note that a driver that writes all ones to ``IRQ_ENABLE``
 now enables the window peak interrupt as well, and reads back 0xF where
-release 1.3 gave 0x7. Write 0x7 to keep the interrupts of release 1.3. A write of
+release 1.3 gave 0x7. Write 0x7 to keep the interrupts of release 1.3. From
+release 2.2 on, all ones read back 0x1F and enable ``ACCESS_ERROR`` as well,
+and 0x7 still keeps release 1.3's three (section *Changes in release 2.2*). A write of
 all ones to ``IRQ_STATUS`` now clears ``WINDOW_PEAK`` too, and a driver that
 compares ``IRQ_STATUS`` as a whole word will see bit 3 set after a peak record
 even while its enable is clear.
