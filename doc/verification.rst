@@ -1063,3 +1063,123 @@ Known weaknesses
   not checked, because the ports cannot show when that was.
 - The variants above were made on scratch copies and are not kept, so ``make
   test`` does not repeat them.
+
+Checks of release 2.2
+---------------------
+
+Release 2.2's database is the metal-only stage (``7_metal``) on release 2.1's
+final database. ``make signoff`` builds release 2.1 first and then the stage,
+its views, its sign-off run and the project's checks on it. The stage checks
+itself as it runs. It stops before routing and again at its end if any
+master, place or orientation differs from release 2.1, the splice stops if a
+net outside the change differs from release 2.1's DEF, and the final step
+counts the antenna faults on the changed nets.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make eco-signoff-run`` runs the sign-off command with the ECO's own
+configuration, signoff/pulse_correlator_eco2.toml, into
+build/signoff/pulse_correlator_eco2/. The configuration includes the same
+limits as release 2.1 and runs every check of the command: timing in both
+modes at every corner, slew, capacitance, antennas, DRC, LVS, routing, IR
+drop, the power goals, structure, equivalence against the resynthesized
+patched RTL, gate simulation, the sixteen runs of the patched bench, coverage
+and mutants. Its frozen check compares the database with release 2.1's final
+DEF (build/layout/6_eco.def) and keeps the base layers, the placement, the
+pins, the pin order and the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Goal
+     - Bound
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``,
+       ``cells_moved``
+     - 0 each
+     - A metal-only change adds, removes, resizes and moves no cell.
+   * - ``nets_rerouted``
+     - at most 34
+     - The count of nets that the change script touches: 16 new nets, 14
+       nets of release 2.1 that gain or lose pins, and the group's 4 tie nets.
+   * - ``clock_power_mw``, ``power_mw``
+     - 17, 131.6
+     - Release 2.1's goals, unchanged.
+
+Project checks
+~~~~~~~~~~~~~~
+
+``make eco-checks`` runs the project's checks on release 2.2, names every
+check that fails in its last line, and fails if any does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Check
+     - Target
+     - Input and rule
+   * - Cell list
+     - ``eco-check-cells``
+     - The patched synthesis netlist and the stage's netlist and DEF hold no
+       banned master.
+   * - Hold share
+     - part of ``eco-checks``
+     - The stage's DEF, with release 2.1's hold repair logs. Hold buffers
+       stay under 8% of the cell area.
+   * - Floorplan
+     - ``check-floorplan``
+     - Release 2.1's placement, which the frozen check holds release 2.2 to.
+   * - Scan shift
+     - ``scan-check``
+     - The stage's netlist. Patterns shift through all eight chains (seven of
+       1,188 registers and one of 1,187).
+   * - Four-state reset
+     - ``eco-reset-x-check``
+     - The patched RTL. No control output, ``irq`` among them, is unknown
+       after reset.
+   * - Four-state bench
+     - ``eco-bench-four-state``
+     - The patched copy. The sixteen runs pass in the simulator.
+   * - Clock slew
+     - ``clock-slew-check``
+     - The ECO's hand-off netlist and SPEF. Every clock pin is within
+       0.23 ns at the three corners, in both modes.
+   * - Clock inversion
+     - ``clock-inversion-check``
+     - The stage's netlist. Every clock pin sees an even count of inversions.
+   * - Clock target
+     - ``clock-target-check``
+     - The ECO's hand-off netlist and SPEF. ``clk`` insertion at most 4.5 ns
+       and skew at most 0.35 ns at ss.
+   * - Gating
+     - ``eco-gating-check``
+     - The patched RTL on the sixteen runs, cross-checked against the
+       patched synthesis netlist.
+   * - Spare cells
+     - ``spare-check``
+     - The stage's database with the used list eco/spares_used.txt. The tie
+       rules hold for every spare that the list does not name.
+   * - Mask comparison
+     - ``mask-diff``
+     - Release 2.1's and 2.2's GDS. Only ``mcon`` and the ``met1`` to
+       ``met4`` signal layers with their vias change.
+
+Every clock net's wiring is release 2.1's, so the clock slew and target
+checks are expected to read release 2.1's figures of run F19. That comparison
+is made by reading the two reports, not by a check. The other checks are
+release 2.1's own, run on release 2.2's inputs. The mask comparison, the one
+check new in release 2.2, is seen to fail in ``make test`` on drawn layout
+pairs (section *Spare cells*, under *Mask comparison*).
+
+Changed paths
+~~~~~~~~~~~~~
+
+``make eco-paths`` reports setup and hold of the changed paths at ss, tt and
+ff on the ECO's hand-off views, into build/eco/paths/. It covers the paths
+from the two used registers, the paths into them, and the rewired register
+inputs. The report is a record for the run records, not a check: it fails
+only when the timer cannot run, and the sign-off run judges the same paths
+against the limits.
