@@ -8,10 +8,12 @@ fixed. A second set of cases, found by reading the plan and the requirements,
 followed (S1 to S5), the clock structure of release 1.2 had a review of its own
 (K1 to K4), the clock gating and distribution of release 1.3 another (G1 to
 G5), the window peak ECO of release 1.4 another (E1 to E3), the clock
-structure of release 2.0 another (V1 to V5), and the spare cells of release
-2.1 with the metal-only ECO of release 2.2 a last one. The last review's rows
+structure of release 2.0 another (V1 to V5), the spare cells of release 2.1
+with the metal-only ECO planned on them another, and the access-error change
+that release 2.2 makes on them a last one (M1 to M4). The spare review's rows
 are again named S1 to S5, and they stand in a table of their own (section
-*Review of the spare cells (releases 2.1 and 2.2)*). Every row stays open until
+*Review of the spare cells (releases 2.1 and 2.2)*), as do M1 to M4 (section
+*Review of the metal-only ECO (release 2.2)*). Every row stays open until
 its test or run exists and passes. The fifth column names it, and the last gives
 its result. For R1 to K4 that is the result at release 1.2: run F9 (``make
 signoff`` on commit bb4d5a3), whose testbench runs, one-lane runs, LVS and
@@ -442,7 +444,7 @@ plan was changed for every finding. This table's S1 to S5 share their names
 with the plan's second set of cases in the table above, but they are a separate
 set, the findings on the spare cells. The result of S1, S2, S4 and S5 is that
 of run F19 (``make signoff`` on commit c0017dd), the release run of release
-2.1, and that of S3 will come from release 2.2.
+2.1, and that of S3 is the result of run F20, with release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +500,10 @@ of run F19 (``make signoff`` on commit c0017dd), the release run of release
        segments of about 200 um or less.
      - Release 2.2's sign-off antenna check, and its frozen base-layer check
        with no cell added.
-     - open until release 2.2
+     - pass in run F20: 0 antenna faults on the 34 changed nets in the stage's
+       own check and in the sign-off antenna check, with diode insertion off;
+       no spare diode and no layer hop was needed; the longest new branches
+       (about 190 to 225 um of pin span) run mostly on ``met1`` and ``met2``
    * - S4
      - medium
      - The spare check read the final database, and ``make signoff`` rebuilds
@@ -529,4 +534,104 @@ change needs no ``li1`` edit, since its routes start on ``met1`` through
 layout is rebuilt with the spares (release 2.0 kept 23 ps of margin), nor hold
 repair with spare ``buf_4`` cells at ff. The first was settled by run F19
 (0.318 ns, after the ECO stage's clock rounds were mended, run record
-*Release 2.1 runs*); the second belongs to release 2.2.
+*Release 2.1 runs*). The second was not needed in release 2.2. Hold on its
+changed paths at ff is at least +0.124 ns without any buffer, so no spare
+buffer was used (run F20).
+
+Review of the metal-only ECO (release 2.2)
+------------------------------------------
+
+Release 2.2 adds the access-error interrupt in the metal layers, on the spare
+cells of release 2.1, and its plan had a review of its own by a reviewer who
+had no part in it. The reviewer read the requirements, the plan, and release
+2.1's RTL, interface, flow and checks. The event, the clear, the path to
+``irq`` with its crossing, and hold on the new loops were worked through and
+found sound, and the change was found to fit in one group (two registers and
+about 13 gates, with the refusal taken from the ``D`` input of the ``error``
+register). The faults lay around the change, and the plan was changed for
+each. The result of every row is that of run F20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 27 27 24 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - M1
+     - high
+     - The existing ``registers`` case reads and writes 12 holes, each
+       answered with ``pslverr``, and then expects ``IRQ_STATUS`` = 0x4. The
+       patched RTL reads 0x14, and 0x10 instead of 0 after a write of 0x4.
+       The testbench also expects ``IRQ_ENABLE`` = 0xF after a write of all
+       ones (0x1F with the patch), the peak flag read fails on any set bit of
+       [31:4], and the model keeps three status bits and masks the enable to
+       0x7. The patched bench, gate simulation and mutants therefore fail
+       before any run of bit 4 starts.
+     - The patch covers the model (bit 4 on holes and refused replica writes,
+       enable mask 0x1F), the generated cases with their expected data, and
+       the testbench's fixed checks. The interface no longer says that a
+       refused access has no effect.
+     - The patched bench, gate simulation and mutants in the ECO's sign-off
+       run.
+     - pass in run F20: the patched bench passes its 16 runs with coverage
+       (99.9% lines, 99.0% branches) and mutants (29 of 30, 18 of 20 in
+       control logic) through the ECO's sign-off configuration; gate
+       simulation passes on the ECO database
+   * - M2
+     - medium
+     - The plan asked for a test that either reset clears bit 4, but the
+       interface keeps ``IRQ_STATUS`` and ``IRQ_ENABLE`` through ``presetn``
+       alone. After a hole read sets bit 4 and ``presetn`` is held low alone
+       for 160 ns, a correct design reads 0x10, so the planned run fails.
+       Passing it would need a new reset crossing.
+     - ``rst_n`` alone clears both bits and ``presetn`` alone keeps them.
+       ``irq`` is low while ``presetn`` is low and returns two ``pclk`` edges
+       after it. A refused access that the core performed before ``presetn``
+       cut the pclk side sets bit 4, although the master sees no ``pready``.
+     - Runs of the patched bench with bit 4 set under each reset alone, and
+       with a refused access cut by ``presetn``.
+     - pass in run F20: ``access_error_resets`` passes (``rst_n`` alone
+       clears, ``presetn`` alone keeps, ``irq`` back at the fourth ``pclk``
+       edge, a hole read cut by ``presetn`` sets bit 4)
+   * - M3
+     - high
+     - Release 2.1's own ECO stage picks up every Tcl file in eco/, so a
+       change script placed there is applied inside release 2.1, moves the
+       frozen start, and makes the clock rounds run again (in F19 the first
+       round added 8 pads, resized 38 drivers and copied 9). Run through
+       that stage's steps, the change would also get tie cells from the local
+       tie repair, buffers from design and hold repair and diodes from
+       detailed routing, and a used spare gate without its mark could be
+       resized, so ``cells_added`` and ``cells_resized`` exceed 0.
+     - The change is a stage of its own that reads release 2.1's final
+       database, with its script outside the files that release 2.1 picks
+       up. It runs no tie repair, no design or timing repair, no clock round
+       and no diode insertion, and it stops on any difference of master or
+       location before routing.
+     - The frozen figures of the ECO's sign-off (0 cells added, removed,
+       resized and moved), and release 2.1's database at F19's figures in the
+       same run.
+     - pass in run F20: the ECO's frozen check finds 0 cells added, removed,
+       resized or moved; the stage runs none of the flow's repairs and stops
+       on a master or place difference
+   * - M4
+     - medium
+     - On a full database the router moves neighbouring nets and clock
+       trunks, and release 2.1's margins are small (clock slew 0.220 ns
+       against 0.23 ns with six pins above 0.21 ns, skew 0.318 ns against
+       0.35 ns, hold +0.033 ns at ff). A ``clkinv_4`` net moves about 3.3 ps
+       per fF, so a detour of 15 um (3 fF) on one clock net breaks the slew
+       limit, and a metal-only change cannot repair that.
+     - The changed nets are routed in a scratch session from the DEF, with
+       every other net held as special wiring, and only their wiring is
+       spliced into the patched database. The bound on rerouted nets equals
+       the count of nets that the change script touches.
+     - The frozen check's ``nets_rerouted`` against its bound, the clock slew
+       and target checks against F19's figures, and hold at ff on the ECO
+       database.
+     - pass in run F20: 34 nets rerouted against a bound of 34; every other
+       net's DEF entry equals release 2.1's, clock figures equal F19's
