@@ -600,7 +600,7 @@ An access is refused when it reads or writes a hole, or when it writes a
 replica word of a code that is enabled or used by the running block. The bit
 is set at the ``clk`` edge that performs the refused access, which is the edge
 that also captures the refusal for ``pslverr``, so the bit is set before that
-access's ``pready`` rises. In the RTL the event is
+access's ``pready`` rises. In the RTL patch the event is
 ``perform & (hole | (replica_access & replica_refused))``, a fifth bit of
 ``irq_event``. An access refused while the core is in reset, or in the window
 after ``rst_n`` rises in which the register file does not yet perform
