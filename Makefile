@@ -118,6 +118,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory eco-views || failed="$$failed eco-layout"; \
 	$(MAKE) --no-print-directory eco-signoff-run || failed="$$failed signoff-eco2"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory eco-paths || failed="$$failed eco-paths"; \
 	open=""; unlisted=""; \
 	for check in $$failed; do \
 	  if ! echo " $(NEVER_OPEN) " | grep -q " $$check " && grep -q "^$$check[[:space:]]" signoff/pending 2> /dev/null; then \

@@ -1,8 +1,10 @@
 # Metal-only ECO: check, time and write the spliced design
 
 source [file join $::env(FLOW_DIR) setup.tcl]
+source [file join $::env(FLOW_DIR) antenna.tcl]
 set name $::env(ECO_NAME)
 read_views both
+drop_diode_gate_area
 read_def [file join $layout_dir ${name}_3_splice.def]
 set block [ord::get_db_block]
 

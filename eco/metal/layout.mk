@@ -7,7 +7,7 @@ ECO_START       := $(LAYOUT_DIR)/$(FINAL_STAGE)
 ECO_VIEWS_DIR   := $(ECO_DIR)/views
 ECO_SPARES      := eco/spares_used.txt
 ECO_SCRIPTS_2_2 := eco/metal/settings.tcl eco/metal/change.tcl eco/metal/stage.tcl eco/metal/route.tcl \
-  eco/metal/splice_def.py eco/metal/finish.tcl
+  eco/metal/splice_def.py eco/metal/finish.tcl flow/antenna.tcl
 ECO_ENV          = ECO_NAME=$(ECO_NAME) FLOW_DIR=flow SPARE_USED=$(ECO_SPARES)
 
 .PHONY: eco-layout eco-views eco-signoff-run eco-checks eco-paths

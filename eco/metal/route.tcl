@@ -2,12 +2,16 @@
 
 source [file join $::env(FLOW_DIR) setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(FLOW_DIR) antenna.tcl]
 set name $::env(ECO_NAME)
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
+
+# Count no antenna diode as gate area, as release 2.1's routing did
+drop_diode_gate_area
 
 # Read the changed design from its DEF, since the router stops on the database of the full flow
 read_def [file join $layout_dir ${name}_1_change.def]
