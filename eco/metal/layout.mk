@@ -98,3 +98,6 @@ eco-paths: eco-views
 	    $(CLOCK_TOOL) eco/metal/paths.tcl > $(ECO_PATHS_DIR)/$$corner.txt 2>&1 || { tail -20 $(ECO_PATHS_DIR)/$$corner.txt; exit 1; }; \
 	  echo "eco-paths: $$corner in $(ECO_PATHS_DIR)/$$corner.txt"; \
 	done
+	python3 eco/metal/wire_table.py --before $(ECO_START).def --after $(ECO_DB).def --nets $(ECO_DB)_nets.txt \
+	  > $(ECO_PATHS_DIR)/wires.txt
+	@echo "eco-paths: wire lengths by layer in $(ECO_PATHS_DIR)/wires.txt"
