@@ -1375,8 +1375,9 @@ Use in release 2.2
 
 Release 2.2 builds the access-error interrupt (section *Access-error
 interrupt*) from group 2 of the write band, the group nearest the register
-file. It uses 18 of the group's 29 cells: both registers, fourteen logic gates
-and both inverters. eco/spares_used.txt lists each of them with its role and
+file. It uses 19 of the group's 29 cells: both registers, fifteen logic gates
+(one XOR2 among them, wired as an inverter on the group's free high tie) and
+both inverters. eco/spares_used.txt lists each of them with its role and
 the nets that the change connects to its pins, and the spare check applies
 the tie rules to every spare that the list does not name.
 
@@ -1388,7 +1389,7 @@ the core reset tree, and ``D`` from the low tie net to the new logic. The used
 gates take their inputs from nets that release 2.1 already has in the register
 file and the bridge, or from each other.
 
-The group's other eleven cells (two NOR2, one OAI21, both XOR2, both buffers,
+The group's other ten cells (two NOR2, one MUX2, one XOR2, both buffers,
 both diodes and the two tie cells, which still drive the remaining ties) are
 connected as in release 2.1, and so are the other fifteen groups. No spare
 buffer or diode was needed, because the changed paths meet hold at ff and the

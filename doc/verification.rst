@@ -1101,8 +1101,8 @@ pins, the pin order and the outline.
      - 0 each
      - A metal-only change adds, removes, resizes and moves no cell.
    * - ``nets_rerouted``
-     - at most 34
-     - The count of nets that the change script touches: 16 new nets, 14
+     - at most 35
+     - The count of nets that the change script touches: 17 new nets, 14
        nets of release 2.1 that gain or lose pins, and the group's 4 tie nets.
    * - ``clock_power_mw``, ``power_mw``
      - 17, 131.6
