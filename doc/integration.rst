@@ -356,7 +356,7 @@ Changes in release 2.2
 Release 2.2 adds one interrupt source, ``ACCESS_ERROR``, which tells software
 that the block refused an APB access. Until then a refused access was visible
 only as ``pslverr``, which some interconnects do not pass on. The change is a
-metal-only ECO on release 2.1's routed database, which rewires 18 spare cells
+metal-only ECO on release 2.1's routed database, which rewires 19 spare cells
 of the group next to the register file. Every cell and its place, the pins,
 the outline and the power grid stay those of release 2.1.
 
@@ -424,8 +424,8 @@ table.
    * - ``pulse_correlator.gds``
      - Changed in the masks above
    * - ``pulse_correlator.lef``
-     - The pins, their shapes, layers and order, the outline and the
-       obstructions are release 2.1's
+     - The same file as release 2.1's: pins, their shapes, layers and order,
+       the outline, the obstructions and the antenna figures
    * - ``pulse_correlator_pg.v``, ``pulse_correlator.v``
      - Changed: the same instances, with the used spares connected to the new
        logic
@@ -438,13 +438,13 @@ table.
      - Written again from the unchanged constraints
 
 The pins, their order and the outline do not change, so the block's placement
-and power connection at the top stay as in release 2.1. The timing values of
-the paths through the register file may move by a few picoseconds, so you must
-reload the Liberty views of release 2.2 before you time the top. Replace the
-netlists and parasitics as well. Check the top's antennas against release
-2.2's abstract. Its antenna figures are written again from the ECO's database
-and can differ from release 2.1's on pins whose nets did not change (``pclk``,
-``smp_tid[0]``, ``tx_data[14]`` and ``tx_data[29]`` in one build).
+and power connection at the top stay as in release 2.1. The Liberty views keep
+release 2.1's ports, arcs and table sizes, and in run F20 no value moved by
+more than 12 ps at ss, 6 ps at tt and 3 ps at ff, but you must still reload
+release 2.2's views before you time the top. Replace the
+netlists and parasitics as well. The LEF abstract of release 2.2 is the same
+file as release 2.1's, antenna figures included, so the top's antenna check
+does not change.
 
 The clock trees and their wiring are release 2.1's. The two used spare
 registers stay on their leaves of the free-running ``clk`` tree and at their

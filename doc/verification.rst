@@ -1084,7 +1084,7 @@ build/signoff/pulse_correlator_eco2/. The configuration includes the same
 limits as release 2.1 and runs every check of the command: timing in both
 modes at every corner, slew, capacitance, antennas, DRC, LVS, routing, IR
 drop, the power goals, structure, equivalence against the resynthesized
-patched RTL, gate simulation, the sixteen runs of the patched bench, coverage
+patched RTL and against the patched RTL, gate simulation, the sixteen runs of the patched bench, coverage
 and mutants. Its frozen check compares the database with release 2.1's final
 DEF (build/layout/6_eco.def) and keeps the base layers, the placement, the
 pins, the pin order and the outline.

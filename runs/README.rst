@@ -27,7 +27,11 @@ figures are ``make clock-report`` on the ECO stage's own extraction, or the cloc
 estimate where the row says so. Rows SP1 to SP7 ran scratch copies of the working flow on release
 2.0's netlist with the spare groups and the change of their row applied by hand (SP3 to SP7 the ECO
 stage alone on SP2's finish stage); what was kept landed in commits 610bf86 and e3257f6, which row
-F19 ran as committed. Their figures are the ECO stage's own on its extraction.
+F19 ran as committed. Their figures are the ECO stage's own on its extraction. Rows MD1 to MD8 ran
+the metal-only stage's steps by hand on a copy of run F19's build with the working scripts; what
+was kept landed in commits 1bac485 to 6fc7981. Rows D1 and D2 ran the release 2.2 sign-off on that
+copy, and row F20 ran commit 6fc7981 as committed. The MD rows give the stage's own figures on its
+extraction; their slews are the worst pin over the SDC's 1.0 ns limit.
 
 .. list-table::
    :header-rows: 1
@@ -1103,3 +1107,113 @@ F19 ran as committed. Their figures are the ECO stage's own on its extraction.
      - 0
      - 612,878
      - release_2_1.rst
+   * - MD1
+     - F19 + change
+     - metal-only stage: 11 gates on release 2.1's word and write selects, no route order; 36 pins over the slew limit, worst 2.62 ns (a nor2_1 read select), since the changed nets detour around the held wires
+     - +0.17
+     - 0
+     - +0.05
+     - 0 router violations
+     - 0
+     - 612,878
+     - release_2_2.rst
+   * - MD2
+     - F19 + change
+     - MD1 with every changed net on met3 and met4: 6,400 um of wire against 4,828, slews up to 4.02 ns
+     - +0.17
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 612,878
+     - release_2_2.rst
+   * - MD3
+     - F19 + change
+     - words 4 and 5 decoded again from strong copies (16 gates, 35 nets): the route does not close, 3 to 11 shorts left at abutting nor2_1 pairs with every variant tried
+     -
+     -
+     -
+     - 8 router violations
+     -
+     - 612,878
+     - release_2_2.rst
+   * - MD4
+     - F19 + change
+     - NOR3 and O21AI for two NOR2, abutting gates passed over, event gate first: clean route, slews 1.02 to 1.18 ns
+     - +0.17
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 612,878
+     - release_2_2.rst
+   * - MD5
+     - F19 + change
+     - the bridge's write flop for the register write strobe, copies of size 2 or more: perform strobe 1.08 ns, interrupt OR 1.22 ns
+     - +0.17
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 612,878
+     - release_2_2.rst
+   * - MD6
+     - F19 + change
+     - route order and layers; the four long nets from small drivers first with bounded lengths, after a global route of every net: no pin over the slew limit, 0 antenna faults
+     - +0.17
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 612,878
+     - release_2_2.rst
+   * - D1
+     - f6b90bb
+     - release 2.2 sign-off of MD6 on the copy: 28 passed; equiv and rtl failed on read_data[4] (the multiplexer form differs from the RTL in unreachable states), record had no row
+     - +0.420 (sign-off)
+     - 0
+     - +0.033
+     -
+     - 0
+     - 612,878
+     - release_2_2.rst
+   * - MD7
+     - F19 + change
+     - the read data bit as an OR, a NOR2 as its inverter: the route does not close (3 left), the NOR2 abuts one used
+     -
+     -
+     -
+     - 3 router violations
+     -
+     - 612,878
+     - release_2_2.rst
+   * - MD8
+     - F19 + change
+     - an XOR2 on the free high tie as the inverter, the don't-touch marks carried over: clean route, no slew over the limit
+     - +0.17
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 612,878
+     - release_2_2.rst
+   * - D2
+     - f5b3042
+     - release 2.2 sign-off of MD8 on the copy: 30 passed, equiv and rtl among them; record had no row; the abstract counted four ports' diodes as gate area
+     - +0.420 (sign-off)
+     - 0
+     - +0.033
+     -
+     - 0
+     - 612,878
+     - release_2_2.rst
+   * - F20
+     - 6fc7981
+     - clean make signoff: release 2.1 rebuilt (final DEF byte for byte F19's), SIGNOFF PASS (29 passed); release 2.2's metal-only stage on it, 19 spares used, 35 nets rerouted, 0 cells added, removed, resized or moved, SIGNOFF PASS (30 passed); every project check passed on both, the mask comparison among them; release bars SIGNOFF PASS (30 and 31 passed)
+     - +0.420 (sign-off)
+     - 0
+     - +0.033
+     - 0 router violations in the scratch route of the 35 changed nets
+     - 0
+     - 612,878
+     - release_2_2.rst

@@ -14,3 +14,18 @@ pulse_correlator,setup_slack_ns,0.419535
 pulse_correlator,synth_cells,35389
 pulse_correlator,timed_endpoints,53270
 pulse_correlator,wire_length_um,3.02841e+06
+pulse_correlator_eco2,bench_block_cycles,2625
+pulse_correlator_eco2,bench_shared_samples,0
+pulse_correlator_eco2,cell_area_um2,612878
+pulse_correlator_eco2,core_area_um2,3.56098e+06
+pulse_correlator_eco2,die_area_um2,3.60282e+06
+pulse_correlator_eco2,excepted_endpoints,12091
+pulse_correlator_eco2,exceptions,17
+pulse_correlator_eco2,hold_slack_ns,0.032739
+pulse_correlator_eco2,max_delays_ns,103.021
+pulse_correlator_eco2,period_ns,13.0208
+pulse_correlator_eco2,power_mw,115.192
+pulse_correlator_eco2,setup_slack_ns,0.419535
+pulse_correlator_eco2,synth_cells,35835
+pulse_correlator_eco2,timed_endpoints,53278
+pulse_correlator_eco2,wire_length_um,3.03204e+06
