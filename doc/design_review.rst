@@ -500,7 +500,7 @@ of run F19 (``make signoff`` on commit c0017dd), the release run of release
        segments of about 200 um or less.
      - Release 2.2's sign-off antenna check, and its frozen base-layer check
        with no cell added.
-     - pass in run F20: 0 antenna faults on the 34 changed nets in the stage's
+     - pass in run F20: 0 antenna faults on the 35 changed nets in the stage's
        own check and in the sign-off antenna check, with diode insertion off;
        no spare diode and no layer hop was needed; the longest new branches
        (about 190 to 225 um of pin span) run mostly on ``met1`` and ``met2``
@@ -617,7 +617,8 @@ each. The result of every row is that of run F20.
        same run.
      - pass in run F20: the ECO's frozen check finds 0 cells added, removed,
        resized or moved; the stage runs none of the flow's repairs and stops
-       on a master or place difference
+       on a master or place difference; release 2.1's final DEF in the same
+       run is byte for byte F19's
    * - M4
      - medium
      - On a full database the router moves neighbouring nets and clock
@@ -633,5 +634,9 @@ each. The result of every row is that of run F20.
      - The frozen check's ``nets_rerouted`` against its bound, the clock slew
        and target checks against F19's figures, and hold at ff on the ECO
        database.
-     - pass in run F20: 34 nets rerouted against a bound of 34; every other
-       net's DEF entry equals release 2.1's, clock figures equal F19's
+     - pass in run F20: 35 nets rerouted against a bound of 35, and every
+       other net's DEF entry equals release 2.1's. The clock nets keep their
+       wires, but the new wires beside some of them add coupling: clock slew
+       0.221 ns, ``clk`` insertion at most 4.120 ns and skew 0.321 ns, against
+       F19's 0.220, 4.118 and 0.318 ns, each within its limit. Hold at ff is
+       +0.033 ns over the design and at least +0.372 ns on the new logic

@@ -1,5 +1,86 @@
-Release 2.1
+Release 2.2
 ===========
+
+Release 2.2 hands the pulse correlator to chip integration from the metal-only ECO of run F20:
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit 6fc7981 with an empty
+build folder, which built release 2.1 again and then release 2.2 on its final database, followed by
+``signoff run --release`` on both configurations on the same build. Release 2.2 is judged on the
+stage ``7_metal`` with its own configuration, signoff/pulse_correlator_eco2.toml. It is
+**signed off**: the sign-off command gave SIGNOFF PASS (30 checks passed) on release 2.2 and
+its release bars SIGNOFF PASS (31 checks passed, the record among them), release 2.1 in the same run
+SIGNOFF PASS (29) and on its release bars (30), and every project check passed on both, the mask
+comparison and the spare check with its used spares among them. signoff/pending is empty.
+
+What 2.2 changes
+----------------
+
+``IRQ_STATUS[4]`` ``ACCESS_ERROR`` is set at the ``clk`` edge that performs an APB access that the
+register file refuses (a hole, or a replica write to a code that is enabled or used by the running
+block), and ``IRQ_ENABLE[4]`` lets it raise ``irq`` (*Correlator specification*, section
+Access-error interrupt; *Interface*). A refused access now leaves this one effect. rtl/, model/ and
+tb/ stay release 2.1's, and the change is a set of patches in eco/patch that make applies to a copy.
+
+The layout change is made in the metal masks alone, on 19 of the 29 cells of spare group 2 of the
+write band: both registers and seventeen gates, one of them an XOR2 wired as an inverter. The
+change script traces the nets that it joins on release 2.1's netlist, decodes words 4 and 5 again
+from strong copies of the address bits, since the register file's own word selects are too small to
+drive a branch to the group, and prints every net that it cuts and makes (run record *Release 2.2
+runs*). The stage routes the 35 changed nets in a scratch session with every other net held as
+special wiring and splices their wires into the changed design, so no other net moves. No cell is
+added, removed, resized or moved, fill and taps included, and the masks that change are mcon,
+met1, via, met2, via2, met3, via3 and met4 (*Integration notes*, section Changes in release 2.2).
+The pins, pin order, outline and LEF abstract are release 2.1's, and every timing view changes with
+the new extraction.
+
+``make mask-diff`` is new, and ``make test`` shows it fail on drawn layouts with one base-layer,
+li1, via4, met5 or power-strap shape changed (*Verification plan*, section Spare cells). The
+testbench patch adds the runs ``access_error`` and ``access_error_resets`` (*Verification plan*,
+section Access-error interrupt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run F20)
+     - Release 2.2 (run F20)
+     - Target
+   * - cells added, removed, resized, moved
+     - (the frozen start)
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets rerouted
+     - (the frozen start)
+     - 35
+     - at most 35
+   * - worst setup, ``func`` ss
+     - +0.420 ns
+     - +0.420 ns
+     - closed
+   * - worst hold (ff)
+     - +0.033 ns
+     - +0.033 ns
+     - closed
+   * - ``clk`` insertion at ss, max; skew
+     - 4.118 ns; 0.318 ns
+     - 4.120 ns; 0.321 ns
+     - at most 4.5 ns; at most 0.35 ns
+   * - clock-network slew, worst
+     - 0.220 ns
+     - 0.221 ns
+     - at most 0.23 ns
+   * - clock power, total power
+     - 15.10 mW, 115.19 mW
+     - 15.10 mW, 115.19 mW
+     - at most 17 mW, at most 131.6 mW
+   * - used spares
+     - none
+     - 19 of 464 (group 2 of the write band)
+     - from the one or two groups nearest the register file
+
+Release 2.1's own figures in F20 equal F19's, since its final DEF is byte for byte F19's.
+
+Release 2.1
+-----------
 
 Release 2.1 hands the pulse correlator to chip integration from the layout of run F19: ``make
 signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit c0017dd with an empty build
