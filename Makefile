@@ -12,8 +12,9 @@ FINAL_STAGE := $(shell sed -n 's/^final_stage = "\(.*\)"$$/\1/p' $(CONFIG))
 
 export TOP BUILD PDK_ROOT PDK THREADS
 
-# Runs of the testbench beyond the design description's twelve (the window peak interrupt), which the
-# sign-off configuration lists under extra_bench; the four-state, one-lane and gating runs take them too
+# Runs of the testbench beyond the design description's twelve (the window peak and access error
+# interrupts), which the sign-off configuration lists under extra_bench; the four-state and gating runs
+# take them too
 EXTRA_BENCH_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(p.lstrip("+").replace("test=", "") \
   for bench in tomllib.load(open("$(CONFIG)", "rb")).get("extra_bench", []) for p in bench["plusargs"]))')
 
@@ -31,9 +32,6 @@ include flow/flow.mk
 # Spare cells in the base layers
 include scripts/spares.mk
 
-# Mask comparison of two releases
-include scripts/mask_diff.mk
-
 # Project checks beside the sign-off command
 include tools/verify.mk
 
@@ -42,11 +40,6 @@ include tools/verify.mk
 
 # Hand-off views
 include tools/views.mk
-
-# Release 2.2's patched copy, and its synthesis and checks
-include eco/eco.mk
-include tools/eco.mk
-include eco/metal/layout.mk
 
 # Clock tree slew, insertion delay and skew
 include scripts/clock.mk
@@ -90,14 +83,13 @@ early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Everything that runs on every landing
-test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane eco-sources eco-model-test eco-bench-short place test-spare-check test-mask-diff gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
+test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place test-spare-check gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
 	@echo "test: every step passed"
 
-# Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks, first for
-# release 2.1 and then for release 2.2, the metal-only ECO on release 2.1's final database
+# Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
 # A project check that fails and has a row of its own name in signoff/pending counts as open, except
 # those in NEVER_OPEN, whose failure always fails the run.
-NEVER_OPEN    := signoff signoff-eco2 clock-slew-check clock-inversion-check
+NEVER_OPEN    := signoff clock-slew-check clock-inversion-check
 SIGNOFF_FLAGS ?=
 STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco,$(LAYOUT_DIR)/$(stage).def)
 
@@ -115,10 +107,6 @@ signoff: finish views
 	$(MAKE) --no-print-directory bench-one-lane || failed="$$failed bench-one-lane"; \
 	$(MAKE) --no-print-directory gating-check || failed="$$failed gating-check"; \
 	$(MAKE) --no-print-directory spare-check SPARE_STAGE=$(FINAL_STAGE) || failed="$$failed spare-check"; \
-	$(MAKE) --no-print-directory eco-views || failed="$$failed eco-layout"; \
-	$(MAKE) --no-print-directory eco-signoff-run || failed="$$failed signoff-eco2"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	$(MAKE) --no-print-directory eco-paths || failed="$$failed eco-paths"; \
 	open=""; unlisted=""; \
 	for check in $$failed; do \
 	  if ! echo " $(NEVER_OPEN) " | grep -q " $$check " && grep -q "^$$check[[:space:]]" signoff/pending 2> /dev/null; then \

@@ -28,6 +28,11 @@ BLOCK_CYCLES_MAX = 0x01C
 REPLICA_BASE = 0x1000
 
 BLOCK_DONE, SAMPLE_STALL, TX_DISCARD = 0, 1, 2
+ACCESS_ERROR = 4
+
+# Status bits that the model follows; WINDOW_PEAK (bit 3) is left to the testbench
+IRQ_BITS = (BLOCK_DONE, SAMPLE_STALL, TX_DISCARD, ACCESS_ERROR)
+IRQ_ENABLE_MASK = 0x1F
 
 # Action kinds
 END, WAIT, SAMPLE, PING, DEPTH, APB_WRITE, APB_READ, CORE_RESET, APB_RESET, RESULT_READY = range(10)
@@ -179,7 +184,7 @@ class Correlator:
         self.ping_queue = collections.deque()
         self.order = 0
         self.blocks = []
-        self.irq = [{"base": 0, "events": []} for _ in range(3)]
+        self.irq = {bit: {"base": 0, "events": []} for bit in IRQ_BITS}
         self.cycles_max = {"base": 0, "events": []}
         self.last_boundary = None
         self.sensitive_since_boundary = []
@@ -631,21 +636,26 @@ class Correlator:
                     certain = False
         return codes, certain
 
+    def refuse(self):
+        # The register file sets ACCESS_ERROR before it answers, so any later access sees it
+        self.add_event(self.irq[ACCESS_ERROR], lambda point: True)
+        return 0, 1, True
+
     def apb_write(self, address, data, relaxed):
         point = self.now
         self.advance(APB_CYCLES)
         kind, where = self.decode_address(address)
         if kind == "hole":
-            return 0, 1, True
+            return self.refuse()
         if kind == "replica":
             code, bin_index = where
             running, certain = self.running_codes(point)
             if self.enable >> code & 1:
-                return 0, 1, True
+                return self.refuse()
             if code in running:
                 if not certain:
                     self.violation(f"replica write of code {code} near a block edge")
-                return 0, 1, True
+                return self.refuse()
             self.replica[code][bin_index] = data
             return 0, 0, True
         if kind in ("lead", "length"):
@@ -667,11 +677,11 @@ class Correlator:
             self.check_sensitive("product shift write", relaxed, point)
             self.shift = data & 0xF
         elif where == IRQ_STATUS:
-            for bit in range(3):
+            for bit in IRQ_BITS:
                 if data >> bit & 1:
                     self.clear_events(self.irq[bit], point)
         elif where == IRQ_ENABLE:
-            self.irq_enable = data & 0x7
+            self.irq_enable = data & IRQ_ENABLE_MASK
         elif where == BLOCK_CYCLES_MAX:
             self.clear_events(self.cycles_max, point)
         return 0, 0, True
@@ -681,7 +691,7 @@ class Correlator:
         self.advance(APB_CYCLES)
         kind, where = self.decode_address(address)
         if kind == "hole":
-            return 0, 1, True
+            return self.refuse()
         if kind == "replica":
             word = self.replica[where[0]][where[1]]
             return (0, 0, False) if word is None else (word, 0, True)
@@ -701,7 +711,7 @@ class Correlator:
             return self.status(point)
         if where == IRQ_STATUS:
             value = 0
-            for bit in range(3):
+            for bit in IRQ_BITS:
                 state = self.event_state(self.irq[bit], point)
                 if state is None:
                     return 0, 0, False

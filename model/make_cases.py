@@ -524,14 +524,16 @@ def case_registers():
         stim.write(replica_address(code, bin_index), word, error=0)
         assert stim.read(replica_address(code, bin_index), check=True) == word
 
-    # Discard a ping of a disabled code
+    # Discard a ping of a disabled code, beside ACCESS_ERROR from the holes
     stim.ping(1, 100)
     stim.wait(100)
-    assert stim.read(model.IRQ_STATUS, check=True) == 0x4
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x14
     stim.write(model.IRQ_STATUS, 0x3, error=0)
-    assert stim.read(model.IRQ_STATUS, check=True) == 0x4
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x14
     stim.write(model.IRQ_ENABLE, 0x7, error=0)
     stim.write(model.IRQ_STATUS, 0x4, error=0)
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x10
+    stim.write(model.IRQ_STATUS, 0x10, error=0)
     assert stim.read(model.IRQ_STATUS, check=True) == 0x0
 
     # Start the time base on channel 0 alone

@@ -283,6 +283,41 @@ def test_epoch_and_reset_state():
     print(f"reset_core: {split} records in the first epoch, {len(second)} in the second")
 
 
+def test_access_error():
+    stim = cases.Stimulus("test_access_error")
+    stim.new_epoch(cases.Scene(seed=13))
+
+    # Set by a hole and cleared by a write of 1
+    stim.read(0x020, error=1)
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x10
+    stim.write(model.IRQ_STATUS, 0x0F, error=0)
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x10
+    stim.write(model.IRQ_STATUS, 0x10, error=0)
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x0
+
+    # Left alone by accesses that are performed
+    stim.write(model.IRQ_ENABLE, 0xFFFFFFFF, error=0)
+    assert stim.read(model.IRQ_ENABLE, check=True) == 0x1F
+    stim.write(cases.replica_address(1, 3), 0x1234, error=0)
+    stim.write(model.SAMPLE_COUNT, 0xFFFFFFFF, error=0)
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x0
+
+    # Set by a replica write to an enabled code, kept through a bridge reset
+    cases.enable_codes(stim, [1])
+    stim.write(cases.replica_address(1, 3), 0x5678, error=1)
+    stim.apb_reset()
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x10
+    assert stim.read(model.IRQ_ENABLE, check=True) == 0x1F
+
+    # Cleared by a core reset with its enable
+    stim.write(0xFFC, 0, error=1)
+    stim.core_reset()
+    assert stim.read(model.IRQ_STATUS, check=True) == 0x0
+    assert stim.read(model.IRQ_ENABLE, check=True) == 0x0
+    stim.finish(drain=100)
+    print("ACCESS_ERROR: set by holes and refused replica writes, cleared by a write of 1 and by a core reset")
+
+
 # Rejection of wrong inputs
 
 def test_rule_checker_rejects_an_event_near_a_boundary():
