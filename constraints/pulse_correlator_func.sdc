@@ -1,7 +1,18 @@
 # Pulse correlator, functional mode
 
+# The clk period of the grade: 13.0208 ns for the standard grade (76.8 MHz) unless the Tcl or environment
+# variable CLK_PERIOD_NS sets another, 10.8507 ns for the fast grade (92.16 MHz). Every figure below that
+# follows the period takes it from here.
+if {[info exists ::CLK_PERIOD_NS]} {
+    set clk_period $::CLK_PERIOD_NS
+} elseif {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period $::env(CLK_PERIOD_NS)
+} else {
+    set clk_period 13.0208
+}
+
 # Clocks
-create_clock -name clk -period 13.0208 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -106,7 +117,7 @@ set_output_delay {*}$apb -min 0.0 $ports
 
 # Asynchronous resets
 # rst_n is asserted asynchronously and reaches only its reset synchronizer, so its path is bounded to one clk period.
-set_max_delay 13.0208 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold check either.
 set_false_path -hold -from [get_ports rst_n]
 # presetn is asserted asynchronously and reaches only its reset synchronizer, so its path is bounded to one pclk period.
@@ -117,9 +128,9 @@ set_false_path -hold -from [get_ports presetn]
 # Crossings between clk and pclk
 # The APB bridge's request goes through a two-flop synchronizer and its address and write data are held while
 # it is up, so every path from pclk to clk is bounded to one clk period with latency ignored.
-set_max_delay 13.0208 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge, the read data and the core reset state cross back the same way, bounded to one clk period.
-set_max_delay 13.0208 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The two clocks have no phase relation, so no hold check is made from pclk to clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Nor from clk to pclk.
