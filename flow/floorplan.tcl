@@ -114,15 +114,14 @@ dict for {row macros} $rows {
     [lmap gap $gaps {format %.1f $gap}]]
 }
 
-# Size the core for the starting utilization
+# Size the core
 # Give each channel two met4 pitches to absorb the snapping of the macros to the met4 tracks
 set core_width 0.0
 dict for {row width} $row_width {
   set snapped [expr {ceil(($width + 2 * [llength [dict get $row_gaps $row]] * $met4_pitch) / $met4_pitch) * $met4_pitch}]
   set core_width [expr {max($core_width, $snapped)}]
 }
-set core_area [expr {$macro_area + $cell_area / $start_utilization}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_height $core_height_um
 set aspect [expr {$core_width / $core_height}]
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, macros %.0f um2, utilization %.2f %%" \

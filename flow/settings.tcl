@@ -11,6 +11,11 @@ set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 # Floorplan
 set start_utilization 0.48
 set aspect_max 1.4
+
+# Core height of the outline frozen with the RTL in release 2.1
+# The width follows from the macro rows. Every later netlist is measured against the starting utilization
+# window in this outline instead of sizing the core to it.
+set core_height_um 1642.88
 set core_margin_um {5.52 5.44}
 set halo_um 5.0
 set pin_track_um 2.5
