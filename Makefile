@@ -29,6 +29,10 @@ include tools/tools.mk
 # Layout stages
 include flow/flow.mk
 
+# Placement draws and the setup endpoints by class
+include scripts/draw_sweep.mk
+include scripts/timing_classes.mk
+
 # Spare cells in the base layers
 include scripts/spares.mk
 

@@ -1,0 +1,22 @@
+# Placement draws of one netlist
+
+SWEEP_DIR   := $(BUILD)/sweep
+SWEEP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+SWEEP_JOBS  ?= 3
+
+.PHONY: draw-sweep
+
+# Place each seed in a folder of its own from the one netlist, route it globally once, and tabulate the
+# gcell edges short at placement and at the first global route with the placed worst slack
+draw-sweep: $(SYNTH_NETLIST) $(LIB_DIR)/.library $(LIB_DIR)/.sram
+	@mkdir -p $(SWEEP_DIR)
+	@for seed in $(SWEEP_SEEDS); do \
+	  folder=$(SWEEP_DIR)/seed_$$seed; \
+	  mkdir -p $$folder; \
+	  rm -rf $$folder/lib $$folder/synth; \
+	  cp -a $(LIB_DIR) $$folder/lib; cp -a $(SYNTH_DIR) $$folder/synth; \
+	done
+	@printf '%s\n' $(SWEEP_SEEDS) | xargs -P $(SWEEP_JOBS) -I SEED sh -c \
+	  'PLACE_SEED=SEED $(MAKE) --no-print-directory route-probe BUILD=$(SWEEP_DIR)/seed_SEED \
+	     > $(SWEEP_DIR)/seed_SEED.log 2>&1 && echo "draw-sweep: seed SEED routed globally" || echo "draw-sweep: seed SEED failed"'
+	python3 scripts/draw_table.py $(foreach seed,$(SWEEP_SEEDS),$(SWEEP_DIR)/seed_$(seed)) | tee $(SWEEP_DIR)/table.txt
