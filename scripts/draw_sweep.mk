@@ -16,7 +16,7 @@ draw-sweep: $(SYNTH_NETLIST) $(LIB_DIR)/.library $(LIB_DIR)/.sram
 	  rm -rf $$folder/lib $$folder/synth; \
 	  cp -a $(LIB_DIR) $$folder/lib; cp -a $(SYNTH_DIR) $$folder/synth; \
 	done
-	@printf '%s\n' $(SWEEP_SEEDS) | xargs -P $(SWEEP_JOBS) -I SEED sh -c \
-	  'PLACE_SEED=SEED $(MAKE) --no-print-directory route-probe BUILD=$(SWEEP_DIR)/seed_SEED \
-	     > $(SWEEP_DIR)/seed_SEED.log 2>&1 && echo "draw-sweep: seed SEED routed globally" || echo "draw-sweep: seed SEED failed"'
+	@printf '%s\n' $(SWEEP_SEEDS) | xargs -P $(SWEEP_JOBS) -I {} sh -c \
+	  'PLACE_SEED={} $(MAKE) --no-print-directory route-probe BUILD=$(SWEEP_DIR)/seed_{} \
+	     > $(SWEEP_DIR)/seed_{}.log 2>&1 && echo "draw-sweep: seed {} routed globally" || echo "draw-sweep: seed {} failed"'
 	python3 scripts/draw_table.py $(foreach seed,$(SWEEP_SEEDS),$(SWEEP_DIR)/seed_$(seed)) | tee $(SWEEP_DIR)/table.txt

@@ -58,7 +58,7 @@ def main():
     if args.rst:
         print(".. list-table::\n   :header-rows: 1\n")
         for row in [header] + rows:
-            print("   * - " + "\n     - ".join(f"``{c}``" if "." in c or "[" in c else c for c in row))
+            print("   * - " + "\n     - ".join(f"``{c}``" if re.search(r"[a-z_]\.|\[", c) else c for c in row))
         return
     for row in [header] + rows:
         print(" | ".join(row))
