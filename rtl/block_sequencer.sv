@@ -151,7 +151,6 @@ module block_sequencer #(
   logic [2:0]  lag_returning;
   logic [1:0]  bank_returning [3];
   logic        returning_macro;
-  logic        lane_valid;
 
   // Product writes
   logic [7:0]  product_word;
@@ -443,25 +442,21 @@ module block_sequencer #(
     assign returning_macro = 1'b0;
   end
 
-  // Select each lane's spectrum and replica words, and the lag word, into registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-      magnitude_in_valid <= 1'b0;
-    end else begin
-      lane_valid <= product_returning[2];
-      magnitude_in_valid <= lag_returning[2];
-    end
-  end
-
-  assign lane_in_valid = {LANES{lane_valid}};
+  // Select each lane's spectrum and replica words as they return. The lanes register them beside their
+  // multipliers, on their own gated clocks.
+  assign lane_in_valid = {LANES{product_returning[2]}};
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane_input
-    always_ff @(posedge clk) begin
-      if (product_returning[2]) begin
-        lane_spectrum[j] <= bank_read_data[bank_returning[2] + 2'(j)];
-        lane_replica[j] <= replica_macro_read_data[returning_macro ^ 1'(j)];
-      end
+    assign lane_spectrum[j] = bank_read_data[bank_returning[2] + 2'(j)];
+    assign lane_replica[j] = replica_macro_read_data[returning_macro ^ 1'(j)];
+  end
+
+  // Select the lag word into a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_in_valid <= 1'b0;
+    end else begin
+      magnitude_in_valid <= lag_returning[2];
     end
   end
 

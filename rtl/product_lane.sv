@@ -13,9 +13,13 @@ module product_lane (
 
   localparam logic signed [32:0] LIMIT = 33'sd32767;
 
+  logic                operand_valid;
   logic                tree_valid;
   logic                sum_valid;
   logic                lane_clk;
+  logic [31:0]         spectrum_q;
+  logic [31:0]         replica_q;
+  logic [3:0]          shift_q;
   logic [32:0]         rounding;
   logic signed [32:0]  product_imag;
   logic signed [32:0]  product_real;
@@ -33,14 +37,16 @@ module product_lane (
     return shifted[15:0];
   endfunction
 
-  // Track the product through the multiplier and the scaling stage
+  // Track the product through the operand register, the multiplier and the scaling stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       tree_valid <= 1'b0;
       sum_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      tree_valid <= in_valid;
+      operand_valid <= in_valid;
+      tree_valid <= operand_valid;
       sum_valid <= tree_valid;
       out_valid <= sum_valid;
     end
@@ -49,13 +55,21 @@ module product_lane (
   // Run the datapath clock only while a product is in flight
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (in_valid | tree_valid | sum_valid),
+    .enable      (in_valid | operand_valid | tree_valid | sum_valid),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
 
+  // Register the operands and a copy of the shift beside the recoding. The shift only changes between
+  // blocks, with no product in flight, so the copy taken with the operands serves the scaling stage too.
+  always_ff @(posedge lane_clk) begin
+    spectrum_q <= spectrum;
+    replica_q <= replica;
+    shift_q <= shift;
+  end
+
   // Decode the rounding row 2^(h-1) from the shift h; h = 0 adds nothing
-  assign rounding = (33'd1 << shift) >> 1;
+  assign rounding = (33'd1 << shift_q) >> 1;
 
   // Multiply S by H with its halves swapped, (H_im, H_re). Then the real output is
   // S_re H_im - S_im H_re = Im(conj(S) H) and the imaginary output is S_re H_re + S_im H_im =
@@ -63,10 +77,10 @@ module product_lane (
   complex_multiplier u_complex_multiplier (
     .clk    (lane_clk),
     .rst_n  (rst_n),
-    .a_re   (spectrum[15:0]),
-    .a_im   (spectrum[31:16]),
-    .b_re   (replica[31:16]),
-    .b_im   (replica[15:0]),
+    .a_re   (spectrum_q[15:0]),
+    .a_im   (spectrum_q[31:16]),
+    .b_re   (replica_q[31:16]),
+    .b_im   (replica_q[15:0]),
     .addend (rounding),
     .p_re   (product_imag),
     .p_im   (product_real)
@@ -74,7 +88,7 @@ module product_lane (
 
   // Scale and saturate both parts
   always_ff @(posedge lane_clk) begin
-    product <= {scale(product_imag, shift), scale(product_real, shift)};
+    product <= {scale(product_imag, shift_q), scale(product_real, shift_q)};
   end
 
 endmodule
