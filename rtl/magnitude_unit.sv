@@ -122,18 +122,16 @@ module magnitude_unit (
 
   // Hold the tree result in carry-save form. The tree reduces columns 0 to 5 to a single row, so
   // their carry bits are always zero and are left out.
+  // Both stages load every cycle without an enable. The magnitude is read only under out_valid, and the
+  // sequencer holds in_word between lag reads, so the registers toggle no more than with an enable.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      sum_q <= tree_sum;
-      carry_q <= tree_carry[30:6];
-    end
+    sum_q <= tree_sum;
+    carry_q <= tree_carry[30:6];
   end
 
   // Add the two rows
   always_ff @(posedge clk) begin
-    if (tree_valid) begin
-      magnitude <= sum_q + {carry_q, 6'd0};
-    end
+    magnitude <= sum_q + {carry_q, 6'd0};
   end
 
 endmodule
