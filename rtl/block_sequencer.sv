@@ -252,12 +252,15 @@ module block_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_channel <= '0;
-      block_time <= '0;
-      block_stamp <= '0;
-      block_codes <= '0;
-      lane_shift <= '0;
     end else if (queue_pop) begin
       block_channel <= queue_channel[queue_head];
+    end
+  end
+
+  // Leave the rest of the snapshot without reset. The scheduler takes it only with block_start, the
+  // running codes are masked by busy, and the lanes read the shift only under their valid bits.
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
       block_time <= queue_time[queue_head];
       block_stamp <= queue_stamp[queue_head];
       block_codes <= code_enable;
@@ -348,17 +351,23 @@ module block_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       codes_left <= '0;
-      code <= '0;
       buffer <= 2'd1;
     end else if (queue_pop) begin
       codes_left <= code_enable;
       buffer <= 2'd1;
     end else if (entering_product) begin
       codes_left <= codes_left & ~(4'd1 << first_code(codes_left[2:0]));
-      code <= first_code(codes_left[2:0]);
       if (phase == MAGNITUDE) begin
         buffer <= (buffer == 2'd3) ? 2'd1 : buffer + 2'd1;
       end
+    end
+  end
+
+  // Set the code of each pass before its first replica read. The scheduler reads pass_code only with
+  // pass_start, so the code needs no reset.
+  always_ff @(posedge clk) begin
+    if (entering_product) begin
+      code <= first_code(codes_left[2:0]);
     end
   end
 
