@@ -151,7 +151,6 @@ module block_sequencer #(
   logic [2:0]  lag_returning;
   logic [1:0]  bank_returning [3];
   logic        returning_macro;
-  logic        lane_valid;
 
   // Product writes
   logic [7:0]  product_word;
@@ -253,12 +252,15 @@ module block_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_channel <= '0;
-      block_time <= '0;
-      block_stamp <= '0;
-      block_codes <= '0;
-      lane_shift <= '0;
     end else if (queue_pop) begin
       block_channel <= queue_channel[queue_head];
+    end
+  end
+
+  // Leave the rest of the snapshot without reset. The scheduler takes it only with block_start, the
+  // running codes are masked by busy, and the lanes read the shift only under their valid bits.
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
       block_time <= queue_time[queue_head];
       block_stamp <= queue_stamp[queue_head];
       block_codes <= code_enable;
@@ -349,17 +351,23 @@ module block_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       codes_left <= '0;
-      code <= '0;
       buffer <= 2'd1;
     end else if (queue_pop) begin
       codes_left <= code_enable;
       buffer <= 2'd1;
     end else if (entering_product) begin
       codes_left <= codes_left & ~(4'd1 << first_code(codes_left[2:0]));
-      code <= first_code(codes_left[2:0]);
       if (phase == MAGNITUDE) begin
         buffer <= (buffer == 2'd3) ? 2'd1 : buffer + 2'd1;
       end
+    end
+  end
+
+  // Set the code of each pass before its first replica read. The scheduler reads pass_code only with
+  // pass_start, so the code needs no reset.
+  always_ff @(posedge clk) begin
+    if (entering_product) begin
+      code <= first_code(codes_left[2:0]);
     end
   end
 
@@ -443,25 +451,21 @@ module block_sequencer #(
     assign returning_macro = 1'b0;
   end
 
-  // Select each lane's spectrum and replica words, and the lag word, into registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-      magnitude_in_valid <= 1'b0;
-    end else begin
-      lane_valid <= product_returning[2];
-      magnitude_in_valid <= lag_returning[2];
-    end
-  end
-
-  assign lane_in_valid = {LANES{lane_valid}};
+  // Select each lane's spectrum and replica words as they return. The lanes register them beside their
+  // multipliers, on their own gated clocks.
+  assign lane_in_valid = {LANES{product_returning[2]}};
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane_input
-    always_ff @(posedge clk) begin
-      if (product_returning[2]) begin
-        lane_spectrum[j] <= bank_read_data[bank_returning[2] + 2'(j)];
-        lane_replica[j] <= replica_macro_read_data[returning_macro ^ 1'(j)];
-      end
+    assign lane_spectrum[j] = bank_read_data[bank_returning[2] + 2'(j)];
+    assign lane_replica[j] = replica_macro_read_data[returning_macro ^ 1'(j)];
+  end
+
+  // Select the lag word into a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_in_valid <= 1'b0;
+    end else begin
+      magnitude_in_valid <= lag_returning[2];
     end
   end
 
