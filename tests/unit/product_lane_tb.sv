@@ -16,7 +16,7 @@ module product_lane_tb;
 
   logic [103:0] vectors [4096];
   logic [31:0]  expected [$];
-  logic [2:0]   presented = '0;
+  logic [3:0]   presented = '0;
   longint       checks = 0;
   longint       errors = 0;
   longint       model_count;
@@ -42,12 +42,12 @@ module product_lane_tb;
     gated_edges++;
   end
 
-  // Check every product against the pair presented three cycles before, and no product without one
+  // Check every product against the pair presented four cycles before, and no product without one
   always @(posedge clk) begin
     if (rst_n) begin
-      if (out_valid !== presented[2]) begin
+      if (out_valid !== presented[3]) begin
         errors++;
-        $display("product_lane_tb: out_valid %b where %b was due", out_valid, presented[2]);
+        $display("product_lane_tb: out_valid %b where %b was due", out_valid, presented[3]);
       end
       if (out_valid === 1'b1) begin
         checks++;
@@ -59,7 +59,7 @@ module product_lane_tb;
         end
         void'(expected.pop_front());
       end
-      presented <= {presented[1:0], in_valid};
+      presented <= {presented[2:0], in_valid};
     end
   end
 
@@ -140,7 +140,7 @@ module product_lane_tb;
         end
       end
     end
-    idle(4);
+    idle(5);
     $display("product_lane_tb: %0d checks, %0d errors", checks, errors);
 
     $display("product_lane_tb: gated clock while idle, in function and in scan shift");
@@ -177,7 +177,7 @@ module product_lane_tb;
         end
       end
     end
-    idle(4);
+    idle(5);
     scan_en = 1'b0;
 
     $display("product_lane_tb: %0d checks, %0d errors", checks, errors);
