@@ -37,7 +37,7 @@ $(LAYOUT_DIR)/2_place.sum: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) $(LAYOUT_
 $(LAYOUT_DIR)/3_cts.sum: $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/cts.tcl flow/clock_structure.tcl flow/clock_taps.tcl flow/clock_balance.tcl scripts/clock_inversions.py
 $(LAYOUT_DIR)/4_route.sum: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
-  flow/route.tcl flow/antenna.tcl
+  flow/route.tcl flow/route_global.tcl flow/antenna.tcl
 $(LAYOUT_DIR)/5_finish.sum: $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   $(RCX_RULES) $(RCX_RULES_FAST) flow/finish.tcl
 $(LAYOUT_DIR)/6_eco.sum: $(LAYOUT_DIR)/5_finish.def $(LAYOUT_DIR)/5_finish_slow.spef $(LAYOUT_DIR)/5_finish_fast.spef \
@@ -76,7 +76,7 @@ $(LAYOUT_DIR)/5_finish.odb: $(LAYOUT_DIR)/5_finish.sum
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sum
 	ECO_INPUT=5_finish ECO_OUTPUT=6_eco ECO_SCRIPTS="$(ECO_SCRIPTS)" $(call layout_stage,6_eco,flow/eco.tcl)
 
-# First global route on the clock tree stage, to judge a placement draw (edges short in its log)
+# Global routes of the routing stage on the clock tree stage, to judge a placement draw (edges short in its log)
 route-probe: $(LAYOUT_DIR)/3_cts.odb
 	$(call layout_stage,4_route_probe,flow/route_probe.tcl)
 	@grep -h "GRT-9012\|GRT-0096\|Total overflow" $(LAYOUT_DIR)/4_route_probe.log || echo "route-probe: no overflow line in the log"
