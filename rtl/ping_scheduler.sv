@@ -208,11 +208,10 @@ module ping_scheduler #(
     end
   end
 
-  // Decide ownership of the arriving lag for the code of its pass
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current_code <= '0;
-    end else if (pass_start) begin
+  // Decide ownership of the arriving lag for the code of its pass. The pass's code is read only
+  // under lag_valid, behind the pass start that loads it, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
       current_code <= pass_code;
     end
   end
@@ -358,28 +357,32 @@ module ping_scheduler #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      running_code <= '0;
-      pass_owned <= 1'b0;
-      pass_time_known <= 1'b0;
     end else begin
       if (op_start) begin
         running <= 1'b1;
-        running_code <= entry_code[0];
-        pass_owned <= peak_owned[load_index];
-        pass_time_known <= 1'b0;
-      end
-      if (op_own) begin
-        pass_owned <= 1'b1;
-        if (replaces) begin
-          pass_time_known <= 1'b1;
-        end
-      end
-      if (op_close) begin
-        pass_owned <= 1'b0;
       end
       if (op_end) begin
         running <= 1'b0;
       end
+    end
+  end
+
+  // Track the pass's peak. Every step of a pass follows its start, which loads these flags, and
+  // they are read only in a pass, so they have no reset.
+  always_ff @(posedge clk) begin
+    if (op_start) begin
+      running_code <= entry_code[0];
+      pass_owned <= peak_owned[load_index];
+      pass_time_known <= 1'b0;
+    end
+    if (op_own) begin
+      pass_owned <= 1'b1;
+      if (replaces) begin
+        pass_time_known <= 1'b1;
+      end
+    end
+    if (op_close) begin
+      pass_owned <= 1'b0;
     end
   end
 

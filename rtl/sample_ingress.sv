@@ -42,6 +42,8 @@ module sample_ingress (
   logic        awake;
   logic        held_before;
   logic [29:0] count [8];
+  logic [7:1]  counting;
+  logic [7:0]  channel_counting;
 
   logic [29:0] head_count;
   logic [29:0] head_count_next;
@@ -52,6 +54,11 @@ module sample_ingress (
   logic        pop;
   logic [2:0]  outstanding;
   logic        ready_next;
+  // The low bits of a boundary time are known, so only [29:7] is kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [29:0] boundary_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [29:7] boundary_high;
 
   // Pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -96,8 +103,9 @@ module sample_ingress (
   assign head_data = entry_data[read_slot];
   assign head_channel = entry_channel[read_slot];
 
-  // Process the head beat
-  assign head_count = count[head_channel];
+  // Process the head beat. A channel's count is used only once the channel has counted a sample.
+  assign channel_counting = {counting, started};
+  assign head_count = channel_counting[head_channel] ? count[head_channel] : '0;
   assign head_count_next = head_count + 30'd1;
   assign head_held = hold[head_channel] | (boundary & (boundary_channel == head_channel));
   assign head_discard = head_valid & ~started & (head_channel != 3'd0);
@@ -119,19 +127,29 @@ module sample_ingress (
   end
 
   // Sample counters and time base
+  // The counts have no reset. Each is read only under its channel's flag (started for channel 0),
+  // which the reset clears.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int channel = 0; channel < 8; channel++) begin
-        count[channel] <= '0;
-      end
+      counting <= '0;
       started <= 1'b0;
     end else if (head_write) begin
-      count[head_channel] <= head_count_next;
+      for (int channel = 1; channel < 8; channel++) begin
+        if (head_channel == 3'(channel)) begin
+          counting[channel] <= 1'b1;
+        end
+      end
       started <= 1'b1;
     end
   end
 
-  assign sample_count = count[0];
+  always_ff @(posedge clk) begin
+    if (head_write) begin
+      count[head_channel] <= head_count_next;
+    end
+  end
+
+  assign sample_count = started ? count[0] : '0;
 
   // Mark channels whose history holds 256 samples
   // A flag and not the count itself, so that blocks go on when the 30-bit count wraps.
@@ -155,13 +173,19 @@ module sample_ingress (
   end
 
   // Load the write fields every cycle, since ring_write and boundary qualify them
+  assign boundary_difference = head_count - 30'd255;
+
   always_ff @(posedge clk) begin
     ring_select <= head_count[1:0];
     ring_address <= {head_channel, head_count[7:2]};
     ring_data <= head_data;
-    boundary_channel <= head_channel;
-    boundary_time <= head_count - 30'd255;
+    boundary_high <= boundary_difference[29:7];
   end
+
+  // Take the boundary's channel from the ring address. A boundary time always ends in the
+  // channel and four zero bits, because the newest sample's count does.
+  assign boundary_channel = ring_address[8:6];
+  assign boundary_time = {boundary_high, ring_address[8:6], 4'd0};
 
   // Report a held beat once
   always_ff @(posedge clk or negedge rst_n) begin

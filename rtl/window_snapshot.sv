@@ -175,37 +175,38 @@ module window_snapshot (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
-      pending_clear <= '0;
     end else begin
       if (block_start) begin
         start_pending <= 1'b1;
-        pending_clear <= (start_pending & ~walk_begin) ? (pending_clear | ~block_codes) : ~block_codes;
       end else if (walk_begin) begin
         start_pending <= 1'b0;
       end
     end
   end
 
+  // Latch the block's fields. The pending clear is read only while a start is pending, and the
+  // window fields only from the walk on, so none of them needs a reset.
   always_ff @(posedge clk) begin
     if (block_start) begin
+      pending_clear <= (start_pending & ~walk_begin) ? (pending_clear | ~block_codes) : ~block_codes;
       pending_channel <= block_channel;
       pending_time <= block_time;
       pending_codes <= block_codes;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (walk_begin) begin
+      window_channel <= pending_channel;
+      window_time <= pending_time;
+      walk_codes <= pending_codes;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_channel <= '0;
-      window_time <= '0;
-      walk_codes <= '0;
       clear_codes <= '0;
     end else begin
-      if (walk_begin) begin
-        window_channel <= pending_channel;
-        window_time <= pending_time;
-        walk_codes <= pending_codes;
-      end
       clear_codes <= walk_begin ? pending_clear : 4'd0;
     end
   end
@@ -218,11 +219,17 @@ module window_snapshot (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_issue <= 1'b0;
-      walk_pairs <= 1'b0;
-      walk_index <= '0;
-      walk_op <= '0;
     end else if (walk_begin) begin
       walk_issue <= 1'b1;
+    end else if (walk_issue && walk_last) begin
+      walk_issue <= ~walk_pairs;
+    end
+  end
+
+  // Count the walk's steps. The counters are read only while walk_issue is high, and the walk's
+  // start loads them, so they have no reset.
+  always_ff @(posedge clk) begin
+    if (walk_begin) begin
       walk_pairs <= 1'b0;
       walk_index <= '0;
       walk_op <= '0;
@@ -231,7 +238,6 @@ module window_snapshot (
         walk_pairs <= ~walk_pairs;
         walk_index <= '0;
         walk_op <= '0;
-        walk_issue <= ~walk_pairs;
       end else if (walk_op == (walk_pairs ? 3'd1 : 3'd4)) begin
         walk_index <= walk_index + 5'd1;
         walk_op <= '0;
@@ -325,16 +331,18 @@ module window_snapshot (
   assign judged_close = ~difference_above | (bounded & bound_close);
   assign closed_after = slot_closed[judge_slot] | (8'd1 << window_channel);
 
+  // Keep the newer slot's bound for the older slot, which is judged after it in every walk
+  always_ff @(posedge clk) begin
+    if ((accumulator_judge == JUDGE_LOW) && !accumulator_older) begin
+      bound_valid <= slot_valid[judge_slot];
+      bound_close <= ~difference_above;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bound_valid <= 1'b0;
-      bound_close <= 1'b0;
       window_close <= '0;
     end else begin
-      if ((accumulator_judge == JUDGE_LOW) && !accumulator_older) begin
-        bound_valid <= slot_valid[judge_slot];
-        bound_close <= ~difference_above;
-      end
       for (int s = 0; s < 8; s++) begin
         if ((accumulator_judge == JUDGE_HIGH) && (judge_slot == 3'(s))) begin
           window_close[s] <= judge_takes_part & judged_close;
@@ -361,22 +369,28 @@ module window_snapshot (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      for (int s = 0; s < 8; s++) begin
-        slot_closed[s] <= '0;
-      end
     end else begin
       for (int s = 0; s < 8; s++) begin
         if (accept && (accept_slot == 3'(s))) begin
           slot_valid[s] <= 1'b1;
-          slot_closed[s] <= '0;
         end else if (walk_begin && pending_clear[s / 2]) begin
           slot_valid[s] <= 1'b0;
-        end else if ((accumulator_judge == JUDGE_HIGH) && (judge_slot == 3'(s)) && judge_takes_part && judged_close) begin
-          slot_closed[s] <= closed_after;
-          if (&closed_after) begin
-            slot_valid[s] <= 1'b0;
-          end
+        end else if ((accumulator_judge == JUDGE_HIGH) && (judge_slot == 3'(s)) && judge_takes_part && judged_close &&
+                     (&closed_after)) begin
+          slot_valid[s] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Clear a slot's closes when it takes a ping. They are read only under slot_valid, so they
+  // need no reset.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (accept && (accept_slot == 3'(s))) begin
+        slot_closed[s] <= '0;
+      end else if ((accumulator_judge == JUDGE_HIGH) && (judge_slot == 3'(s)) && judge_takes_part && judged_close) begin
+        slot_closed[s] <= closed_after;
       end
     end
   end
