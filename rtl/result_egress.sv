@@ -31,6 +31,11 @@ module result_egress (
   logic        pop;
   logic        close_newest;
   logic        close_record;
+  logic [4:0]  decided_kept;
+  logic [4:0]  decided_popped;
+  logic [4:0]  space_kept;
+  logic [4:0]  space_popped;
+  logic [3:0]  read_pointer_popped;
 
   // Keep the newest record open until the next record or the block end decides its last flag
   assign newest_pointer = write_pointer - 4'd1;
@@ -77,6 +82,13 @@ module result_egress (
     end
   end
 
+  // Form both next counts ahead of res_tready, so that it only selects between them
+  assign decided_kept = decided + 5'(close_newest) + 5'(close_record);
+  assign decided_popped = decided_kept - 5'd1;
+  assign space_kept = space - 5'(record_valid);
+  assign space_popped = space_kept + 5'd1;
+  assign read_pointer_popped = read_pointer + 4'd1;
+
   // Queue pointers and counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,12 +101,10 @@ module result_egress (
       if (record_valid) begin
         write_pointer <= write_pointer + 4'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
       newest_open <= ~record_block_end & (record_valid | newest_open);
-      decided <= decided + 5'(close_newest) + 5'(close_record) - 5'(pop);
-      space <= space - 5'(record_valid) + 5'(pop);
+      read_pointer <= pop ? read_pointer_popped : read_pointer;
+      decided <= pop ? decided_popped : decided_kept;
+      space <= pop ? space_popped : space_kept;
     end
   end
 

@@ -54,10 +54,6 @@ module sample_ingress (
   logic        pop;
   logic [2:0]  outstanding;
   logic        ready_next;
-  // The low bits of a boundary time are known, so only [29:7] is kept
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [29:0] boundary_difference;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [29:7] boundary_high;
 
   // Pin registers
@@ -173,19 +169,18 @@ module sample_ingress (
   end
 
   // Load the write fields every cycle, since ring_write and boundary qualify them
-  assign boundary_difference = head_count - 30'd255;
-
   always_ff @(posedge clk) begin
     ring_select <= head_count[1:0];
     ring_address <= {head_channel, head_count[7:2]};
     ring_data <= head_data;
-    boundary_high <= boundary_difference[29:7];
+    boundary_high <= head_count[29:7];
   end
 
-  // Take the boundary's channel from the ring address. A boundary time always ends in the
-  // channel and four zero bits, because the newest sample's count does.
+  // Form the boundary time, the count less 255, behind the registers. At a boundary the count's
+  // low seven bits are 16 times the channel less one (127 for channel 0), so the time ends in the
+  // channel and four zero bits, and its upper bits are the count's less two (less one for channel 0).
   assign boundary_channel = ring_address[8:6];
-  assign boundary_time = {boundary_high, ring_address[8:6], 4'd0};
+  assign boundary_time = {boundary_high - ((ring_address[8:6] == 3'd0) ? 23'd1 : 23'd2), ring_address[8:6], 4'd0};
 
   // Report a held beat once
   always_ff @(posedge clk or negedge rst_n) begin

@@ -71,10 +71,12 @@ module window_snapshot (
   logic [4:0]  walk_index;
   logic [2:0]  walk_op;
   logic        walk_last;
+  logic        walk_pairs_next;
+  logic [4:0]  walk_index_next;
+  logic [2:0]  walk_op_next;
+  logic [3:0]  next_pair_codes;
+  logic [2:0]  issue_slot_next;
   logic [2:0]  issue_slot;
-  logic [3:0]  issue_pair_codes;
-  logic [2:0]  issue_first_slot;
-  logic [2:0]  issue_second_slot;
   logic [29:0] issue_operand;
   logic        issue_negate;
   logic        issue_first;
@@ -226,32 +228,53 @@ module window_snapshot (
     end
   end
 
-  // Count the walk's steps. The counters are read only while walk_issue is high, and the walk's
-  // start loads them, so they have no reset.
-  always_ff @(posedge clk) begin
+  // Count the walk's steps
+  always_comb begin
+    walk_pairs_next = walk_pairs;
+    walk_index_next = walk_index;
+    walk_op_next = walk_op;
     if (walk_begin) begin
-      walk_pairs <= 1'b0;
-      walk_index <= '0;
-      walk_op <= '0;
+      walk_pairs_next = 1'b0;
+      walk_index_next = '0;
+      walk_op_next = '0;
     end else if (walk_issue) begin
       if (walk_last) begin
-        walk_pairs <= ~walk_pairs;
-        walk_index <= '0;
-        walk_op <= '0;
+        walk_pairs_next = ~walk_pairs;
+        walk_index_next = '0;
+        walk_op_next = '0;
       end else if (walk_op == (walk_pairs ? 3'd1 : 3'd4)) begin
-        walk_index <= walk_index + 5'd1;
-        walk_op <= '0;
+        walk_index_next = walk_index + 5'd1;
+        walk_op_next = '0;
       end else begin
-        walk_op <= walk_op + 3'd1;
+        walk_op_next = walk_op + 3'd1;
       end
     end
   end
 
+  // Decode the slot that the next step reads, a cycle ahead of its operand select. No ping is
+  // taken during a walk, so newer_slot holds still.
+  assign next_pair_codes = pair_codes(walk_index_next[4:2]);
+
+  always_comb begin
+    if (!walk_pairs_next) begin
+      issue_slot_next = {walk_index_next[2:1], newer_slot[walk_index_next[2:1]] ^ walk_index_next[0]};
+    end else if (walk_op_next == 3'd0) begin
+      issue_slot_next = {next_pair_codes[3:2], walk_index_next[1]};
+    end else begin
+      issue_slot_next = {next_pair_codes[1:0], walk_index_next[0]};
+    end
+  end
+
+  // The counters and the slot are read only while walk_issue is high, and the walk's start loads
+  // them, so they have no reset
+  always_ff @(posedge clk) begin
+    walk_pairs <= walk_pairs_next;
+    walk_index <= walk_index_next;
+    walk_op <= walk_op_next;
+    issue_slot <= issue_slot_next;
+  end
+
   // Select the operand of the step: B = T - lead, S = B + D, S - t0, E - t0 = S - t0 + L
-  assign issue_slot = {walk_index[2:1], newer_slot[walk_index[2:1]] ^ walk_index[0]};
-  assign issue_pair_codes = pair_codes(walk_index[4:2]);
-  assign issue_first_slot = {issue_pair_codes[3:2], walk_index[1]};
-  assign issue_second_slot = {issue_pair_codes[1:0], walk_index[0]};
 
   always_comb begin
     issue_operand = '0;
@@ -260,11 +283,10 @@ module window_snapshot (
     issue_judge = JUDGE_NONE;
     if (walk_issue) begin
       if (walk_pairs) begin
+        issue_operand = slot_transmit[issue_slot];
         if (walk_op == 3'd0) begin
-          issue_operand = slot_transmit[issue_first_slot];
           issue_first = 1'b1;
         end else begin
-          issue_operand = slot_transmit[issue_second_slot];
           issue_negate = 1'b1;
           issue_judge = JUDGE_ORDER;
         end
