@@ -71,10 +71,12 @@ module window_snapshot (
   logic [4:0]  walk_index;
   logic [2:0]  walk_op;
   logic        walk_last;
+  logic        walk_pairs_next;
+  logic [4:0]  walk_index_next;
+  logic [2:0]  walk_op_next;
+  logic [3:0]  next_pair_codes;
+  logic [2:0]  issue_slot_next;
   logic [2:0]  issue_slot;
-  logic [3:0]  issue_pair_codes;
-  logic [2:0]  issue_first_slot;
-  logic [2:0]  issue_second_slot;
   logic [29:0] issue_operand;
   logic        issue_negate;
   logic        issue_first;
@@ -175,37 +177,38 @@ module window_snapshot (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
-      pending_clear <= '0;
     end else begin
       if (block_start) begin
         start_pending <= 1'b1;
-        pending_clear <= (start_pending & ~walk_begin) ? (pending_clear | ~block_codes) : ~block_codes;
       end else if (walk_begin) begin
         start_pending <= 1'b0;
       end
     end
   end
 
+  // Latch the block's fields. The pending clear is read only while a start is pending, and the
+  // window fields only from the walk on, so none of them needs a reset.
   always_ff @(posedge clk) begin
     if (block_start) begin
+      pending_clear <= (start_pending & ~walk_begin) ? (pending_clear | ~block_codes) : ~block_codes;
       pending_channel <= block_channel;
       pending_time <= block_time;
       pending_codes <= block_codes;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (walk_begin) begin
+      window_channel <= pending_channel;
+      window_time <= pending_time;
+      walk_codes <= pending_codes;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_channel <= '0;
-      window_time <= '0;
-      walk_codes <= '0;
       clear_codes <= '0;
     end else begin
-      if (walk_begin) begin
-        window_channel <= pending_channel;
-        window_time <= pending_time;
-        walk_codes <= pending_codes;
-      end
       clear_codes <= walk_begin ? pending_clear : 4'd0;
     end
   end
@@ -218,34 +221,60 @@ module window_snapshot (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_issue <= 1'b0;
-      walk_pairs <= 1'b0;
-      walk_index <= '0;
-      walk_op <= '0;
     end else if (walk_begin) begin
       walk_issue <= 1'b1;
-      walk_pairs <= 1'b0;
-      walk_index <= '0;
-      walk_op <= '0;
+    end else if (walk_issue && walk_last) begin
+      walk_issue <= ~walk_pairs;
+    end
+  end
+
+  // Count the walk's steps
+  always_comb begin
+    walk_pairs_next = walk_pairs;
+    walk_index_next = walk_index;
+    walk_op_next = walk_op;
+    if (walk_begin) begin
+      walk_pairs_next = 1'b0;
+      walk_index_next = '0;
+      walk_op_next = '0;
     end else if (walk_issue) begin
       if (walk_last) begin
-        walk_pairs <= ~walk_pairs;
-        walk_index <= '0;
-        walk_op <= '0;
-        walk_issue <= ~walk_pairs;
+        walk_pairs_next = ~walk_pairs;
+        walk_index_next = '0;
+        walk_op_next = '0;
       end else if (walk_op == (walk_pairs ? 3'd1 : 3'd4)) begin
-        walk_index <= walk_index + 5'd1;
-        walk_op <= '0;
+        walk_index_next = walk_index + 5'd1;
+        walk_op_next = '0;
       end else begin
-        walk_op <= walk_op + 3'd1;
+        walk_op_next = walk_op + 3'd1;
       end
     end
   end
 
+  // Decode the slot that the next step reads, a cycle ahead of its operand select. No ping is
+  // taken during a walk, so newer_slot holds still.
+  assign next_pair_codes = pair_codes(walk_index_next[4:2]);
+
+  always_comb begin
+    if (!walk_pairs_next) begin
+      issue_slot_next = {walk_index_next[2:1], newer_slot[walk_index_next[2:1]] ^ walk_index_next[0]};
+    end else if (walk_op_next == 3'd0) begin
+      issue_slot_next = {next_pair_codes[3:2], walk_index_next[1]};
+    end else begin
+      issue_slot_next = {next_pair_codes[1:0], walk_index_next[0]};
+    end
+  end
+
+  // The counters and the slot are read only while walk_issue is high, and the walk's start loads
+  // them, so they have no reset
+  always_ff @(posedge clk) begin
+    walk_pairs <= walk_pairs_next;
+    walk_index <= walk_index_next;
+    walk_op <= walk_op_next;
+    issue_slot <= issue_slot_next;
+  end
+
   // Select the operand of the step: B = T - lead, S = B + D, S - t0, E - t0 = S - t0 + L
-  assign issue_slot = {walk_index[2:1], newer_slot[walk_index[2:1]] ^ walk_index[0]};
-  assign issue_pair_codes = pair_codes(walk_index[4:2]);
-  assign issue_first_slot = {issue_pair_codes[3:2], walk_index[1]};
-  assign issue_second_slot = {issue_pair_codes[1:0], walk_index[0]};
 
   always_comb begin
     issue_operand = '0;
@@ -254,11 +283,10 @@ module window_snapshot (
     issue_judge = JUDGE_NONE;
     if (walk_issue) begin
       if (walk_pairs) begin
+        issue_operand = slot_transmit[issue_slot];
         if (walk_op == 3'd0) begin
-          issue_operand = slot_transmit[issue_first_slot];
           issue_first = 1'b1;
         end else begin
-          issue_operand = slot_transmit[issue_second_slot];
           issue_negate = 1'b1;
           issue_judge = JUDGE_ORDER;
         end
@@ -325,16 +353,18 @@ module window_snapshot (
   assign judged_close = ~difference_above | (bounded & bound_close);
   assign closed_after = slot_closed[judge_slot] | (8'd1 << window_channel);
 
+  // Keep the newer slot's bound for the older slot, which is judged after it in every walk
+  always_ff @(posedge clk) begin
+    if ((accumulator_judge == JUDGE_LOW) && !accumulator_older) begin
+      bound_valid <= slot_valid[judge_slot];
+      bound_close <= ~difference_above;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bound_valid <= 1'b0;
-      bound_close <= 1'b0;
       window_close <= '0;
     end else begin
-      if ((accumulator_judge == JUDGE_LOW) && !accumulator_older) begin
-        bound_valid <= slot_valid[judge_slot];
-        bound_close <= ~difference_above;
-      end
       for (int s = 0; s < 8; s++) begin
         if ((accumulator_judge == JUDGE_HIGH) && (judge_slot == 3'(s))) begin
           window_close[s] <= judge_takes_part & judged_close;
@@ -361,22 +391,28 @@ module window_snapshot (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      for (int s = 0; s < 8; s++) begin
-        slot_closed[s] <= '0;
-      end
     end else begin
       for (int s = 0; s < 8; s++) begin
         if (accept && (accept_slot == 3'(s))) begin
           slot_valid[s] <= 1'b1;
-          slot_closed[s] <= '0;
         end else if (walk_begin && pending_clear[s / 2]) begin
           slot_valid[s] <= 1'b0;
-        end else if ((accumulator_judge == JUDGE_HIGH) && (judge_slot == 3'(s)) && judge_takes_part && judged_close) begin
-          slot_closed[s] <= closed_after;
-          if (&closed_after) begin
-            slot_valid[s] <= 1'b0;
-          end
+        end else if ((accumulator_judge == JUDGE_HIGH) && (judge_slot == 3'(s)) && judge_takes_part && judged_close &&
+                     (&closed_after)) begin
+          slot_valid[s] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Clear a slot's closes when it takes a ping. They are read only under slot_valid, so they
+  // need no reset.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (accept && (accept_slot == 3'(s))) begin
+        slot_closed[s] <= '0;
+      end else if ((accumulator_judge == JUDGE_HIGH) && (judge_slot == 3'(s)) && judge_takes_part && judged_close) begin
+        slot_closed[s] <= closed_after;
       end
     end
   end
