@@ -53,6 +53,8 @@ module ping_scheduler_tb;
   logic             res_tlast;
   logic             res_tvalid;
   logic             res_tready = 1'b1;
+  logic             peak_sent;
+  logic             peak_taken = 1'b0;
 
   logic [63:0] stimulus [STIMULUS_WORDS];
   logic [67:0] expected [EXPECTED_WORDS];
@@ -66,6 +68,7 @@ module ping_scheduler_tb;
   int          lags_judged = 0;
   int          stall_cycles = 0;
   int          queue_peak = 0;
+  int          peaks_sent = 0;
   longint      cycle = 0;
   int          ready_probability = 65536;
   int          tx_stalled = 0;
@@ -143,7 +146,8 @@ module ping_scheduler_tb;
     .res_tdata        (res_tdata),
     .res_tlast        (res_tlast),
     .res_tvalid       (res_tvalid),
-    .res_tready       (res_tready)
+    .res_tready       (res_tready),
+    .peak_sent        (peak_sent)
   );
 
   always #5 clk = ~clk;
@@ -289,6 +293,17 @@ module ping_scheduler_tb;
       end
       received <= received + 1;
     end
+  end
+
+  // Expect peak_sent one edge after each peak record leaves
+  always @(posedge clk) begin
+    if (rst_n && (peak_sent !== peak_taken)) begin
+      fail($sformatf("peak_sent %b, expected %b", peak_sent, peak_taken));
+    end
+    if (rst_n && peak_sent) begin
+      peaks_sent <= peaks_sent + 1;
+    end
+    peak_taken <= rst_n && res_tvalid && res_tready && res_tdata[63];
   end
 
   // Protocol and internal checks
@@ -472,6 +487,7 @@ module ping_scheduler_tb;
     end
     $display("ping_scheduler_tb: %s: %0d blocks, %0d lags, %0d records, %0d read stall cycles, %0d discards",
              case_name, blocks_started, lags_judged, received, stall_cycles, discards);
+    $display("ping_scheduler_tb: %s: %0d peak_sent pulses", case_name, peaks_sent);
     $display("ping_scheduler_tb: %s: largest event queue %0d of 4", case_name, queue_peak);
     if (errors == 0) begin
       $display("ping_scheduler_tb: PASS");
