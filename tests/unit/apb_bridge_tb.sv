@@ -80,6 +80,7 @@ module apb_bridge_tb;
   logic [29:0] sample_count;
   logic        started;
   logic        sample_stall;
+  logic        peak_sent;
 
   apb_bridge u_apb_bridge (
     .pclk        (pclk),
@@ -135,7 +136,8 @@ module apb_bridge_tb;
     .tx_discard         (tx_discard),
     .sample_count       (sample_count),
     .started            (started),
-    .sample_stall       (sample_stall)
+    .sample_stall       (sample_stall),
+    .peak_sent          (peak_sent)
   );
 
   int errors;
@@ -298,6 +300,18 @@ module apb_bridge_tb;
     end
   endtask
 
+  // Read a replica word of a running or enabled code, which is performed whatever it holds
+  task automatic replica_read(input logic [12:0] where);
+    logic [31:0] result;
+    logic        refusal;
+    logic        cut;
+    apb_transfer(where, 1'b0, '0, result, refusal, cut);
+    if (cut || refusal) begin
+      fail($sformatf("replica read %03x: %08x pslverr %0b cut %0b, expected a completed read", where, result,
+                     refusal, cut));
+    end
+  endtask
+
   task automatic clk_cycles(input int count);
     repeat (count) @(posedge clk);
     #1ns;
@@ -340,7 +354,8 @@ module apb_bridge_tb;
       fail("product_shift output");
     end
     apb_write(13'h014, 32'hFFFF_FFFF, 1'b0);
-    apb_read(13'h014, 32'h7, 1'b0);
+    apb_read(13'h014, 32'h1F, 1'b0);
+    apb_write(13'h014, 32'h0, 1'b0);
     for (int code = 0; code < 4; code++) begin
       apb_write(13'(13'h040 + 8 * code), 32'hABCD_0000 + 32'(code * 17 + 1), 1'b0);
       apb_write(13'(13'h044 + 8 * code), 32'h1234_0000 + 32'(code * 17 + 2), 1'b0);
@@ -359,11 +374,18 @@ module apb_bridge_tb;
     apb_write(13'h00C, 32'h0, 1'b0);
     apb_write(13'h018, 32'hFFFF, 1'b0);
     apb_read(13'h018, 32'd0, 1'b0);
+    apb_read(13'h010, 32'h0, 1'b0);
 
-    // Holes
+    // Holes, each of which sets ACCESS_ERROR until it is cleared
     foreach (holes[index]) begin
       apb_read(holes[index], 32'd0, 1'b1);
+      apb_read(13'h010, 32'h10, 1'b0);
+      apb_write(13'h010, 32'h10, 1'b0);
+      apb_read(13'h010, 32'h0, 1'b0);
       apb_write(holes[index], 32'hFFFF_FFFF, 1'b1);
+      apb_read(13'h010, 32'h10, 1'b0);
+      apb_write(13'h010, 32'h10, 1'b0);
+      apb_read(13'h010, 32'h0, 1'b0);
     end
     apb_read(13'h000, 32'h6, 1'b0);
 
@@ -371,10 +393,19 @@ module apb_bridge_tb;
     busy = 1'b1;
     running_codes = 4'b1000;
     apb_write(13'h1000 + 13'(4 * 0), 32'h1111_0000, 1'b0);
+    apb_read(13'h010, 32'h0, 1'b0);
     apb_write(13'h1000 + 13'(4 * 257), 32'h2222_0001, 1'b1);
+    apb_read(13'h010, 32'h10, 1'b0);
+    apb_write(13'h010, 32'h10, 1'b0);
     apb_write(13'h1000 + 13'(4 * 513), 32'h3333_0002, 1'b1);
+    apb_read(13'h010, 32'h10, 1'b0);
+    apb_write(13'h010, 32'h10, 1'b0);
     apb_write(13'h1000 + 13'(4 * 1023), 32'h4444_0003, 1'b1);
+    apb_read(13'h010, 32'h10, 1'b0);
+    apb_write(13'h010, 32'h10, 1'b0);
     apb_read(13'h1000 + 13'(4 * 0), 32'h1111_0000, 1'b0);
+    replica_read(13'h1000 + 13'(4 * 1023));
+    apb_read(13'h010, 32'h0, 1'b0);
     busy = 1'b0;
     apb_write(13'h1000 + 13'(4 * 1023), 32'h4444_0004, 1'b0);
     apb_read(13'h1000 + 13'(4 * 1023), 32'h4444_0004, 1'b0);
@@ -384,6 +415,51 @@ module apb_bridge_tb;
     if (replica_memory[257] != 32'h2222_0005 || replica_memory[513] === 32'h3333_0002) begin
       fail("replica words");
     end
+    apb_read(13'h010, 32'h0, 1'b0);
+
+    // Access error into irq, which rises within one pclk cycle of pready
+    apb_write(13'h014, 32'h10, 1'b0);
+    clk_cycles(12);
+    if (irq) begin
+      fail("irq high before the refused access");
+    end
+    apb_read(13'h020, 32'd0, 1'b1);
+    @(posedge pclk);
+    #1ns;
+    if (!irq) begin
+      fail("irq low one pclk cycle after a refused access");
+    end
+
+    // Keep ACCESS_ERROR through presetn alone
+    presetn_port = 1'b0;
+    #RESET_LENGTH;
+    if (irq) begin
+      fail("irq high while presetn is low");
+    end
+    presetn_port = 1'b1;
+    #200ns;
+    if (!irq) begin
+      fail("irq low after presetn with ACCESS_ERROR kept");
+    end
+    apb_read(13'h010, 32'h10, 1'b0);
+    apb_read(13'h014, 32'h10, 1'b0);
+    apb_write(13'h010, 32'h10, 1'b0);
+    apb_read(13'h010, 32'h0, 1'b0);
+    clk_cycles(12);
+    if (irq) begin
+      fail("irq high after ACCESS_ERROR is cleared");
+    end
+    apb_write(13'h014, 32'h0, 1'b0);
+
+    // Clear ACCESS_ERROR by rst_n alone
+    apb_write(13'h0FC, 32'h0, 1'b1);
+    apb_read(13'h010, 32'h10, 1'b0);
+    rst_n_port = 1'b0;
+    #RESET_LENGTH;
+    rst_n_port = 1'b1;
+    #300ns;
+    apb_read(13'h010, 32'h0, 1'b0);
+    apb_read(13'h004, 32'd15, 1'b0);
 
     // Interrupt status and its enable
     apb_write(13'h014, 32'h0, 1'b0);
@@ -407,6 +483,14 @@ module apb_bridge_tb;
     if (irq) begin
       fail("irq high after its clear");
     end
+
+    // Window peak from the egress pulse
+    peak_sent = 1'b1;
+    clk_cycles(1);
+    peak_sent = 1'b0;
+    apb_read(13'h010, 32'h8, 1'b0);
+    apb_write(13'h010, 32'h8, 1'b0);
+    apb_read(13'h010, 32'h0, 1'b0);
 
     // A clear meets a new event, which wins
     sample_stall = 1'b1;
@@ -437,7 +521,8 @@ module apb_bridge_tb;
     apb_write(13'h01C, 32'h0, 1'b0);
     block_done = 1'b0;
     apb_read(13'h01C, 32'd777, 1'b0);
-    apb_write(13'h010, 32'h7, 1'b0);
+    apb_write(13'h010, 32'h1F, 1'b0);
+    apb_read(13'h010, 32'h0, 1'b0);
     apb_write(13'h014, 32'h0, 1'b0);
     busy = 1'b0;
     running_codes = 4'd0;
@@ -591,6 +676,9 @@ module apb_bridge_tb;
       end
     end
     performed += count;
+
+    // Expect no ACCESS_ERROR, since no access of the sweep is a hole or a refused replica write
+    apb_read(13'h010, 32'h0, 1'b0);
   endtask
 
   initial begin
@@ -619,6 +707,7 @@ module apb_bridge_tb;
     sample_count = '0;
     started = 1'b0;
     sample_stall = 1'b0;
+    peak_sent = 1'b0;
     // Assert both resets by an edge, so that they also clear a random start state
     rst_n_port = 1'b1;
     presetn_port = 1'b1;
