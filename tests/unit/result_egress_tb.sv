@@ -13,6 +13,7 @@ module result_egress_tb;
   logic        res_tlast;
   logic        res_tvalid;
   logic        res_tready;
+  logic        peak_sent;
 
   result_egress u_dut (
     .clk              (clk),
@@ -24,7 +25,8 @@ module result_egress_tb;
     .res_tdata        (res_tdata),
     .res_tlast        (res_tlast),
     .res_tvalid       (res_tvalid),
-    .res_tready       (res_tready)
+    .res_tready       (res_tready),
+    .peak_sent        (peak_sent)
   );
 
   int errors;
@@ -35,6 +37,7 @@ module result_egress_tb;
   int stalled_cycles;
   int drops;
   int full_cycles;
+  int peaks;
 
   // Producer state
   int          block_records;
@@ -46,6 +49,7 @@ module result_egress_tb;
   logic [64:0] expected [$];
   logic        stall_before;
   logic [64:0] beat_before;
+  logic        peak_taken;
 
   task automatic fail(input string message);
     errors++;
@@ -81,7 +85,7 @@ module result_egress_tb;
           // Count the record pushed in the cycle that ends now, which space does not show yet
           if (space > 5'(record_valid) && $urandom_range(0, 2) != 0) begin
             record_valid <= 1'b1;
-            record <= serial;
+            record <= {1'($urandom_range(0, 1)), serial[62:0]};
             serial = serial + 64'h1_0000_0001;
             block_records--;
             if (block_records == 0) begin
@@ -119,7 +123,17 @@ module result_egress_tb;
       expected.delete();
       stall_before = 1'b0;
       block_has_record = 1'b0;
+      peak_taken = 1'b0;
     end else begin
+      // Expect peak_sent one edge after a peak record leaves, held or not
+      if (peak_sent !== peak_taken) begin
+        fail($sformatf("peak_sent %b, expected %b", peak_sent, peak_taken));
+      end
+      if (peak_sent) begin
+        peaks++;
+      end
+      peak_taken = res_tvalid & res_tready & res_tdata[63];
+
       if (record_valid) begin
         if (space == 5'd0) begin
           fail("record pushed with no space");
@@ -175,6 +189,9 @@ module result_egress_tb;
     if (in_reset && res_tvalid !== 1'b0) begin
       fail("res_tvalid high in reset");
     end
+    if (in_reset && peak_sent !== 1'b0) begin
+      fail("peak_sent high in reset");
+    end
   end
 
   initial begin
@@ -186,6 +203,7 @@ module result_egress_tb;
     stalled_cycles = 0;
     drops = 0;
     full_cycles = 0;
+    peaks = 0;
     serial = 64'h8000_0000_0000_0001;
     ready_mode = 0;
     res_tready = 1'b0;
@@ -208,13 +226,14 @@ module result_egress_tb;
     wait (blocks == BLOCKS);
     repeat (2000) @(posedge clk);
     $display("result_egress_tb: %0d records produced, %0d delivered, %0d with res_tlast", produced, delivered, lasts);
+    $display("result_egress_tb: %0d peak records sent", peaks);
     $display("result_egress_tb: %0d stalled cycles, %0d stalls begun, %0d cycles with the queue full",
              stalled_cycles, drops, full_cycles);
     if (expected.size() != 0) begin
       fail($sformatf("%0d records never delivered", expected.size()));
     end
-    if (drops < 100 || full_cycles == 0 || lasts < BLOCKS / 2) begin
-      fail("too few stalls, full cycles or blocks to be a test");
+    if (drops < 100 || full_cycles == 0 || lasts < BLOCKS / 2 || peaks < delivered / 4) begin
+      fail("too few stalls, full cycles, blocks or peak records to be a test");
     end
     if (errors == 0) begin
       $display("PASS");
