@@ -7,10 +7,23 @@ PDK        ?= sky130A
 THREADS    ?= 4
 CONFIG     := signoff/$(TOP).toml
 
+# Clock periods of the two speed grades
+STANDARD_PERIOD_NS := 13.0208
+FAST_PERIOD_NS     := 10.8507
+
+# Synthesis and layout are run against the fast grade's constraints
+FLOW_PERIOD_NS ?= $(FAST_PERIOD_NS)
+FLOW_PERIOD_FILE := $(BUILD)/flow_period_ns
+
 # The stage that is judged and handed off, named once in the sign-off configuration
 FINAL_STAGE := $(shell sed -n 's/^final_stage = "\(.*\)"$$/\1/p' $(CONFIG))
 
 export TOP BUILD PDK_ROOT PDK THREADS
+
+# Keep a period in the caller's environment away from the tools
+# The func SDC reads CLK_PERIOD_NS from the environment, so one left there would move every run that does not
+# set its own, the standard sign-off among them. Each recipe that times the layout passes the period itself.
+unexport CLK_PERIOD_NS
 
 # Runs of the testbench beyond the design description's twelve (the window peak and access error
 # interrupts), which the sign-off configuration lists under extra_bench; the four-state and gating runs
@@ -21,6 +34,13 @@ EXTRA_BENCH_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(p.lstrip(
 .PHONY: all test model-test bench bench-one-lane early signoff clean
 
 all: place
+
+# Write the flow's period to a file, rewritten only when the value changes
+# Synthesis and every layout stage depend on the file, so a new period rebuilds them and a date alone does not.
+$(FLOW_PERIOD_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo $(FLOW_PERIOD_NS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow period: $(FLOW_PERIOD_NS) ns"; fi
 
 # Tool invocations
 include tools/tools.mk

@@ -16,7 +16,7 @@ GDS_FILES      := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_h
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 
 LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
-  TECH_LEF=$(LIB_TECH_LEF) CELL_LEF=$(LIB_CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+  CLK_PERIOD_NS=$(FLOW_PERIOD_NS) TECH_LEF=$(LIB_TECH_LEF) CELL_LEF=$(LIB_CELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
   LIBERTY="$(LIB_SLOW) $(SRAM_LIBS)" LIBERTY_FAST="$(LIB_FAST) $(SRAM_LIBS)" \
   RCX_RULES=$(RCX_RULES) RCX_RULES_FAST=$(RCX_RULES_FAST)
 
@@ -29,19 +29,19 @@ route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/5_finish.gds eco
 eco: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.gds $(LAYOUT_DIR)/6_eco.png
 
-# Inputs of each stage
-$(LAYOUT_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
+# Inputs of each stage, the period of the func SDC among them
+$(LAYOUT_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
-$(LAYOUT_DIR)/2_place.sum: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
+$(LAYOUT_DIR)/2_place.sum: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/place.tcl
-$(LAYOUT_DIR)/3_cts.sum: $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
+$(LAYOUT_DIR)/3_cts.sum: $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/cts.tcl flow/clock_structure.tcl flow/clock_taps.tcl flow/clock_balance.tcl scripts/clock_inversions.py
-$(LAYOUT_DIR)/4_route.sum: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
+$(LAYOUT_DIR)/4_route.sum: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/route.tcl flow/antenna.tcl
-$(LAYOUT_DIR)/5_finish.sum: $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
+$(LAYOUT_DIR)/5_finish.sum: $(LAYOUT_DIR)/4_route.def $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   $(RCX_RULES) $(RCX_RULES_FAST) flow/finish.tcl
 $(LAYOUT_DIR)/6_eco.sum: $(LAYOUT_DIR)/5_finish.def $(LAYOUT_DIR)/5_finish_slow.spef $(LAYOUT_DIR)/5_finish_fast.spef \
-  $(LAYOUT_SDC) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) flow/eco.tcl flow/antenna.tcl flow/clock_balance.tcl \
+  $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) flow/eco.tcl flow/antenna.tcl flow/clock_balance.tcl \
   scripts/clock_inversions.py $(ECO_SCRIPTS)
 
 # Rewrite a stage's sums only when the content of its inputs changes

@@ -21,8 +21,8 @@ CLOCK_SLEW_JUDGED ?= 1
 # A call split over lines gives its later arguments a leading space, hence the strip.
 clock_session = TOP=$(strip $(8)) CLOCK_CORNER=$(strip $(1)) CLOCK_MODE=$(strip $(2)) CLOCK_NETLIST=$(strip $(3)) \
   CLOCK_SPEF=$(strip $(4)) CLOCK_SDC=$(strip $(5)) CLOCK_LIBERTY="$(strip $(6))" CLOCK_TABLE=$(strip $(7)).txt \
-  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_JUDGED=$(CLOCK_SLEW_JUDGED) $(strip $(9)) $(CLOCK_TOOL) \
-  scripts/clock_tree_check.tcl > $(strip $(7)).log 2>&1
+  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_JUDGED=$(CLOCK_SLEW_JUDGED) CLK_PERIOD_NS=$(FLOW_PERIOD_NS) $(strip $(9)) \
+  $(CLOCK_TOOL) scripts/clock_tree_check.tcl > $(strip $(7)).log 2>&1
 
 # Show a session's findings, or the end of its log where it gave no verdict
 clock_summary = { grep -q -E ": (PASS|FAIL)$$" $(1).log && grep "^clock_tree_check:" $(1).log | grep -v ": over the limit: "; } || \
