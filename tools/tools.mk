@@ -28,12 +28,12 @@ SYNTH_SDC     := constraints/$(TOP)_func.sdc
 # Synthesize, then reject the netlist if it holds a banned master
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(LIB_DIR)/.library $(LIB_DIR)/.sram
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(FLOW_PERIOD_FILE) tools/synth.tcl $(LIB_DIR)/.library $(LIB_DIR)/.sram
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_FILE) names no RTL file"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) LIB_DIR=$(LIB_DIR) LIB_SLOW=$(LIB_SLOW) LIB_CELL_LEF=$(LIB_CELL_LEF) \
 	LIB_TECH_LEF=$(LIB_TECH_LEF) LIB_BANNED=$(LIB_BANNED) SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) LANES=$(LANES) \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) CLK_PERIOD_NS=$(FLOW_PERIOD_NS) LANES=$(LANES) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true

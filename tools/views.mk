@@ -68,7 +68,7 @@ $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(eval $(VIEWS_WORK)/shift_$(corner).sum
   $(VIEWS_DIR)/$(TOP)_$(corner).spef))
 $(VIEWS_MODES:%=$(VIEWS_WORK)/sdc_%.sum): $(VIEWS_DB) $(VIEWS_LEFS) $(SRAM_LIBS) $(VIEWS_SPEF) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LIB_$(corner))) flow/views_sdc.tcl flow/views_sdc.py
-$(foreach mode,$(VIEWS_MODES),$(eval $(VIEWS_WORK)/sdc_$(mode).sum: constraints/$(TOP)_$(mode).sdc))
+$(foreach mode,$(VIEWS_MODES),$(eval $(VIEWS_WORK)/sdc_$(mode).sum: $(VIEWS_WORK)/mode_$(mode).sdc))
 
 # Rewrite a view's sums only when the content of its inputs changes
 $(VIEWS_WORK)/%.sum: FORCE
@@ -78,9 +78,18 @@ $(VIEWS_WORK)/%.sum: FORCE
 
 FORCE:
 
+# Write the flow's period into each mode's constraints
+# A hand-off SDC must stand alone, so the paragraph that takes the clk period from CLK_PERIOD_NS is dropped and
+# every use of the period is replaced by the value that the layout was built at.
+$(VIEWS_WORK)/mode_%.sdc: constraints/$(TOP)_%.sdc $(FLOW_PERIOD_FILE)
+	@mkdir -p $(@D)
+	awk -v RS= -v period=$(FLOW_PERIOD_NS) '/info exists ::CLK_PERIOD_NS/ {next} \
+	  {gsub(/\$$clk_period/, period); printf "%s%s\n", (count++ ? "\n" : ""), $$0}' $< > $@
+	@! grep -v '^ *#' $@ | grep -q -e clk_period -e CLK_PERIOD_NS || { echo "views: the period is left in $@"; exit 1; }
+
 # Leave the boundary drivers out of the timing views
 # The timing model counts a port's driving cell into every arc of the port, and the SoC times its own driver too.
-$(VIEWS_WORK)/timing_%.sdc: constraints/$(TOP)_%.sdc
+$(VIEWS_WORK)/timing_%.sdc: $(VIEWS_WORK)/mode_%.sdc
 	@mkdir -p $(@D)
 	sed -e ':join' -e '/\\$$/N' -e 's/\\\n//' -e 't join' $< | grep -v '^set_driving_cell' > $@
 	@! grep -q set_driving_cell $@
@@ -119,9 +128,9 @@ $(VIEWS_WORK)/sdc_%.arrival: $(VIEWS_WORK)/sdc_%.sum
 	$(VIEWS_ENV) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
 	  $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner)="$(VIEWS_LIB_$(corner)) $(SRAM_LIBS)" \
 	    VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	  VIEWS_SDC=constraints/$(TOP)_$*.sdc VIEWS_ARRIVAL=$@ $(call views_session,sdc_$*,flow/views_sdc.tcl)
+	  VIEWS_SDC=$(VIEWS_WORK)/mode_$*.sdc VIEWS_ARRIVAL=$@ $(call views_session,sdc_$*,flow/views_sdc.tcl)
 	@grep "^views:" $(VIEWS_WORK)/sdc_$*.log | sed 's/^views: /views: $*: /'
-	python3 flow/views_sdc.py --sdc constraints/$(TOP)_$*.sdc --arrival $@ --stage $(VIEWS_STAGE) \
+	python3 flow/views_sdc.py --sdc $(VIEWS_WORK)/mode_$*.sdc --arrival $@ --stage $(VIEWS_STAGE) \
 	  --block $(VIEWS_DIR)/$(TOP)_$*.sdc --interface $(VIEWS_DIR)/$(TOP)_$*_interface.sdc || { rm -f $@; exit 1; }
 
 $(VIEWS_BLOCK_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_WORK)/sdc_%.arrival ;
