@@ -15,6 +15,9 @@ FAST_PERIOD_NS     := 10.8507
 FLOW_PERIOD_NS ?= $(FAST_PERIOD_NS)
 FLOW_PERIOD_FILE := $(BUILD)/flow_period_ns
 
+# The project's simulations run at the standard grade's clock unless told otherwise
+SIM_PERIOD_NS ?= $(STANDARD_PERIOD_NS)
+
 # The stage that is judged and handed off, named once in the sign-off configuration
 FINAL_STAGE := $(shell sed -n 's/^final_stage = "\(.*\)"$$/\1/p' $(CONFIG))
 
@@ -90,11 +93,12 @@ bench-one-lane:
 	  $(filter-out rtl/$(TOP).sv,$(RTL_FILES)) $(ONE_LANE_DIR)/$(TOP).sv tb/models/*.sv $(BENCH_FILES) \
 	  > $(ONE_LANE_DIR)/build.log 2>&1 || { tail -20 $(ONE_LANE_DIR)/build.log; exit 1; }
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(ONE_LANE_DIR)/obj/Vpulse_correlator_tb +test=$$run +period_ns=13.0208 > $(ONE_LANE_DIR)/$$run.log 2>&1; \
+	  $(ONE_LANE_DIR)/obj/Vpulse_correlator_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(ONE_LANE_DIR)/$$run.log 2>&1; \
 	  last=$$(grep -E "^BENCH (PASS|FAIL)" $(ONE_LANE_DIR)/$$run.log | tail -1); \
 	  echo "bench-one-lane: $$run: $${last:-no verdict}"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
+	echo "bench-one-lane: clk period $(SIM_PERIOD_NS) ns"; \
 	grep FIGURE $(ONE_LANE_DIR)/workload.log; \
 	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
 
