@@ -29,13 +29,14 @@ gating_run = rm -rf $(2) && mkdir -p $(2) && start=$$(date +%s) && \
   for run in $(GATING_RUNS); do \
     poppy sim --timescale 1ns/1ps --threads $(VERIFY_THREADS) --top gating_top --seed $(SEED) \
       tests/gating/transparent_cells.sv $(addprefix $(1)/,$(RTL_FILES)) $(GATING_MODELS) $(GATING_TB) $(2)/gating_top.sv \
-      +test=$$run +period_ns=13.0208 > $(2)/$$run.log 2>&1; \
+      +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(2)/$$run.log 2>&1; \
   done; wait $$prover; cat $(2)/prove.log; \
   $(GATING_PY) report --gates $(2)/gates.json --logs $(2) --proofs $(2)/proofs/proofs.json --runs $(GATING_RUNS); \
   status=$$?; echo "gating: $$(( $$(date +%s) - start )) s"; exit $$status
 
 gating-check:
-	@echo "gating-check: the RTL, netlist cross-check: $(or $(GATING_NETLIST),none (no synthesized netlist newer than the RTL))"
+	@echo "gating-check: the RTL at a clk period of $(SIM_PERIOD_NS) ns, netlist cross-check: $(or $(GATING_NETLIST),none \
+	  (no synthesized netlist newer than the RTL))"
 	@$(call gating_run,.,$(GATING_DIR),$(GATING_NETLIST))
 
 # Show that the check rejects the RTL with one load condition taken out of a gate's enable, and names the gate

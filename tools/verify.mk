@@ -123,9 +123,10 @@ BENCH_RUNS       = $(shell python3 -c 'import json; print(" ".join(p.lstrip("+")
 
 bench-four-state:
 	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@echo "bench-four-state: clk period $(SIM_PERIOD_NS) ns"
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  poppy sim --timescale 1ns/1ps --threads $(VERIFY_THREADS) --top pulse_correlator_tb --seed $(SEED) \
-	    $(RTL_FILES) $(VERIFY_MODELS) $(BENCH_FILES) $(VERIFY_KIT) +test=$$run +period_ns=13.0208 \
+	    $(RTL_FILES) $(VERIFY_MODELS) $(BENCH_FILES) $(VERIFY_KIT) +test=$$run +period_ns=$(SIM_PERIOD_NS) \
 	    > $(BENCH_FOUR_STATE_DIR)/$$run.log 2>&1; \
 	  last=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_FOUR_STATE_DIR)/$$run.log | tail -1); \
 	  echo "bench-four-state: $$run: $${last:-no verdict}"; \
@@ -141,7 +142,7 @@ gate-duty:
 	@mkdir -p $(GATE_DUTY_DIR)
 	poppy sim --timescale 1ns/1ps --threads $(VERIFY_THREADS) --top pulse_correlator_tb --seed $(SEED) \
 	  $(RTL_FILES) $(VERIFY_MODELS) $(BENCH_FILES) scripts/clock_gate_duty.sv $(VERIFY_KIT) \
-	  +test=workload +period_ns=13.0208 > $(GATE_DUTY_DIR)/workload.log 2>&1 || \
+	  +test=workload +period_ns=$(SIM_PERIOD_NS) > $(GATE_DUTY_DIR)/workload.log 2>&1 || \
 	  { tail -20 $(GATE_DUTY_DIR)/workload.log; exit 1; }
 	python3 scripts/gate_duty_table.py $(GATE_DUTY_DIR)/workload.log --gated $(GATE_DUTY_GROUPS) > $(GATE_DUTY_DIR)/table.txt || \
 	  { cat $(GATE_DUTY_DIR)/table.txt; exit 1; }
