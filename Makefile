@@ -7,9 +7,11 @@ PDK        ?= sky130A
 THREADS    ?= 4
 CONFIG     := signoff/$(TOP).toml
 
-# Clock periods of the two speed grades
+# Clock periods of the two speed grades, and the fast grade's own sign-off configuration and design description
 STANDARD_PERIOD_NS := 13.0208
 FAST_PERIOD_NS     := 10.8507
+FAST_CONFIG        := signoff/$(TOP)_fast.toml
+FAST_DESIGN_FILE   := design_fast.json
 
 # Synthesis and layout are run against the fast grade's constraints
 FLOW_PERIOD_NS ?= $(FAST_PERIOD_NS)
@@ -69,6 +71,9 @@ include scripts/clock.mk
 include scripts/clock_report.mk
 include scripts/clock_inversions.mk
 
+# The fast grade's design description and configuration against the standard ones
+include scripts/grades.mk
+
 # Check the model against the FFT and its own ownership oracle
 model-test:
 	python3 model/test_spectral.py
@@ -107,7 +112,7 @@ early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Everything that runs on every landing
-test: model-test library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place test-spare-check gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
+test: model-test grade-check test-grade-check library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place test-spare-check gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
 	@echo "test: every step passed"
 
 # Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
