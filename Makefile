@@ -36,7 +36,8 @@ unexport CLK_PERIOD_NS
 EXTRA_BENCH_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(p.lstrip("+").replace("test=", "") \
   for bench in tomllib.load(open("$(CONFIG)", "rb")).get("extra_bench", []) for p in bench["plusargs"]))')
 
-.PHONY: all test model-test bench bench-one-lane early signoff clean
+.PHONY: all test model-test bench bench-fast bench-one-lane bench-one-lane-fast gating-check-fast early early-fast \
+  signoff clean
 
 all: place
 
@@ -83,6 +84,10 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
+# Run it at the fast grade's clock
+bench-fast:
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_bench_fast
+
 # Run the testbench on a one-lane copy of the top, which the sign-off bench never builds
 ONE_LANE_DIR := $(BUILD)/bench_one_lane
 BENCH_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -107,17 +112,28 @@ bench-one-lane:
 	grep FIGURE $(ONE_LANE_DIR)/workload.log; \
 	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Run the simulations that take the clk period at the fast grade's, in folders of their own
+bench-one-lane-fast:
+	@$(MAKE) --no-print-directory bench-one-lane SIM_PERIOD_NS=$(FAST_PERIOD_NS) ONE_LANE_DIR=$(BUILD)/bench_one_lane_fast
+
+gating-check-fast:
+	@$(MAKE) --no-print-directory gating-check SIM_PERIOD_NS=$(FAST_PERIOD_NS) GATING_DIR=$(BUILD)/gating_fast
+
 # Hold the placed design's constraints and taps to the specification
 early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
+early-fast: $(LAYOUT_DIR)/2_place.def
+	signoff run $(FAST_CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(THREADS) --out $(BUILD)/signoff_early_fast
+
 # Everything that runs on every landing
-test: model-test grade-check test-grade-check library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-four-state bench-one-lane place test-spare-check gating-check test-gating-check check-cells equivalence-placed early clock-budget test-clock-budget test-clock-inversion-check
+test: model-test grade-check test-grade-check library test-cell-check test-clock-check test-check-floorplan test-reset-x-check test-hold-share-check reset-x-check bench bench-fast bench-four-state bench-one-lane place test-spare-check gating-check test-gating-check check-cells equivalence-placed early early-fast clock-budget test-clock-budget test-clock-inversion-check
 	@echo "test: every step passed"
 
-# Rebuild every stage to GDS and judge it: the sign-off command, then the project's own checks
-# A project check that fails and has a row of its own name in signoff/pending counts as open, except
-# those in NEVER_OPEN, whose failure always fails the run.
+# Rebuild every stage to GDS and judge it: the sign-off command at both grades, then the project's own checks,
+# with the simulations that take the clk period run at both grades
+# A check that fails and has a row of its own name in signoff/pending counts as open, except those in
+# NEVER_OPEN, whose failure always fails the run. The fast grade's sign-off is named signoff-fast there.
 NEVER_OPEN    := signoff clock-slew-check clock-inversion-check
 SIGNOFF_FLAGS ?=
 STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco,$(LAYOUT_DIR)/$(stage).def)
@@ -125,6 +141,7 @@ STAGE_DEFS    = $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_finish 6_eco
 signoff: finish views
 	@failed=""; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || failed="$$failed signoff"; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_fast || failed="$$failed signoff-fast"; \
 	$(MAKE) --no-print-directory check-cells CELL_CHECK_NETLISTS="$(SYNTH_NETLIST) $(STAGE_DEFS)" || failed="$$failed check-cells"; \
 	$(MAKE) --no-print-directory hold-share-check HOLD_STAGE=$(FINAL_STAGE) || failed="$$failed hold-share-check"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
@@ -134,7 +151,9 @@ signoff: finish views
 	$(MAKE) --no-print-directory clock-inversion-check || failed="$$failed clock-inversion-check"; \
 	$(MAKE) --no-print-directory clock-target-check || failed="$$failed clock-target-check"; \
 	$(MAKE) --no-print-directory bench-one-lane || failed="$$failed bench-one-lane"; \
+	$(MAKE) --no-print-directory bench-one-lane-fast || failed="$$failed bench-one-lane-fast"; \
 	$(MAKE) --no-print-directory gating-check || failed="$$failed gating-check"; \
+	$(MAKE) --no-print-directory gating-check-fast || failed="$$failed gating-check-fast"; \
 	$(MAKE) --no-print-directory spare-check SPARE_STAGE=$(FINAL_STAGE) || failed="$$failed spare-check"; \
 	open=""; unlisted=""; \
 	for check in $$failed; do \
@@ -143,7 +162,7 @@ signoff: finish views
 	done; \
 	if [ -n "$$unlisted" ]; then echo "signoff: failed:$$unlisted"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: open, listed in signoff/pending:$$open"; exit 0; fi; \
-	echo "signoff: the command and every project check passed"
+	echo "signoff: the command at both grades and every project check passed"
 
 clean:
 	rm -rf $(BUILD)/*
