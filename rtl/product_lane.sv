@@ -62,7 +62,9 @@ module product_lane (
 
   // Register the operands and a copy of the shift beside the recoding. The shift only changes between
   // blocks, with no product in flight, so the copy taken with the operands serves the scaling stage too.
-  always_ff @(posedge lane_clk) begin
+  // These registers load on every edge of the free clock: on the lane's gated clock they pulled its
+  // domain across both bands to the macros' read data, and its clock branches lost their balance.
+  always_ff @(posedge clk) begin
     spectrum_q <= spectrum;
     replica_q <= replica;
     shift_q <= shift;
