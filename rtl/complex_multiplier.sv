@@ -1,7 +1,9 @@
 // Booth-recoded complex multiplier
 module complex_multiplier #(
   // Low bits of p_re and p_im that the user drops, which read as zero and take no register
-  parameter int DROPPED_BITS = 0
+  parameter int DROPPED_BITS = 0,
+  // Low columns, at most DROPPED_BITS, that are added in the tree cycle, leaving only their carry
+  parameter int EARLY_BITS = 0
 ) (
   input  logic               clk,
   // Every register here is a datapath pipeline register, so the common unit reset is left unused
@@ -25,6 +27,9 @@ module complex_multiplier #(
   // Sign extension of all 16 rows, -sum(2^(18 + 2i)) modulo 2^33
   localparam logic [32:0] SIGN_CONSTANT = 33'd10923 << 18;
 
+  // Lowest column of the carry row that is held, bit 0 being always zero
+  localparam int CARRY_LOW = (EARLY_BITS > 0) ? EARLY_BITS : 1;
+
   logic [16:0] a_re_scan;
   logic [16:0] a_im_scan;
   logic [DIGITS-1:0] re_one;
@@ -41,9 +46,9 @@ module complex_multiplier #(
   logic [32:0] rows [2][ROWS];
   logic [32:0] tree_sum [2];
   logic [32:0] tree_carry [2];
-  logic [32:0] sum_q [2];
-  logic [32:1] carry_q [2];
-  logic [32:0] total [2];
+  logic [32:EARLY_BITS] sum_q [2];
+  logic [32:CARRY_LOW] carry_q [2];
+  logic [32:EARLY_BITS] total [2];
   logic [32:DROPPED_BITS] result_q [2];
 
   // Select 0, b or 2b as a 17-bit two's complement word
@@ -165,15 +170,35 @@ module complex_multiplier #(
     assign {tree_sum[part], tree_carry[part]} = carry_save(level_5[0], level_5[1], level_5[2]);
   end
 
-  // Hold both parts in carry-save form, leaving out bit 0 of the carry row, which is always zero
-  for (genvar part = 0; part < 2; part++) begin : g_carry_save_register
-    always_ff @(posedge clk) begin
-      sum_q[part] <= tree_sum[part];
-      carry_q[part] <= tree_carry[part][32:1];
-    end
+  if (EARLY_BITS == 0) begin : g_full_columns
+    // Hold both parts in carry-save form, leaving out bit 0 of the carry row, which is always zero
+    for (genvar part = 0; part < 2; part++) begin : g_carry_save_register
+      always_ff @(posedge clk) begin
+        sum_q[part] <= tree_sum[part];
+        carry_q[part] <= tree_carry[part][32:1];
+      end
 
-    // Add each pair in one carry-propagate adder
-    assign total[part] = sum_q[part] + {carry_q[part], 1'b0};
+      // Add each pair in one carry-propagate adder
+      assign total[part] = sum_q[part] + {carry_q[part], 1'b0};
+    end
+  end else begin : g_early_columns
+    // Add the low columns in the tree cycle, because their few rows settle well before the high columns
+    for (genvar part = 0; part < 2; part++) begin : g_carry_save_register
+      logic [EARLY_BITS:0] low_total;
+      logic low_carry_q;
+
+      assign low_total = {1'b0, tree_sum[part][EARLY_BITS-1:0]} + {1'b0, tree_carry[part][EARLY_BITS-1:0]};
+
+      // Hold the high columns in carry-save form with the carry out of the low columns
+      always_ff @(posedge clk) begin
+        sum_q[part] <= tree_sum[part][32:EARLY_BITS];
+        carry_q[part] <= tree_carry[part][32:EARLY_BITS];
+        low_carry_q <= low_total[EARLY_BITS];
+      end
+
+      // Add each pair in one carry-propagate adder, with the low carry as its carry in
+      assign total[part] = sum_q[part] + carry_q[part] + (33 - EARLY_BITS)'(low_carry_q);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -177,7 +177,8 @@ module transform_engine (
     );
 
     complex_multiplier #(
-      .DROPPED_BITS (15)
+      .DROPPED_BITS (15),
+      .EARLY_BITS   (6)
     ) u_complex_multiplier (
       .clk    (clk),
       .rst_n  (rst_n),
