@@ -88,11 +88,11 @@ set place_pad_sites 0
 
 # Start of the global placer's random draw
 # Draws of one netlist differ several times over in the crowding of the channels between the banks.
-# The folded netlist of release 2.0 gave 572 to 3,380 gcell edges short over seeds 1 to 10 at
-# placement, and at the first global route seed 6 the fewest of the four best draws, where seed 5's
-# routing did not converge (run record Release 2.0 runs). A sweep of draws sets PLACE_SEED in its
-# own build folder.
-set place_seed 6
+# Release 3.0's netlist gave 2,107 to 5,963 gcell edges short after the routing stage's repairs over
+# seeds 1 to 12 (make draw-sweep); seeds 11 and 8 routed clean, and seed 8 kept its clock skew within
+# the target where seed 11 did not (run record Release 3.0 runs). A sweep of draws sets PLACE_SEED in
+# its own build folder.
+set place_seed 8
 if {[info exists ::env(PLACE_SEED)]} {
   set place_seed $::env(PLACE_SEED)
 }
@@ -231,9 +231,13 @@ set clock_trim_margin_ns 0.03
 set clock_trim_slew_ns 0.18
 # A round moves nothing unless its choice shrinks the measured span by this much
 set clock_balance_min_gain_ns 0.01
-set eco_setup_margin 0.10
-# The repair's own extraction read hold 0.045 ns better than the stage's final one, so it aims higher
-set eco_hold_margin 0.06
+# The ECO aims setup 0.6 ns above the fast grade's period. With 0.10 ns, each round that mended the
+# slew of long nets across the bank channels lost up to 1 ns of setup and was undone, so the limits
+# stayed broken; aiming higher has the same round mend the paths it slows.
+set eco_setup_margin 0.60
+# The repair's own extraction read hold 0.045 to 0.05 ns better than the stage's final one, and the
+# sign-off 0.02 ns worse again, so it aims higher
+set eco_hold_margin 0.10
 set eco_slew_margin 15
 set eco_cap_margin 15
 
