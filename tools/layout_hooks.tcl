@@ -25,3 +25,13 @@ proc repair_on_extraction {rules} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]]
 }
+
+# Raise hold once more with the tool's loop, limits left as the repair above left them
+# Its quick extraction read the hold of long scan hops into the peak gate's domain 0.1 ns better than
+# the sign-off, so this round aims higher without the limit repair that costs setup in crowded channels.
+proc top_up_hold_on_extraction {rules margin} {
+  repair_routed_timing -rounds 1 -skip_design -setup_margin $::eco_setup_margin -hold_margin $margin \
+    -hold_args [list -max_buffer_percent $::hold_buffer_percent] \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]]
+}
