@@ -248,6 +248,9 @@ if {$own_loop} {
   report_misses
   hold_spare_registers 1
   repair_on_extraction $::env(RCX_RULES)
+  if {[llength [info procs top_up_hold_on_extraction]]} {
+    top_up_hold_on_extraction $::env(RCX_RULES) $eco_hold_topup_margin
+  }
   hold_spare_registers 0
   puts "$output: [check_antennas] antenna faults after the repair on extracted wires"
 }

@@ -236,8 +236,10 @@ set clock_balance_min_gain_ns 0.01
 # stayed broken; aiming higher has the same round mend the paths it slows.
 set eco_setup_margin 0.60
 # The repair's own extraction read hold 0.045 to 0.05 ns better than the stage's final one, and the
-# sign-off 0.02 ns worse again, so it aims higher
-set eco_hold_margin 0.10
+# sign-off up to 0.03 ns worse again, so it aims higher. Above 0.08 ns the rounds spent on hold left
+# three long nets over the slew limit; a last hold round without the limit repair then aims 0.14 ns.
+set eco_hold_margin 0.08
+set eco_hold_topup_margin 0.14
 set eco_slew_margin 15
 set eco_cap_margin 15
 
