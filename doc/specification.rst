@@ -13,7 +13,11 @@ peaks leave on the result stream.
 
 The block is one flat level, ``pulse_correlator``, with about 37,000 standard
 cells and ten SRAM macros. The ports, registers and records are given in
-*Correlator interface*.
+*Correlator interface*. From release 3.0 on, one layout is signed off in two
+speed grades: the standard grade at 76.8 MHz for a 200 kS/s front end, and
+the fast grade at 92.16 MHz for an SoC variant with a 240 kS/s front end
+(section *Fast grade (release 3.0)*). Both keep 384 ``clk`` cycles in a sample
+period, so every figure in cycles holds for both.
 
 Clocks, resets and modes
 ------------------------
@@ -25,7 +29,8 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 13.0208 ns (76.8 MHz, 384 times the sample rate)
+     - 13.0208 ns (76.8 MHz) in the standard grade, 10.8507 ns (92.16 MHz)
+       in the fast grade, 384 times the sample rate in both
      - everything except the pclk side of the APB bridge
    * - ``pclk``
      - 40 ns (25 MHz), asynchronous to ``clk``
@@ -76,7 +81,8 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 160 ns (four ``pclk`` periods, 12.3
-``clk`` periods), with both clocks running. For ``rst_n`` this lets the pclk
+``clk`` periods in the standard grade and 14.7 in the fast grade), with both
+clocks running. For ``rst_n`` this lets the pclk
 side see the core reset through its two-flop synchronizer and answer the
 access in progress. For ``presetn`` it lets the ``clk`` side see the request
 fall, abandon or finish the access, and lower its acknowledge before the pclk
@@ -338,6 +344,10 @@ and it must not exceed 3,600 with four codes while the result stream takes
 every record at once. A back-pressured result stream stretches the magnitude
 phase, and a sample write stretches the load by one cycle.
 
+The table gives the phases of release 3.0's RTL. It will change with the RTL
+wherever the timing work of the fast grade adds a pipeline stage to a phase
+(section *Fast grade (release 3.0)*).
+
 Result queue
 ~~~~~~~~~~~~
 
@@ -385,6 +395,10 @@ after the last write of the previous one.
    * - 9
      - bank write
 
+The table gives release 3.0's pass pipeline and will change with the RTL where
+the fast grade's timing work moves a step to another cycle. The latency stays
+at nine cycles.
+
 Memories
 --------
 
@@ -415,9 +429,9 @@ Memories
 Each macro sits behind a wrapper that registers its address, controls and
 write data right before the pins, and captures read data on the next rising
 edge in a register at the read data pins. The macros give read data after the
-falling edge, so this path has half a period: 6.51 ns less the access time
-(derated by 10%, because the macros' Liberty is typical only), the uncertainty
-and setup. Each wrapper also holds the macro's clock gate. In ``shift`` every
+falling edge, so this path has half a period: 6.51 ns in the standard grade
+(5.43 ns in the fast grade) less the access time (derated by 10%, because the
+macros' Liberty is typical only), the uncertainty and setup. Each wrapper also holds the macro's clock gate. In ``shift`` every
 macro is deselected.
 
 A ring has two users of its port. A sample write takes the port, and the load
@@ -600,9 +614,11 @@ An access is refused when it reads or writes a hole, or when it writes a
 replica word of a code that is enabled or used by the running block. The bit
 is set at the ``clk`` edge that performs the refused access, which is the edge
 that also captures the refusal for ``pslverr``, so the bit is set before that
-access's ``pready`` rises. In the RTL patch the event is
+access's ``pready`` rises. In the register file the event is
 ``perform & (hole | (replica_access & replica_refused))``, a fifth bit of
-``irq_event``. An access refused while the core is in reset, or in the window
+``irq_event``. In release 2.2 this logic was a patch of the RTL built from
+spare cells in the metal masks. From release 3.0 on it is ordinary RTL of the
+register file. An access refused while the core is in reset, or in the window
 after ``rst_n`` rises in which the register file does not yet perform
 accesses, is answered by the bridge alone and does not set the bit. A clear is
 itself an access that is performed and not refused, and the slave takes one
@@ -622,9 +638,12 @@ port.
 Floorplan
 ---------
 
-The outline is fixed by the 48% starting utilization: the standard-cell area
+The outline was fixed by the 48% starting utilization: the standard-cell area
 of the scan-inserted netlist as it enters placement, without taps, tree or
-repair buffers, over the core area less the macro footprints.
+repair buffers, over the core area less the macro footprints. From release 3.0
+on, the floorplan keeps release 2.1's outline instead of sizing the core from
+the netlist, and each netlist is measured against the starting utilization
+window in that outline (section *Starting utilization*).
 
 .. list-table::
    :header-rows: 1
@@ -958,9 +977,10 @@ uncertainty.
 The budgets apply to both directions of each interface, so the ready outputs
 of the input links and ``res_tready`` carry their link's figure. Minimum delays
 are 0 ns. Because every data and valid port is registered at its pin, an input
-leaves 13.02 - 6.5 - 0.4 = 6.1 ns at worst for the wire and setup. The one
-gate between ``res_tready`` and the result output register's enable leaves
-13.02 - 5.9 - 0.4 = 6.7 ns.
+leaves 13.02 - 6.5 - 0.4 = 6.1 ns at worst for the wire and setup in the
+standard grade. The one gate between ``res_tready`` and the result output
+register's enable leaves 13.02 - 5.9 - 0.4 = 6.7 ns. Section *Fast grade
+(release 3.0)* gives the same budgets at the fast clock.
 
 Static IR drop is at most 3% on each rail, counting 8 mW for each 512x32 macro
 and 6 mW for each 256x32 macro. Hold buffers stay under 8% of the cell area,
@@ -1013,6 +1033,241 @@ run R4 keeps every output within the limit (worst 0.86 ns, against 0.28 ns at
 10 fF), and the worst setup slack at an output falls from 4.48 ns to 4.05 ns at
 ss. Hold at the outputs only gains.
 
+Fast grade (release 3.0)
+------------------------
+
+From release 3.0 on, one layout is signed off at two ``clk`` periods. The
+standard grade runs at 76.8 MHz for the 200 kS/s front end, and the fast grade
+at 92.16 MHz for an SoC variant with a 240 kS/s front end. Both keep 384
+cycles in a sample period, so block boundaries fall 6,144 cycles apart and
+every limit in cycles holds for both. Synthesis and layout run against the fast
+grade's constraints, and the standard grade then gains about 2.2 ns of setup
+margin on the same database. If the utilization window cannot hold a netlist
+that meets the fast clock, the fast clock yields, never the window or the
+function.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target
+     - Standard grade
+     - Fast grade
+   * - ``clk`` period
+     - 13.0208 ns (76.8 MHz)
+     - 10.8507 ns (92.16 MHz)
+   * - ``pclk`` period, shift period
+     - 40 ns, 50 ns
+     - 40 ns, 50 ns
+   * - Sign-off configuration and design description
+     - signoff/pulse_correlator.toml with design.json
+     - signoff/pulse_correlator_fast.toml with design_fast.json
+   * - ``CLK_PERIOD_NS`` of the ``func`` SDC
+     - 13.0208 (the default)
+     - 10.8507
+   * - ``clk`` to ``pclk`` ratio on the APB crossing
+     - 3.07 to 1
+     - 3.69 to 1
+   * - Setup in ``func`` and ``shift`` at ss, hold at ss, tt and ff
+     - closed
+     - closed, with the goal ``period_ns`` at most 10.8507
+   * - Clock power on the workload
+     - at most 17 mW
+     - at most 20.4 mW
+   * - Total power on the workload
+     - at most 131.6 mW
+     - at most 143.5 mW
+   * - Block with four codes
+     - at most 3,600 cycles (46.9 us)
+     - at most 3,600 cycles (39.1 us)
+   * - ``clk`` insertion and skew at ss
+     - at most 4.5 ns and 0.35 ns
+     - at most 4.5 ns and 0.35 ns
+   * - Clock-path slew, every pin, corner and mode
+     - 0.23 ns
+     - 0.23 ns
+   * - Starting utilization, spares included
+     - 47.5% to 48.5%
+     - the same database
+   * - Static IR drop, each rail
+     - at most 3%
+     - at most 3%
+
+Every clock pin must still see an even count of inversions from its port. The
+pins, pin order, outline, macro placement, power grid, clock structure, scan
+plan (eight chains), spare groups and cell list are those of release 2.1.
+
+Constraints
+~~~~~~~~~~~
+
+One ``func`` SDC serves both grades. The ``clk`` period and the three figures
+derived from it, the maximum delay of ``rst_n`` and of the two crossings
+between ``clk`` and ``pclk`` (section *Timing exceptions*), come from the
+variable ``CLK_PERIOD_NS``, whose default is 13.0208. The fast configuration
+sets it to 10.8507 for ``func``. The ``shift`` SDC serves both grades
+unchanged. The ``pclk`` period, the shift period and the port budgets in ns
+(section *Timing targets*) stay as they are, because the SoC's wires to the
+neighbouring blocks do not get faster with the clock.
+
+The sign-off command passes the first clock of the design description to
+every bench run as ``+period_ns``, and its power check needs the workload at
+the SDC's period within 1%. The fast configuration therefore reads its own
+design description, design_fast.json, which is design.json with the ``clk``
+period and target at 10.8507 ns. Every bench run and the power workload then
+run at the fast clock, and the APB crossing at its ratio of 3.69 to 1. The goal
+``period_ns`` and the mode's variable together bind the fast clock, so neither
+can be dropped alone.
+
+Power goals
+~~~~~~~~~~~
+
+Sign-off's ``power_mw`` adds the locked macro figures, 72 mW, which do not
+scale with the clock. The standard grade's 131.6 mW therefore leaves 59.6 mW
+to the cells. The fast grade scales the cells' share and the clock power by the
+clock ratio of 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Goal
+     - Standard grade
+     - Fast grade
+   * - Clock power
+     - 17 mW
+     - 1.2 x 17 = 20.4 mW
+   * - Total power
+     - 72 + 59.6 = 131.6 mW
+     - 72 + 1.2 x 59.6 = 143.5 mW
+
+Scaling the whole 131.6 mW to 157.9 mW would let the cells take 85.9 mW
+instead of 71.5 mW. Release 2.2's 15.10 mW of clock power, scaled by 1.2, is
+about 18.1 mW.
+
+Budgets at the fast clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+with 0.4 ns of setup uncertainty. At 10.85 ns the ping input leaves the least.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Standard grade
+     - Fast grade
+   * - Sample input, wire from the west edge to its register
+     - 13.02 - 5.2 - 0.4 = 7.42 ns
+     - 10.85 - 5.2 - 0.4 = 5.25 ns
+   * - Ping input, wire from the west edge to its register
+     - 13.02 - 6.5 - 0.4 = 6.12 ns
+     - 10.85 - 6.5 - 0.4 = 3.95 ns
+   * - Depth input, wire from the east edge to its register
+     - 13.02 - 5.9 - 0.4 = 6.72 ns
+     - 10.85 - 5.9 - 0.4 = 4.55 ns
+   * - Result output, register (or the ``res_tready`` gate) to the east edge
+     - 13.02 - 5.9 - 0.4 = 6.72 ns
+     - 10.85 - 5.9 - 0.4 = 4.55 ns
+   * - SRAM read capture, half a period less the derated access time (0.58 ns
+       on the typical view with 10%), uncertainty and setup, left for the wire
+       across the halo
+     - 6.51 ns, about 5.3 ns
+     - 5.43 ns, about 4.2 ns
+   * - Clock gate enable paths
+     - +5.46 ns
+     - about +3.3 ns
+   * - Minimum reset length of 160 ns
+     - 12.3 cycles
+     - 14.7 cycles
+
+The minimum reset length still covers both synchronizers and the bridge
+handshake at the fast clock, so it does not change.
+
+Static IR drop is judged with the requirements' per-macro figures (8 mW for
+each 512x32 and 6 mW for each 256x32 macro). At the fast clock the macros draw
+about 1.2 times those figures. Release 2.1 reads 0.25% against 3%, so the
+difference is noted and not budgeted.
+
+The utilization window leaves about 1,060 um2 above release 2.1's 48.40%.
+A scan flop without reset saves 5.0 um2, but the slot, peak and lane pipelines
+and the multiplier and butterfly pipelines have no reset already, so reset
+removal has little left to give.
+
+Fold of release 2.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's RTL, model and testbench patches are applied to rtl/, model/ and
+tb/ exactly (commit 3660a42), and the cases are generated again from the model.
+The access-error interrupt is ordinary RTL of the register file. The patched
+copy, the metal-only stage, the mask comparison and release 2.2's sign-off
+configuration leave the build, and commit a4f1b42 rebuilds releases 2.1 and
+2.2 (commit 79ac24c rebuilds release 1.4). The design description still holds
+the twelve locked runs, the most that the sign-off command takes, so both
+configurations list four runs under ``extra_bench``: ``peak_irq``,
+``peak_irq_resets``, ``access_error`` and ``access_error_resets``.
+
+Method
+~~~~~~
+
+The work starts from a measurement of release 2.2's final database, timed with
+the ``func`` SDC at 10.8507 ns on its own extraction at ss. It failed at 976
+endpoints in 51 classes by unit and pipeline stage, worst -2.000 ns on the
+product lane operands into the lane multipliers. The run record *Release 3.0
+runs* holds the table of classes.
+
+Area comes before timing. The folded RTL is synthesized at both periods and
+placed in the fixed outline, and the starting utilization is measured before
+any RTL change for timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Netlist
+     - Synthesis
+     - Starting utilization
+   * - Release 2.1
+     - 13.0208 ns
+     - 48.40%
+   * - Folded RTL
+     - 13.0208 ns, medium effort, one draw
+     - 48.62%
+   * - Folded RTL
+     - 10.8507 ns, medium effort, one draw
+     - 49.15%
+   * - Folded RTL
+     - 10.8507 ns, high effort, four draws
+     - 48.49%
+
+Synthesis runs at high effort over four draws from release 3.0 on. The area
+ledger of the release opens from the measured 48.49%, and area is recovered
+before any cell is added for timing.
+
+Each class of failing endpoints is then fixed in the RTL at its cause: first
+placement and structure, then logic depth, then pipeline depth where latency
+is free. The pass pipeline stays at nine cycles, and no useful skew is used. A
+trial netlist passes its gate only with a placed worst slack of at least
++0.5 ns at 10.8507 ns, confirmed at the clock tree stage with propagated
+clocks before routing. The margin covers the 0.56 to 0.78 ns that earlier
+releases lost from placement to sign-off.
+
+The placement draw is chosen by a seed sweep (``make draw-sweep``), by the
+gcell edges short at placement and at the first global route. The clock tree
+keeps the structure of releases 2.0 and 2.1 (section *Clock tree*), budgeted
+again on the new sinks with ``make clock-budget``. The flow's ECO stage closes
+setup at 10.8507 ns and hold at ff. ``make signoff`` builds the one database
+and runs both configurations and every project check on it.
+
+``make path-probe`` classes the setup endpoints of a placed or clock tree
+stage by unit and pipeline stage, and scripts/path_classes.tcl does the same
+on a routed design's extraction. The standard grade must pass every check. A
+fast-grade target that three different, well-founded attempts miss stays
+listed in signoff/pending with its best figure and cause.
+
 RTL freeze
 ----------
 
@@ -1034,12 +1289,20 @@ pins, pin order, outline and constraints stay those of release 1.3, so the
 sign-off configuration stays too, with the two window peak runs added beside
 the design description's twelve.
 
-Release 2.1 adds the spare cells and changes no RTL. Release 2.2 leaves rtl/,
-model/ and tb/ at release 2.1 again. Its access-error interrupt is a patch of
-the RTL, the model and the testbench in eco/patch/, which make applies to a
-copy, and its layout is a metal-only ECO on release 2.1's routed database,
-with a sign-off configuration of its own. Ports, pins, pin order, outline and
-constraints stay those of release 2.1.
+Release 2.1 adds the spare cells and changes no RTL. Release 2.2 left rtl/,
+model/ and tb/ at release 2.1 again. Its access-error interrupt was a patch of
+the RTL, the model and the testbench, which make applied to a copy, and its
+layout a metal-only ECO on release 2.1's routed database, with a sign-off
+configuration of its own. Ports, pins, pin order, outline and constraints
+stayed those of release 2.1.
+
+Release 3.0 takes release 2.2's three patches into rtl/, model/ and tb/
+exactly (commit 3660a42), and the cases are generated again from the model.
+``IRQ_STATUS.ACCESS_ERROR`` (bit 4) and ``IRQ_ENABLE[4]`` are therefore in the
+RTL of the register file from release 3.0 on. Ports, pins, pin order and
+outline stay those of release 2.1. The RTL then changes for the fast grade's
+timing only, without a change of function, latency at the ports or
+registers (section *Fast grade (release 3.0)*).
 
 Cell list
 ---------
@@ -1055,8 +1318,10 @@ Spare cells
 -----------
 
 From release 2.1 on, the base layers hold 464 spare cells in sixteen groups,
-so that a later change of function can be made in the metal masks alone
-(release 2.2). The RTL is not changed. The placement stage creates the groups
+so that a later change of function can be made in the metal masks alone, as
+release 2.2 did. The spares are not in the RTL. Release 3.0 keeps the groups,
+their plan and their ties, and leaves every spare unused, because the
+access-error interrupt that release 2.2 built from spares is now in the RTL. The placement stage creates the groups
 after global placement, each at its planned point and before the scan stitch,
 and detailed placement legalizes them with the rest of the design. The group
 and the bands are set at the end of ``flow/settings.tcl``, and
@@ -1345,8 +1610,12 @@ Starting utilization
 
 The spares enter detailed placement with the netlist, so they count in the
 starting utilization, which must stay within half a point of 48% of the core
-area less the macro footprints (1,090,894 um2). The floorplan check adds the
-spares from the placed design, since the floorplan database holds none.
+area less the macro footprints (1,090,894 um2), that is between 47.5% and
+48.5%. The floorplan check adds the spares from the placed design, since the
+floorplan database holds none. From release 3.0 on, the same window holds for
+both grades on the one database. The table gives the room that release 2.1
+left. Release 3.0's area ledger opens from the measured figure of the folded
+netlist (section *Fast grade (release 3.0)*).
 
 .. list-table::
    :header-rows: 1
@@ -1373,13 +1642,16 @@ spares from the placed design, since the floorplan database holds none.
 Use in release 2.2
 ~~~~~~~~~~~~~~~~~~
 
-Release 2.2 builds the access-error interrupt (section *Access-error
+This section is the history of release 2.2. In release 3.0 the interrupt is
+RTL and every spare is unused again, and commit a4f1b42 rebuilds release 2.2.
+
+Release 2.2 built the access-error interrupt (section *Access-error
 interrupt*) from group 2 of the write band, the group nearest the register
-file. It uses 19 of the group's 29 cells: both registers, fifteen logic gates
+file. It used 19 of the group's 29 cells: both registers, fifteen logic gates
 (one XOR2 among them, wired as an inverter on the group's free high tie) and
-both inverters. eco/spares_used.txt lists each of them with its role and
-the nets that the change connects to its pins, and the spare check applies
-the tie rules to every spare that the list does not name.
+both inverters. Its list of used spares named each of them with its role and
+the nets that the change connected to its pins, and the spare check applied
+the tie rules to every spare that the list did not name.
 
 The two registers hold the status and enable bits. Each keeps its master and
 place, its ``CLK`` pin on the same leaf of the ``clk`` tree, and its ``SCD``,
