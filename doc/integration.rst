@@ -5,17 +5,67 @@ The correlator is one flat hardened block, ``pulse_correlator``, of 2,178.56
 by 1,653.76 um with ten SRAM macros inside. You place it as a macro and time it
 at the SoC top from its Liberty views, or flat from its netlist and
 parasitics. ``make views`` writes every view into build/views/ from the layout
-stage that ``make signoff`` judges, which is the ECO stage (``6_eco``). No view needs the sign-off command or the block's build folder.
-Release 2.2's views come from its own metal-only stage (section *Changes in
-release 2.2*).
+stage that ``make signoff`` judges, which is the ECO stage (``6_eco``). No view
+needs the sign-off command or the block's build folder.
 
-Release 2.0 comes from run F18 (``make signoff`` on commit b8b7fbf). It is a new
-implementation of the RTL that holds release 1.4's window peak interrupt, with
-the pins, outline, power grid and constraints of release 1.3 and a new ``clk``
-tree. The outcome of the sign-off command and of the project's checks in that
-run is SIGNOFF PASS with every project check passed, the ``clk`` insertion and
-skew targets among them, so release 2.0 is signed off (the release note). The
-figures below come from that run.
+From release 3.0 on, one die serves two speed grades, the standard grade at
+76.8 MHz and the fast grade at 92.16 MHz (section *Speed grades*). Release 3.0
+comes from run @@RUN@@ (``make signoff`` on commit @@COMMIT@@), which builds
+one database and signs it off in both grades (*Release notes*, section Release
+3.0). It is a new implementation of the RTL that holds release 2.2's
+access-error interrupt, with the pins, pin order, outline, power grid and
+clock structure of release 2.1. A figure below that names an earlier run is
+that release's, kept for comparison. Release 3.0's figures are in *Release
+notes*, section Release 3.0.
+
+Speed grades
+------------
+
+The two grades are the same die with the same views. They differ only in the
+``clk`` period that the SoC applies and in the constraints that the block was
+signed off with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Standard grade
+     - Fast grade
+   * - ``clk``
+     - 76.8 MHz (13.0208 ns), 200 kS/s front end
+     - 92.16 MHz (10.8507 ns), 240 kS/s front end
+   * - ``pclk``, scan shift
+     - 25 MHz, 20 MHz
+     - 25 MHz, 20 MHz
+   * - ``func`` constraints
+     - pulse_correlator_func.sdc with ``CLK_PERIOD_NS`` at its default,
+       13.0208
+     - the same file with ``CLK_PERIOD_NS`` set to 10.8507
+   * - ``shift`` constraints
+     - pulse_correlator_shift.sdc
+     - the same file
+   * - Port budgets
+     - *Correlator specification*, section Timing targets
+     - the same budgets in ns
+   * - Clock power, total power on the workload
+     - @@STD_CLOCK_POWER@@, @@STD_POWER@@
+     - @@FAST_CLOCK_POWER@@, @@FAST_POWER@@
+
+In the block's ``func`` SDC the ``clk`` period, the maximum delay of ``rst_n``
+and the maximum delays of both crossings between ``clk`` and ``pclk`` follow
+``CLK_PERIOD_NS``. Set it as a Tcl variable before you read the file, or in the
+environment. The port budgets do not scale with the clock, because the wires
+between the block and its neighbours do not get faster. At the fast clock the
+ping input leaves 3.95 ns and the results 4.55 ns for the wires
+(*Correlator specification*, section Fast grade (release 3.0)).
+
+The timing views are written once per corner and serve both grades, since the
+clock period is the SoC's own constraint. The stand-alone and interface SDCs in
+build/views/ stand alone with the period written out as a number, at the
+10.8507 ns that the layout was built against. For the standard grade, set the
+``clk`` period of your top to 13.0208 ns, or time the block with its own
+``func`` SDC at the default.
 
 Views
 -----
@@ -130,13 +180,17 @@ the whole block, of which the macros draw 74.62 mW. The drop limit is 3% for
 each rail, and the block's and the top's drops add, so the top's grid up to
 the strap ends may drop at most 3% less the block's 0.25%. The power and the
 drop rest on the SRAMs' typical-only views and on 8 mW for each 512x32 macro
-and 6 mW for each 256x32 macro, so both are estimates.
+and 6 mW for each 256x32 macro, so both are estimates. In release 3.0 run
+@@RUN@@ read @@STD_IR_DROP@@ at the standard grade's power and
+@@FAST_IR_DROP@@ at the fast grade's. The fast grade's macros draw about 1.2
+times those per-macro figures, which the drop check does not count.
 
 Clocks
 ------
 
-Drive ``clk`` at 76.8 MHz and ``pclk`` at 25 MHz from unrelated sources in
-use, and both at 20 MHz from one source in scan shift. The block builds its own
+Drive ``clk`` at 76.8 MHz in the standard grade or 92.16 MHz in the fast
+grade, and ``pclk`` at 25 MHz, from unrelated sources in use, and both at
+20 MHz from one source in scan shift. The block builds its own
 trees. ``clk`` runs from its pin on the west edge through a trunk of inverters
 to the middle of the core, then through a distribution to 57 taps of at most
 120 registers, with two inverting levels below each tap, and through the clock
@@ -145,7 +199,10 @@ of their own (the specification's *Clock tree* section). Every register and
 macro clock pin takes the rising edge of ``clk``. The table gives the
 insertion delay from each clock pin to the block's registers and macro clock
 pins, and the skew between them, as ``make clock-slew-check`` measured them on
-the ``6_eco`` stage of run F18 (commit b8b7fbf).
+the ``6_eco`` stage of run F18 (commit b8b7fbf), release 2.0's release run.
+Release 3.0 keeps the structure and reads @@CLK_INSERTION@@ of insertion and
+@@CLK_SKEW@@ of skew at ss in run @@RUN@@, in both grades, since the tree does
+not depend on the period.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +303,8 @@ before the next edge.
 The chains hold all 9,471 registers, 134 of them on ``pclk``. The scan plan
 keeps their lengths equal within one flop, which for 9,471 registers means
 seven chains of 1,184 flops and one of 1,183. Placement stitches them afresh,
-so take the length and order of each chain from release 2.0's netlist, not
-from release 1.3's or 1.4's. The lockup latch is open while ``pclk`` is
+so take the length and order of each chain from the netlist of the release
+that you integrate. Release 3.0's chains hold @@SCAN_CHAINS@@. The lockup latch is open while ``pclk`` is
 low, so it holds the last ``pclk`` flop's bit for half a period and the shift
 crosses into ``clk`` without a hold race. ``make scan-check`` shifts patterns
 through every chain of the ``6_eco`` stage (run F18: every chain shifts, 128 or 129 bits compared in each, no mismatch).
@@ -301,7 +358,9 @@ Spare cells
 From release 2.1 on, the block's base layers hold 464 spare cells, so that a
 later change of function can be made in the metal masks alone. Release 2.1
 changes no RTL, and its ports, pins, outline, macros and power grid are those
-of release 2.0. Place it as release 2.0 and replace every view.
+of release 2.0. Place it as release 2.0 and replace every view. Release 3.0
+keeps the same groups at the same planned points and leaves every spare
+unused, so its spares are tied as in release 2.1.
 
 The spares stand in sixteen groups of 29 cells: two scan registers
 (``sdfrtp_1``), nineteen logic gates, two inverters, two ``buf_4`` buffers,
@@ -350,6 +409,32 @@ Because the pins, the outline and the supply straps stay, a metal-only release
 needs no change to the block's placement or power connection at the top.
 Replace every view of such a release, as for release 1.4.
 
+Changes in release 3.0
+----------------------
+
+Release 3.0 is a new implementation of the block from RTL that holds release
+2.2's access-error interrupt, signed off at two clock periods on one layout
+(section *Speed grades*). For the SoC it changes the following:
+
+* The pins, pin order and outline are release 2.2's. The LEF abstract is
+  regenerated from the new layout with the same pins.
+* The Liberty views, both netlists, the SPEF and the GDS change with the new
+  layout. Reload every view before you time the top in either grade.
+* The timing views are written once per corner and serve both grades.
+* The scan chains are stitched afresh. Take their length and order from
+  release 3.0's netlist.
+* ``IRQ_STATUS.ACCESS_ERROR`` (bit 4) and ``IRQ_ENABLE[4]`` are in the RTL of
+  the register file instead of in rewired spare cells. Their behaviour, the
+  register map and the software view are exactly those of release 2.2
+  (section *Changes in release 2.2*), and a driver for release 2.2 runs
+  unchanged.
+* Every spare cell is unused again, as in release 2.1.
+
+The power grid, the supply pins and their feed points, the clock structure
+and the resets do not change. The fast grade's ``clk`` reaches the same
+registers through the same tree, so the insertion delay that you balance
+against is the same in both grades.
+
 Changes in release 2.2
 ----------------------
 
@@ -358,7 +443,9 @@ that the block refused an APB access. Until then a refused access was visible
 only as ``pslverr``, which some interconnects do not pass on. The change is a
 metal-only ECO on release 2.1's routed database, which rewires 19 spare cells
 of the group next to the register file. Every cell and its place, the pins,
-the outline and the power grid stay those of release 2.1.
+the outline and the power grid stay those of release 2.1. From release 3.0 on
+the same registers are in the RTL (section *Changes in release 3.0*), and
+the register notes below hold for both releases.
 
 Registers
 ~~~~~~~~~
@@ -405,15 +492,18 @@ Masks
 The masks that change are exactly ``mcon``, ``met1``, ``via``, ``met2``,
 ``via2``, ``met3``, ``via3`` and ``met4``, and only in their signal wiring.
 The ``met4`` power straps, ``via4``, ``met5``, ``li1`` and every base layer
-are release 2.1's. ``make mask-diff`` compares the two releases' GDS layer by
-layer and prints the list of changed masks for the fab.
+are release 2.1's. ``make mask-diff`` compared the two releases' GDS layer by
+layer and printed the list of changed masks for the fab. It is retired with
+the metal-only stage, and commit a4f1b42 still runs it. Release 3.0 is a full
+mask set.
 
 Views
 ~~~~~
 
-``make eco-views`` writes every view of release 2.2 from the metal-only stage
+``make eco-views`` wrote every view of release 2.2 from the metal-only stage
 (``7_metal``) into build/eco/views/, under the file names of the *Views*
-table.
+table. The target is retired with the stage, and commit a4f1b42 rebuilds
+release 2.2 with its views.
 
 .. list-table::
    :header-rows: 1
