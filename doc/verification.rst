@@ -147,10 +147,12 @@ Runs
 
 These are the twelve locked runs of the design description. Two more,
 ``peak_irq`` and ``peak_irq_resets``, check the window peak interrupt (section
-*Window peak interrupt* below). The bench is the fourteen runs together.
-Release 2.2's patched testbench adds ``access_error`` and
-``access_error_resets`` (section *Access-error interrupt*), so that its bench
-is sixteen runs.
+*Window peak interrupt* below), and two, ``access_error`` and
+``access_error_resets``, check the access-error interrupt (section
+*Access-error interrupt*). From release 3.0 on, the bench is the sixteen runs
+together, in both grades (section *Speed grades*). Up to release 2.1 it was the
+first fourteen, and in release 2.2 the access-error runs ran on the patched
+copy only.
 
 Surviving mutants
 -----------------
@@ -305,10 +307,12 @@ every rising edge of ``clk``, compares each gated register with its value at
 the previous edge; a register that changed across an edge at which its gate's
 enable (sampled at that edge, the value the latch passes) was low is a
 violation. Cycles in which the unit's ``rst_n`` was low at any time are left
-out. All fourteen runs, the twelve of design.json and the two window peak
-runs, run with ``+period_ns=13.0208`` in the simulator, and the check fails on
-any violation, on a run that does not end in ``BENCH PASS`` and on a missing or
-unparsed per-gate report.
+out. All sixteen runs, the twelve of design.json and the four under
+``extra_bench``, run in the simulator with ``+period_ns`` at the simulation
+period (``SIM_PERIOD_NS``, the standard grade's 13.0208 ns unless set), and the
+check fails on any violation, on a run that does not end in ``BENCH PASS`` and
+on a missing or unparsed per-gate report. ``make signoff`` runs it at both
+grades' periods.
 
 *Proof.* For each gate, a generated wrapper instantiates the gate's unit
 (``window_snapshot``, ``ping_scheduler``, ``product_lane``) with the
@@ -453,6 +457,168 @@ found a product lane gate that drove its two taps' branch inverters directly at
 (tests/cases/clock_budget_bad/plan.json), and ``make test-clock-budget``, in
 ``make test``, passes only if the budget fails on it at the lane gate's edge.
 
+Speed grades
+------------
+
+From release 3.0 on, the one database is signed off in two grades, the
+standard grade at 13.0208 ns and the fast grade at 10.8507 ns (*Correlator
+specification*, section Fast grade (release 3.0)). Synthesis and layout run
+against the fast grade's ``func`` SDC (``FLOW_PERIOD_NS``, 10.8507 ns unless
+set, given to each tool as ``CLK_PERIOD_NS``). The project's simulations take
+their period from ``SIM_PERIOD_NS``, the standard grade's 13.0208 ns unless
+set, and print the period they ran at. Every run that depends on the ``clk``
+period runs at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run or check
+     - Standard grade
+     - Fast grade
+     - Where
+   * - Sign-off command
+     - signoff/pulse_correlator.toml, design.json
+     - signoff/pulse_correlator_fast.toml, design_fast.json
+     - ``make signoff``
+   * - Bench of sixteen runs, coverage, mutants, gate simulation
+     - in the standard sign-off run, at 13.0208 ns
+     - in the fast sign-off run, at 10.8507 ns
+     - ``make signoff``; the lock, design and bench groups in ``make test``
+       (``make bench``, ``make bench-fast``)
+   * - Power check and goals
+     - clock power 17 mW, total 131.6 mW
+     - ``period_ns`` 10.8507, clock power 20.4 mW, total 143.5 mW
+     - ``make signoff``
+   * - Four-state bench, sixteen runs
+     - at 13.0208 ns
+     - at 10.8507 ns
+     - ``make signoff``; the standard period in ``make test``
+   * - One-lane bench, sixteen runs
+     - ``make bench-one-lane``
+     - ``make bench-one-lane-fast``
+     - ``make signoff``
+   * - Gating check, sixteen runs and the proofs
+     - ``make gating-check``
+     - ``make gating-check-fast``
+     - ``make signoff``
+   * - Early check of the placed DEF
+     - ``make early``
+     - ``make early-fast``
+     - ``make test``
+
+The checks of the database itself run once, because they do not depend on
+the period: the cell list, hold share, floorplan, scan shift, four-state
+reset, clock slew, clock inversion, clock target and spare checks. ``make
+signoff`` builds the one database and then runs both configurations and every
+project check on it. A failure of the standard grade always fails the run. A
+failure of the fast configuration counts as open only while signoff/pending
+lists it (a ``signoff-fast`` row) with its best figure and cause, which is
+allowed once three different, well-founded attempts have missed the target.
+
+``make test`` runs the lock, design and bench groups and the early check of
+both configurations, the flow through global placement against the fast
+grade's SDC, and equivalence, besides the model, the four-state and one-lane
+benches and the checks' failing cases as before. It keeps the access-error
+runs, since both configurations list them under ``extra_bench``.
+
+At the fast clock the APB crossing runs at a ratio of 3.69 to 1 instead of
+3.07 to 1, so the bridge handshake, the reset sweeps of ``access_error`` and
+``peak_irq`` and the replica waits of ``registers`` and ``replica_load`` meet
+other phases of the two clocks. Their bounds are in ``pclk`` cycles and hold at
+either period.
+
+Retired checks
+~~~~~~~~~~~~~~
+
+The fold of release 2.2 retires its patched copy, its metal-only stage and
+the checks that belonged to them. Commit a4f1b42 rebuilds releases 2.1 and 2.2
+and still runs every one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Release 2.2 target
+     - In release 3.0
+   * - ``eco-sources``, ``eco-bench-short``
+     - Retired. rtl/, model/ and tb/ hold the change.
+   * - ``eco-check-cells``, ``eco-reset-x-check``, ``eco-bench-four-state``,
+       ``eco-gating-check``
+     - Retired. ``check-cells``, ``reset-x-check``, ``bench-four-state`` and
+       ``gating-check`` run on rtl/ with the sixteen runs.
+   * - ``eco-layout``, ``eco-views``, ``eco-signoff-run``, ``eco-checks``,
+       ``eco-paths``
+     - Retired with the metal-only stage and release 2.2's sign-off
+       configuration.
+   * - ``mask-diff``, ``test-mask-diff``
+     - Retired. Release 3.0 is a full mask set.
+
+Tests of the fast grade's review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Design review*, section Review of the fast grade (release 3.0), names a test
+for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Row
+     - Test
+     - Record
+   * - Q1
+     - The floorplan check's starting utilization on the folded netlist
+       synthesized at both periods, and the area ledger from the measured
+       figure to the release run's.
+     - *Release notes*, section Release 3.0
+   * - Q2
+     - The bench, coverage, mutants and gate simulation of both
+       configurations list ``access_error`` and ``access_error_resets``, and
+       ``make test``'s log shows both runs.
+     - The release run's sign-off reports and the log of ``make test``
+   * - Q3
+     - The fast configuration's power check and goals, and its bench at
+       10.8507 ns with the APB runs among the sixteen.
+     - The fast sign-off report of the release run
+   * - Q4
+     - The trial netlist's worst slack at placement and at the clock tree
+       stage with propagated clocks, beside the sign-off figure.
+     - *Release notes*, section Release 3.0
+   * - Q5
+     - The fast configuration's goals check, with total power against
+       143.5 mW.
+     - The fast sign-off report of the release run
+
+Timing records
+~~~~~~~~~~~~~~
+
+Three commands of release 3.0 write tables for the run records. They are
+records, not checks: each fails only when its tools cannot run, and no table
+is judged against a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Command
+     - Table
+   * - ``make path-probe``
+     - Times a placed or clock tree stage (``PROBE_STAGE``, ``3_cts`` unless
+       set) and classes every setup endpoint under ``PROBE_SLACK`` (1.0 ns
+       unless set) by unit and pipeline stage, with the count, worst slack,
+       logic depth and the share of wire and derate of each class, into
+       build/layout/.
+   * - scripts/path_classes.tcl
+     - The same classes on a routed design's netlist and extraction, at the
+       period of the SDC that it reads. It gave the table of release 2.2's
+       database at 10.8507 ns (run record *Release 3.0 runs*).
+   * - ``make draw-sweep``
+     - Places one netlist once for each seed of ``SWEEP_SEEDS`` (1 to 10
+       unless set), routes each draw globally once, and tabulates the gcell
+       edges short at placement and at the first global route with the
+       placed and tree-stage worst slack, into build/sweep/table.txt.
+
 Spare cells
 -----------
 
@@ -496,13 +662,17 @@ must show these three counts, which follow from the group and its tie rules.
 A stage that removed a spare, its mark or one of its ties shows a smaller
 count.
 
-*Mask comparison.* ``make mask-diff`` (scripts/mask_diff.py) compares release
-2.1's final GDS with release 2.2's on the flat geometry of every layer, lists
-each changed mask with its shape counts for the fab, and fails on a change
-below ``mcon``, in ``via4`` or ``met5``, or in the ``met4`` power straps.
-``make test-mask-diff``, in ``make test``, draws small layout pairs and passes
-only if a metal-only change passes and one changed shape on a base layer,
-``li1``, ``via4``, ``met5`` or a power strap fails.
+*Mask comparison (retired).* In release 2.2, ``make mask-diff`` compared
+release 2.1's final GDS with release 2.2's on the flat geometry of every
+layer, listed each changed mask with its shape counts for the fab, and failed
+on a change below ``mcon``, in ``via4`` or ``met5``, or in the ``met4`` power
+straps. ``make test-mask-diff`` drew small layout pairs and passed only if a
+metal-only change passed and one changed shape on a base layer, ``li1``,
+``via4``, ``met5`` or a power strap failed. Both are retired in release 3.0,
+which is a full mask set, and commit a4f1b42 still runs them.
+
+In release 3.0 the spare check runs with an empty used list, since every spare
+is unused again.
 
 Window peak interrupt
 ---------------------
@@ -652,9 +822,11 @@ Runs outside the design description
 
 The sign-off command takes at most twelve runs in a design description, and
 design.json holds the twelve locked runs. The two window peak runs therefore
-stand under ``[[extra_bench]]`` in signoff/pulse_correlator.toml, and make reads
-them from there for ``make bench-four-state``, ``make bench-one-lane`` and
-``make gating-check``, which run all fourteen. In a normal sign-off run they
+stand under ``[[extra_bench]]`` in signoff/pulse_correlator.toml, and from
+release 3.0 on the two access-error runs stand beside them, in the standard
+and the fast configuration alike. Make reads them from there for ``make
+bench-four-state``, ``make bench-one-lane`` and ``make gating-check``, which
+run all sixteen. In a normal sign-off run they
 count for the bench and coverage checks. At the release bars they do not count,
 so there they rest on ``make bench-four-state`` in ``make test`` and on ``make
 bench-one-lane`` and ``make gating-check``, which ``make signoff`` runs.
@@ -808,16 +980,18 @@ Access-error interrupt
 
 Release 2.2 adds ``IRQ_STATUS.ACCESS_ERROR`` (bit 4) and its enable
 ``IRQ_ENABLE[4]``, as *Correlator interface*, section Register map, describes
-them. The RTL, model and testbench changes are patches in eco/patch/ that
-``make eco-sources`` applies to a copy in build/eco/src/, because rtl/, model/
-and tb/ stay release 2.1's. The testbench patch, eco/patch/tb.patch, was
-written from *Correlator specification* and *Correlator interface*.
+them. In release 2.2 the RTL, model and testbench changes were patches that
+``make eco-sources`` applied to a copy in build/eco/src/, because rtl/, model/
+and tb/ stayed release 2.1's. The testbench patch was written from
+*Correlator specification* and *Correlator interface*.
 
-The patched testbench reads its cases from the tests/cases/ folder beside its
-own tb/ folder. In the copy that is build/eco/src/tests/cases/, which holds the
-cases that the patched model generates, so the expected values of the case
-reads include bit 4. In the unpatched tree the folder is tests/cases/, as
-before.
+Release 3.0 applies the three patches to rtl/, model/ and tb/ exactly (commit
+3660a42), and tb/ equals the testbench lock. The cases in tests/cases/ are
+generated again from the folded model, so the expected values of the case
+reads include bit 4. The patched copy and its targets are retired, and commit
+a4f1b42 rebuilds them. The results below that name the patched copy hold for
+rtl/ and tb/ of release 3.0, which equal it, until the release run repeats
+them (section *Speed grades*).
 
 Access-error runs
 ~~~~~~~~~~~~~~~~~
@@ -1067,7 +1241,13 @@ Known weaknesses
 Checks of release 2.2
 ---------------------
 
-Release 2.2's database is the metal-only stage (``7_metal``) on release 2.1's
+The checks of this section ran in release 2.2 and are retired in release 3.0
+with the metal-only stage, the patched copy and release 2.2's sign-off
+configuration. Commit a4f1b42 rebuilds releases 2.1 and 2.2 and runs every one
+of them. In release 3.0 the access-error runs belong to the ordinary bench,
+four-state, one-lane and gating runs of both grades (section *Speed grades*).
+
+Release 2.2's database was the metal-only stage (``7_metal``) on release 2.1's
 final database. ``make signoff`` builds release 2.1 first and then the stage,
 its views, its sign-off run and the project's checks on it. The stage checks
 itself as it runs. It stops before routing and again at its end if any
