@@ -9,11 +9,13 @@ followed (S1 to S5), the clock structure of release 1.2 had a review of its own
 (K1 to K4), the clock gating and distribution of release 1.3 another (G1 to
 G5), the window peak ECO of release 1.4 another (E1 to E3), the clock
 structure of release 2.0 another (V1 to V5), the spare cells of release 2.1
-with the metal-only ECO planned on them another, and the access-error change
-that release 2.2 makes on them a last one (M1 to M4). The spare review's rows
-are again named S1 to S5, and they stand in a table of their own (section
-*Review of the spare cells (releases 2.1 and 2.2)*), as do M1 to M4 (section
-*Review of the metal-only ECO (release 2.2)*). Every row stays open until
+with the metal-only ECO planned on them another, the access-error change
+that release 2.2 makes on them another (M1 to M4), and the fast grade of
+release 3.0 a last one (Q1 to Q5). The spare review's rows are again named S1
+to S5, and they stand in a table of their own (section *Review of the spare
+cells (releases 2.1 and 2.2)*), as do M1 to M4 (section *Review of the
+metal-only ECO (release 2.2)*) and Q1 to Q5 (section *Review of the fast grade
+(release 3.0)*). Every row stays open until
 its test or run exists and passes. The fifth column names it, and the last gives
 its result. For R1 to K4 that is the result at release 1.2: run F9 (``make
 signoff`` on commit bb4d5a3), whose testbench runs, one-lane runs, LVS and
@@ -640,3 +642,97 @@ each. The result of every row is that of run F20.
        0.221 ns, ``clk`` insertion at most 4.120 ns and skew 0.321 ns, against
        F19's 0.220, 4.118 and 0.318 ns, each within its limit. Hold at ff is
        +0.033 ns over the design and at least +0.372 ns on the new logic
+
+Review of the fast grade (release 3.0)
+--------------------------------------
+
+Release 3.0 folds release 2.2 into the RTL and signs one layout off at two
+``clk`` periods, and its plan had a review of its own by a reviewer who had no
+part in it. The reviewer worked the budgets by reading the requirements, the
+plan and the records of earlier runs, and ran no flow. These were found sound:
+the utilization headroom of about 1,060 um2 at 48.40%, the 5.0 um2 that a flop
+saves without reset, the testbench lock, the goal ``period_ns`` together with
+the mode's variable as what binds the fast clock, the four period-derived
+numbers of the ``func`` SDC, the port budgets, the SRAM read capture, the
+clock gate enable paths, clock power, the minimum reset length, the block time
+and the IR drop. The plan was changed for every finding. The result of every
+row is that of run @@RUN@@ (``make signoff`` on commit @@COMMIT@@), the release
+run of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 27 27 24 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - Q1
+     - high
+     - The only synthesis of the folded RTL on record, release 2.2's
+       resynthesized copy, had 35,835 cells against 35,389, 446 more. At 9.9
+       to 14.7 um2 a cell that is 4,400 to 6,600 um2, or 48.8 to 49.0%
+       starting utilization before any change for timing, against the limit
+       of 48.5%. Reset removal has less left than the plan implied, because
+       the slot, peak and lane pipelines and the multiplier and butterfly
+       pipelines have no reset.
+     - The folded RTL is synthesized at both periods and placed first, the
+       starting utilization is measured and the extra cells explained. The
+       area ledger opens from the measured figure, and area is recovered
+       before cells are added for timing. The standard grade on the same
+       database is held to the window, so the fast clock yields if the window
+       cannot hold it.
+     - The floorplan check's starting utilization on the folded netlist at
+       both periods, and the area ledger in the release notes, with the final
+       figure from the release run.
+     - open until the release run (@@Q1_RESULT@@)
+   * - Q2
+     - high
+     - ``access_error`` and ``access_error_resets`` were listed only in
+       release 2.2's configuration and short runs, which the fold retires.
+       The design description already holds twelve runs, so after the fold
+       no bench, coverage, mutant, gate simulation, four-state or gating run
+       would execute the testbench's access-error tasks.
+     - Both runs stand in the extra bench table of the standard and the fast
+       configuration, and ``make test`` keeps them.
+     - The bench, coverage, mutants and gate simulation of both
+       configurations in the release run, listing both runs, and ``make
+       test``'s log.
+     - open until the release run (@@Q2_RESULT@@)
+   * - Q3
+     - medium
+     - Every bench run gets ``+period_ns`` of the first clock in the design
+       description (13.0208 ns), and the power check needs the workload at the
+       SDC's period within 1%. With the same design description the fast
+       configuration's workload would run 20% off and its power check would
+       fail, so the fast power goals would never be judged. The project's own
+       simulations fixed the period at 13.0208 ns too, so no run exercised the
+       APB crossing at the fast clock ratio.
+     - The fast configuration reads its own design description with ``clk``
+       at 10.8507 ns, and the project's simulations take the period from a
+       variable.
+     - The fast configuration's power check and goals in the release run,
+       and the bench at 10.8507 ns with the APB runs among them.
+     - open until the release run (@@Q3_RESULT@@)
+   * - Q4
+     - medium
+     - The trial gate accepted a placed worst slack down to -0.54 ns, and the
+       records lose 0.56 to 0.78 ns from placement to sign-off (placement P2
+       at +0.72 ns to sign-off F7 at +0.164 ns, G1 at +0.85 ns to route R4 at
+       +0.07 ns). Such a netlist would land near -1.1 to -1.3 ns.
+     - The gate is a placed worst slack of at least +0.5 ns at 10.8507 ns,
+       confirmed at the clock tree stage with propagated clocks before
+       routing.
+     - The placed and clock tree stage slack of the trial netlist in the
+       release notes, beside the sign-off figure.
+     - open until the release run (@@Q4_RESULT@@)
+   * - Q5
+     - low
+     - Sign-off's ``power_mw`` adds the locked macro figures, 72 mW that do
+       not scale with the clock. Scaling the whole 131.6 mW goal by 1.2 to
+       157.9 mW would let the cells take 85.9 mW instead of 71.5 mW.
+     - The fast grade's total power goal is 72 + 1.2 x 59.6 = 143.5 mW.
+     - The fast configuration's goals check in the release run.
+     - open until the release run (@@Q5_RESULT@@)
