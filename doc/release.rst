@@ -1,5 +1,169 @@
+=============
+Release notes
+=============
+
+Each release below names the run that it comes from and the commit that rebuilds it. The newest comes
+first.
+
+Release 3.0
+-----------
+
+Release 3.0 hands the pulse correlator to chip integration in two speed grades from one layout, the
+standard grade at 76.8 MHz and the fast grade at 92.16 MHz. It comes from run @@RUN@@: ``make signoff
+THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit @@COMMIT@@ with an empty build folder,
+which builds one database and runs both sign-off configurations and every project check on it,
+followed by ``signoff run --release`` on both configurations on the same build. Both grades are
+judged on the ECO stage ``6_eco``. Release 3.0 is @@STATUS@@. The standard grade
+(signoff/pulse_correlator.toml) gave @@STD_VERDICT@@, and the fast grade
+(signoff/pulse_correlator_fast.toml) gave @@FAST_VERDICT@@.
+
+What 3.0 changes
+~~~~~~~~~~~~~~~~
+
+Release 2.2's RTL, model and testbench patches are applied to rtl/, model/ and tb/ exactly (commit
+3660a42), and the cases are generated again from the model. ``IRQ_STATUS.ACCESS_ERROR`` and its
+enable are ordinary RTL of the register file, with the behaviour of release 2.2, and every spare
+cell is unused again. Both sign-off configurations list ``peak_irq``, ``peak_irq_resets``,
+``access_error`` and ``access_error_resets`` beside the design description's twelve runs, so the
+bench is sixteen runs and ``make test`` keeps the access-error runs.
+
+The same database is signed off at two ``clk`` periods (*Correlator specification*, section Fast
+grade (release 3.0)). The standard grade keeps 13.0208 ns, signoff/pulse_correlator.toml and its
+goals of 17 mW of clock power and 131.6 mW in all. The fast grade runs at 10.8507 ns, with
+signoff/pulse_correlator_fast.toml, its own design description design_fast.json, the ``func`` SDC's
+``CLK_PERIOD_NS`` at 10.8507, and goals of 10.8507 ns for ``period_ns``, 20.4 mW of clock power
+and 143.5 mW in all. One ``func`` SDC serves both grades. Synthesis and layout run against the fast
+grade's constraints, so the standard grade gains about 2.2 ns of setup margin.
+
+The floorplan keeps release 2.1's outline (core 2,167.52 by 1,642.88 um, die 2,178.56 by
+1,653.76 um) instead of sizing the core from the netlist, and the starting utilization is held to
+47.5 to 48.5% with the spares for both grades. The pins, pin order, macro placement, power grid,
+clock structure, scan plan, spare groups and cell list are release 2.1's. Synthesis runs at high
+effort over four draws, which brings the folded netlist at 10.8507 ns from 49.15% to 48.49%. The
+RTL is then changed at the cause of each class of failing setup endpoints at 10.8507 ns, without a
+change of function or of latency at the ports. The placement draw is seed @@SEED@@ of a new sweep,
+and the ``clk`` tree keeps the structure of releases 2.0 and 2.1, budgeted again on the new sinks.
+
+The patched copy, the metal-only stage, the mask comparison and release 2.2's sign-off
+configuration leave the build (*Verification plan*, section Speed grades). Commit a4f1b42 rebuilds
+releases 2.1 and 2.2. ``make path-probe``, scripts/path_classes.tcl and ``make draw-sweep`` are
+new, and their tables are records for the run records, not checks.
+
+Area ledger
+~~~~~~~~~~~
+
+The ledger opens from the starting utilization measured on the folded netlist before any change for
+timing (*Design review*, section Review of the fast grade (release 3.0), row Q1). Area was recovered
+before cells were added for timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Starting utilization, spares included
+   * - Release 2.1 (run F19)
+     - 48.40%
+   * - Folded RTL at 13.0208 ns, medium effort, one draw
+     - 48.62%
+   * - Folded RTL at 10.8507 ns, medium effort, one draw
+     - 49.15%
+   * - Folded RTL at 10.8507 ns, high effort, four draws (the ledger opens)
+     - 48.49%
+   * - Area recovered
+     - @@AREA_RECOVERED@@
+   * - Cells added for timing
+     - @@AREA_ADDED@@
+   * - Release run @@RUN@@
+     - @@UTIL@@
+   * - Window
+     - 47.5% to 48.5%
+
+Trial gate
+~~~~~~~~~~
+
+A trial netlist went on to routing only with a placed worst slack of at least +0.5 ns at
+10.8507 ns, confirmed at the clock tree stage with propagated clocks (row Q4 of the same review).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the release netlist
+     - Worst setup at 10.8507 ns, ss
+     - Gate
+   * - Placement
+     - @@TRIAL_PLACED_SLACK@@
+     - at least +0.5 ns
+   * - Clock tree stage, propagated clocks
+     - @@TRIAL_CTS_SLACK@@
+     - at least +0.5 ns
+   * - Sign-off, extracted (run @@RUN@@)
+     - @@FAST_SETUP@@
+     - closed
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (run F20)
+     - Standard grade (run @@RUN@@)
+     - Fast grade (run @@RUN@@)
+     - Target
+   * - worst setup, ``func`` ss
+     - +0.420 ns at 13.0208 ns; -2.000 ns at 10.8507 ns, measured
+     - @@STD_SETUP@@
+     - @@FAST_SETUP@@
+     - closed
+   * - worst hold (ff)
+     - +0.033 ns
+     - @@HOLD@@
+     - @@HOLD@@
+     - closed
+   * - ``clk`` insertion at ss; skew
+     - 3.799 to 4.120 ns; 0.321 ns
+     - @@CLK_INSERTION@@; @@CLK_SKEW@@
+     - @@CLK_INSERTION@@; @@CLK_SKEW@@
+     - at most 4.5 ns; at most 0.35 ns
+   * - clock power, total power
+     - 15.10 mW, 115.19 mW
+     - @@STD_CLOCK_POWER@@, @@STD_POWER@@
+     - @@FAST_CLOCK_POWER@@, @@FAST_POWER@@
+     - 17 and 131.6 mW; 20.4 and 143.5 mW
+   * - four-code block
+     - 2,625 cycles
+     - @@BLOCK_CYCLES@@
+     - @@BLOCK_CYCLES@@
+     - at most 3,600 cycles
+   * - starting utilization
+     - 48.40%
+     - @@UTIL@@
+     - @@UTIL@@
+     - 47.5% to 48.5%
+   * - cells after synthesis
+     - 35,389 (35,835 resynthesized with the patches)
+     - @@CELLS@@
+     - @@CELLS@@
+     - about 37,000
+   * - scan chains
+     - 1,188 flops in 7, 1,187 in 1
+     - @@SCAN_CHAINS@@
+     - @@SCAN_CHAINS@@
+     - within one flop
+
+Release 2.2's -2.000 ns is the measurement of its final database with the ``func`` SDC at
+10.8507 ns on its own extraction, 976 endpoints failing in 51 classes (run record *Release 3.0
+runs*). ``make views`` writes the hand-off from ``6_eco`` into build/views/, once for both grades
+(*Integration notes*, section Speed grades).
+
+What is open
+~~~~~~~~~~~~
+
+@@OPEN@@
+
 Release 2.2
-===========
+-----------
 
 Release 2.2 hands the pulse correlator to chip integration from the metal-only ECO of run F20:
 ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit 6fc7981 with an empty
@@ -9,16 +173,18 @@ stage ``7_metal`` with its own configuration, signoff/pulse_correlator_eco2.toml
 **signed off**: the sign-off command gave SIGNOFF PASS (30 checks passed) on release 2.2 and
 its release bars SIGNOFF PASS (31 checks passed, the record among them), release 2.1 in the same run
 SIGNOFF PASS (29) and on its release bars (30), and every project check passed on both, the mask
-comparison and the spare check with its used spares among them. signoff/pending is empty.
+comparison and the spare check with its used spares among them. signoff/pending was empty.
+Release 3.0 supersedes it, and commit a4f1b42 rebuilds it on release 2.1.
 
 What 2.2 changes
-----------------
+~~~~~~~~~~~~~~~~
 
 ``IRQ_STATUS[4]`` ``ACCESS_ERROR`` is set at the ``clk`` edge that performs an APB access that the
 register file refuses (a hole, or a replica write to a code that is enabled or used by the running
 block), and ``IRQ_ENABLE[4]`` lets it raise ``irq`` (*Correlator specification*, section
 Access-error interrupt; *Interface*). A refused access now leaves this one effect. rtl/, model/ and
-tb/ stay release 2.1's, and the change is a set of patches in eco/patch that make applies to a copy.
+tb/ stayed release 2.1's, and the change was a set of patches that make applied to a copy, until
+release 3.0 took them into the sources.
 
 The layout change is made in the metal masks alone, on 19 of the 29 cells of spare group 2 of the
 write band: both registers and seventeen gates, one of them an XOR2 wired as an inverter. The
@@ -79,6 +245,35 @@ section Access-error interrupt).
 
 Release 2.1's own figures in F20 equal F19's, since its final DEF is byte for byte F19's.
 
+What 2.2 rests on
+~~~~~~~~~~~~~~~~~
+
+For release 2.2 the sign-off command ran every check with its own configuration, the frozen check
+against release 2.1's final database among them (base layers, placement, pins, pin order and
+outline). The project's checks ran on its database: the cell list, hold share, floorplan, scan shift
+through all eight chains, the four-state reset check and bench of the patched copy, clock slew,
+inversions and targets on its hand-off views, the gating check, the spare check with the used spares
+listed, and the mask comparison. Nothing was open. The figures rest on the following:
+
+* SRAM paths and the macro power come from the SRAMs' typical-only views, so they are estimates.
+* Release 2.1's clock nets keep their wires in release 2.2, but the new wires beside some of them
+  add coupling, so the clock slew (9 ps of margin) and skew (29 ps) moved by 1 to 3 ps.
+* The worst hold path (+0.033 ns at ff) runs from a spare register's chain output into the next
+  register's scan input.
+* The bench's coverage and mutants are judged on the patched RTL. The gate simulation and both
+  equivalence checks judge the spare-cell netlist.
+* The one-lane bench runs on release 2.1's RTL only.
+* The sign-off's unjudged ``clock_skew_ns`` figure reads 0.401 ns, a different measure from the
+  target's.
+* Three mutants survive as in release 2.1. The verification plan shows that none of them is visible
+  at the ports.
+
+``make signoff`` took 83 minutes on four threads in run F20 (release 2.1, then release 2.2), and the
+release bars another 23 and 24. The thread count is kept at four so that runs repeat: run F17
+rebuilt run F14's commit with every figure equal, run F19 repeated run SP6's clock rounds exactly,
+and run F20 rebuilt release 2.1's final DEF byte for byte. Release 3.0 retires the metal-only stage,
+and commit a4f1b42 rebuilds releases 2.1 and 2.2.
+
 Release 2.1
 -----------
 
@@ -88,10 +283,11 @@ folder, then ``signoff run signoff/pulse_correlator.toml --release`` on the same
 on the ECO stage ``6_eco``. It is release 2.0 with spare cells in the base layers, ready for a change
 in the metal masks alone. It is **signed off**: the sign-off command gave SIGNOFF PASS (29 checks
 passed), its release bars SIGNOFF PASS (30 checks passed, the record among them), and every project check passed, the ``clk`` targets and
-the new spare check among them.
+the new spare check among them. Commit c0017dd rebuilds release 2.1 alone, and commit a4f1b42
+rebuilds it with release 2.2.
 
 What 2.1 changes
-----------------
+~~~~~~~~~~~~~~~~
 
 The placement stage creates sixteen spare groups of 29 cells after global placement, eight in each
 logic band, one in each eighth of its length and alternately in its lower and upper half: two
