@@ -383,9 +383,10 @@ after the last write of the previous one.
    * - 3
      - read crossbar to the four butterfly legs, twiddle lookup in parallel
    * - 4
-     - three twiddle multiplies, recoding and carry-save tree
+     - three twiddle multiplies, recoding and carry-save tree, with the low six
+       columns added to their carry
    * - 5
-     - carry-propagate add and rounding
+     - carry-propagate add of columns 6 to 32 with that carry in, and rounding
    * - 6
      - butterfly, first adder level
    * - 7
@@ -512,7 +513,11 @@ presented, held until the next read returns. Port 1 is deselected and tied.
 ``complex_multiplier``: ``a_re``, ``a_im``, ``b_re``, ``b_im`` (16 bits
 signed), ``addend[32:0]`` (a constant or decoded row added to both parts in
 the tree), ``p_re``, ``p_im`` (33 bits, a times b plus the addend), latency 2
-with a register after the carry-save tree and one after the adder.
+with a register after the carry-save tree and one after the adder. The
+parameter ``EARLY_BITS`` (default 0, at most ``DROPPED_BITS``) adds the
+lowest columns in the tree cycle and registers only their carry, which the
+adder takes as its carry in; the transform engine sets it to 6 from release
+3.0 on, and the product lanes keep 0.
 
 ``twiddle_rom``: ``exponent[7:0]``, ``w_re``, ``w_im`` (16 bits, c and -s),
 latency 1.
@@ -524,8 +529,11 @@ latency 1.
 ``magnitude[30:0]``, latency 2.
 
 ``product_lane``: ``in_valid``, ``spectrum[31:0]``, ``replica[31:0]``,
-``shift[3:0]``, ``out_valid``, ``product[31:0]``, latency 3. It has its own
-clock gate, enabled while the product phase runs.
+``shift[3:0]``, ``out_valid``, ``product[31:0]``, latency 4 from release 3.0
+on (3 before). It registers its operands and a copy of the shift beside the
+multiplier on the free clock, so the block sequencer's lane operands are its
+unregistered outputs, and its own clock gate runs the multiplier and scaling
+registers while a product is in flight.
 
 ``transform_engine``: ``start``, ``buffer[1:0]``, ``done`` (one cycle, after
 the last write of pass 3 has been presented); for each bank b,
@@ -756,7 +764,7 @@ enable is high (``make gate-duty``, run record *Clock power*).
        ``gen_lane[1].u_product_lane.u_clock_gate``
      - product lane pipeline
      - 228 each
-     - ``in_valid | tree_valid | sum_valid``
+     - ``in_valid | operand_valid | tree_valid | sum_valid``
      - not measured
      - ``sdlclkp_4``
    * - ``u_bank_0`` to ``u_bank_3``, ``.u_clock_gate``

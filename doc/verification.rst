@@ -402,7 +402,7 @@ Known weaknesses
   check catches it, and only the clock power shows it. The survivors are the
   slot gate (``u_slot_clock_gate`` enable ``accept`` stuck at 1), the peak gate
   (``u_peak_clock_gate`` enable ``running`` stuck at 1) and the product-lane
-  gate (enable ``in_valid | tree_valid | sum_valid`` stuck at 1), whose
+  gate (enable ``in_valid | operand_valid | tree_valid | sum_valid`` stuck at 1), whose
   registers then take values nothing uses.
 - The simulation covers only the trajectories of the fourteen runs; the proof
   covers every state of each unit, with its inputs free.
