@@ -656,7 +656,7 @@ the mode's variable as what binds the fast clock, the four period-derived
 numbers of the ``func`` SDC, the port budgets, the SRAM read capture, the
 clock gate enable paths, clock power, the minimum reset length, the block time
 and the IR drop. The plan was changed for every finding. The result of every
-row is that of run @@RUN@@ (``make signoff`` on commit @@COMMIT@@), the release
+row is that of run F21 (``make signoff`` on commit 315200e), the release
 run of release 3.0.
 
 .. list-table::
@@ -687,7 +687,7 @@ run of release 3.0.
      - The floorplan check's starting utilization on the folded netlist at
        both periods, and the area ledger in the release notes, with the final
        figure from the release run.
-     - open until the release run (@@Q1_RESULT@@)
+     - Closed by F21. The floorplan check read 48.62% (13.0208 ns) and 49.15% (10.8507 ns) on the folded netlist with one medium-effort draw, and 48.49% with four high-effort draws, where the ledger opens; the 446 cells are a new draw of the mapping, not logic (run record *Release 3.0 runs*). F21 ends at 48.28% with 6,316 um2 recovered and 3,955 um2 spent on the synthesis derate
    * - Q2
      - high
      - ``access_error`` and ``access_error_resets`` were listed only in
@@ -700,7 +700,7 @@ run of release 3.0.
      - The bench, coverage, mutants and gate simulation of both
        configurations in the release run, listing both runs, and ``make
        test``'s log.
-     - open until the release run (@@Q2_RESULT@@)
+     - Closed by F21. Both configurations' bench (16 runs), coverage, mutants and gate simulation (24 items) ran ``access_error`` and ``access_error_resets`` and passed; ``make test``'s four-state bench runs both
    * - Q3
      - medium
      - Every bench run gets ``+period_ns`` of the first clock in the design
@@ -715,7 +715,7 @@ run of release 3.0.
        variable.
      - The fast configuration's power check and goals in the release run,
        and the bench at 10.8507 ns with the APB runs among them.
-     - open until the release run (@@Q3_RESULT@@)
+     - Closed by F21. The fast configuration's power check passed on the workload at 10.8507 ns, and its goals read 19.27 mW of clock power and 125.67 mW in all; its bench passed 16 of 16 at 10.8507 ns with the APB runs at the fast clock ratio, as did the one-lane and gating runs
    * - Q4
      - medium
      - The trial gate accepted a placed worst slack down to -0.54 ns, and the
@@ -727,7 +727,7 @@ run of release 3.0.
        routing.
      - The placed and clock tree stage slack of the trial netlist in the
        release notes, beside the sign-off figure.
-     - open until the release run (@@Q4_RESULT@@)
+     - Partly met. The release netlist read +0.68 ns placed and +0.40 ns at the clock tree stage (+0.343 ns by ``make path-probe``), 0.10 ns short of the gate there; the ECO stage's setup aim recovered it, and F21's sign-off read +0.555 ns at 10.8507 ns (release notes, Trial gate)
    * - Q5
      - low
      - Sign-off's ``power_mw`` adds the locked macro figures, 72 mW that do
@@ -735,4 +735,4 @@ run of release 3.0.
        157.9 mW would let the cells take 85.9 mW instead of 71.5 mW.
      - The fast grade's total power goal is 72 + 1.2 x 59.6 = 143.5 mW.
      - The fast configuration's goals check in the release run.
-     - open until the release run (@@Q5_RESULT@@)
+     - Closed by F21. The fast configuration's goals passed with ``power_mw`` 125.67 mW against 143.5 mW

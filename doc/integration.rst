@@ -10,7 +10,7 @@ needs the sign-off command or the block's build folder.
 
 From release 3.0 on, one die serves two speed grades, the standard grade at
 76.8 MHz and the fast grade at 92.16 MHz (section *Speed grades*). Release 3.0
-comes from run @@RUN@@ (``make signoff`` on commit @@COMMIT@@), which builds
+comes from run F21 (``make signoff`` on commit 315200e), which builds
 one database and signs it off in both grades (*Release notes*, section Release
 3.0). It is a new implementation of the RTL that holds release 2.2's
 access-error interrupt, with the pins, pin order, outline, power grid and
@@ -49,8 +49,8 @@ signed off with.
      - *Correlator specification*, section Timing targets
      - the same budgets in ns
    * - Clock power, total power on the workload
-     - @@STD_CLOCK_POWER@@, @@STD_POWER@@
-     - @@FAST_CLOCK_POWER@@, @@FAST_POWER@@
+     - 16.08 mW, 116.89 mW
+     - 19.27 mW, 125.67 mW
 
 In the block's ``func`` SDC the ``clk`` period, the maximum delay of ``rst_n``
 and the maximum delays of both crossings between ``clk`` and ``pclk`` follow
@@ -181,8 +181,8 @@ each rail, and the block's and the top's drops add, so the top's grid up to
 the strap ends may drop at most 3% less the block's 0.25%. The power and the
 drop rest on the SRAMs' typical-only views and on 8 mW for each 512x32 macro
 and 6 mW for each 256x32 macro, so both are estimates. In release 3.0 run
-@@RUN@@ read @@STD_IR_DROP@@ at the standard grade's power and
-@@FAST_IR_DROP@@ at the fast grade's. The fast grade's macros draw about 1.2
+F21 read 0.24% at the standard grade's power and
+0.27% at the fast grade's. The fast grade's macros draw about 1.2
 times those per-macro figures, which the drop check does not count.
 
 Clocks
@@ -200,8 +200,8 @@ macro clock pin takes the rising edge of ``clk``. The table gives the
 insertion delay from each clock pin to the block's registers and macro clock
 pins, and the skew between them, as ``make clock-slew-check`` measured them on
 the ``6_eco`` stage of run F18 (commit b8b7fbf), release 2.0's release run.
-Release 3.0 keeps the structure and reads @@CLK_INSERTION@@ of insertion and
-@@CLK_SKEW@@ of skew at ss in run @@RUN@@, in both grades, since the tree does
+Release 3.0 keeps the structure and reads 4.055 to 4.393 ns of insertion and
+0.338 ns of skew at ss in run F21, in both grades, since the tree does
 not depend on the period.
 
 .. list-table::
@@ -304,7 +304,7 @@ The chains hold all 9,471 registers, 134 of them on ``pclk``. The scan plan
 keeps their lengths equal within one flop, which for 9,471 registers means
 seven chains of 1,184 flops and one of 1,183. Placement stitches them afresh,
 so take the length and order of each chain from the netlist of the release
-that you integrate. Release 3.0's chains hold @@SCAN_CHAINS@@. The lockup latch is open while ``pclk`` is
+that you integrate. In release 3.0 four chains hold 1,183 flops and four hold 1,182, 9,460 in all. The lockup latch is open while ``pclk`` is
 low, so it holds the last ``pclk`` flop's bit for half a period and the shift
 crosses into ``clk`` without a hold race. ``make scan-check`` shifts patterns
 through every chain of the ``6_eco`` stage (run F18: every chain shifts, 128 or 129 bits compared in each, no mismatch).

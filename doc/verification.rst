@@ -467,7 +467,8 @@ against the fast grade's ``func`` SDC (``FLOW_PERIOD_NS``, 10.8507 ns unless
 set, given to each tool as ``CLK_PERIOD_NS``). The project's simulations take
 their period from ``SIM_PERIOD_NS``, the standard grade's 13.0208 ns unless
 set, and print the period they ran at. Every run that depends on the ``clk``
-period runs at both.
+period runs at both, the four-state bench at the fast period by hand (table
+below).
 
 .. list-table::
    :header-rows: 1
@@ -492,8 +493,8 @@ period runs at both.
      - ``make signoff``
    * - Four-state bench, sixteen runs
      - at 13.0208 ns
-     - at 10.8507 ns
-     - ``make signoff``; the standard period in ``make test``
+     - at 10.8507 ns (``SIM_PERIOD_NS=10.8507``)
+     - ``make test`` at the standard period; the fast period by hand, not in ``make signoff``
    * - One-lane bench, sixteen runs
      - ``make bench-one-lane``
      - ``make bench-one-lane-fast``

@@ -31,7 +31,12 @@ F19 ran as committed. Their figures are the ECO stage's own on its extraction. R
 the metal-only stage's steps by hand on a copy of run F19's build with the working scripts; what
 was kept landed in commits 1bac485 to 6fc7981. Rows D1 and D2 ran the release 2.2 sign-off on that
 copy, and row F20 ran commit 6fc7981 as committed. The MD rows give the stage's own figures on its
-extraction; their slews are the worst pin over the SDC's 1.0 ns limit.
+extraction; their slews are the worst pin over the SDC's 1.0 ns limit. Row M1 timed run F20's final database with the func SDC at 10.8507 ns. Rows L1 to L7, D1 to D3 and
+E1 to E8 ran the flow of the commit they name in build folders of their own (the E rows the ECO stage
+alone, or one more repair loop, on L5's or L7's finish stage, with the change of their row applied by
+hand); what was kept landed in commits af0c974, e2a1c93, ab0ccc6 and 315200e, which row F21 ran as
+committed. Their figures are at 10.8507 ns; rows marked *sign-off* come from the sign-off command's
+slack and electrical checks of the fast configuration.
 
 .. list-table::
    :header-rows: 1
@@ -1217,3 +1222,123 @@ extraction; their slews are the worst pin over the SDC's 1.0 ns limit.
      - 0
      - 612,878
      - release_2_2.rst
+   * - M1
+     - 6fc7981
+     - run F20's final database timed at 10.8507 ns on its own extraction at ss: 976 failing endpoints in 51 classes
+     - -2.000 (sign-off views)
+     - -
+     - 
+     - 
+     - 
+     - 612,878
+     - release_3_0.rst
+   * - L1
+     - 25f3e5e
+     - folded RTL, one medium-effort draw, seed 6: 4,353 edges short at placement, detailed route at 122,188 violations after four passes, stopped
+     - +0.38 (placed)
+     - 0
+     - 
+     - 4,353 (placement)
+     - stopped
+     - 
+     - release_3_0.rst
+   * - L2
+     - 2181e0e
+     - four high-effort draws, seed 6: 5,105 edges short after the routing stage's repairs (1,167 hold buffers, 861 diodes), 4,208 router violations after round 1, stopped
+     - +0.30 (tree stage)
+     - 0
+     - 
+     - 5,105
+     - 4,208
+     - 
+     - release_3_0.rst
+   * - L3
+     - 0c2efa4
+     - lane and scheduler changes, seed 7 (7 edges short): clean route; lane 0's gated domain spread across both bands and the ECO's clock rounds reached 7.4 ns insertion and 3.2 ns skew; stage failed
+     - -1.24 (ECO)
+     - -60.6
+     - +0.05
+     - 7
+     - 0
+     - 
+     - release_3_0.rst
+   * - D1 to D3
+     - f353198
+     - synthesis derate 1.10, 1.15, 1.20, seed 6, to the tree stage: placed +0.24, +0.31, +0.65 ns; starting utilization 47.92, 48.02, 48.28%
+     - +0.18, +0.20, +0.54 (tree stage)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - release_3_0.rst
+   * - L4
+     - af0c974
+     - seed 11: clean route, clock skew 0.677 ns after the ECO's clock rounds
+     - +0.13 (ECO)
+     - 0
+     - +0.03
+     - 2,107 (probe)
+     - 0
+     - 
+     - release_3_0.rst
+   * - L5
+     - af0c974
+     - seed 8: clean route, clock targets met (4.044 to 4.336 ns, skew 0.292 ns); 38 pins over the slew limit, 1 over capacitance
+     - +0.319 (sign-off)
+     - 0
+     - -0.018
+     - 2,257 (probe)
+     - 0
+     - 
+     - release_3_0.rst
+   * - L6
+     - af0c974
+     - seed 6: clean route, clock skew 0.792 ns, 8 pins over the ECO's slew limit
+     - +0.42 (ECO)
+     - 0
+     - +0.01
+     - 2,750 (probe)
+     - 0
+     - 
+     - release_3_0.rst
+   * - E1 to E3
+     - L5 + change
+     - the repair loop again by part: limit repair rounds lost 0.85 to 0.99 ns of setup and were undone; with a setup aim of 0.6 ns they were kept
+     - +0.628 (ECO)
+     - 0
+     - +0.06
+     - 
+     - 0
+     - 
+     - release_3_0.rst
+   * - L7
+     - e2a1c93
+     - seed 8, ECO aims 0.6 ns setup and 0.10 ns hold: standard +2.577 ns, clocks within target, 3 pins over the slew limit
+     - +0.407 (sign-off)
+     - 0
+     - +0.008
+     - 
+     - 0
+     - 
+     - release_3_0.rst
+   * - E4 to E8
+     - L7 + change
+     - more rounds, rounds for any gain, slew margin 30%: 7 pins left each; hold aim 0.08 ns: no limit miss, hold -0.020 ns; then one hold round aimed at 0.14 ns: slack and electrical pass
+     - +0.784 (sign-off)
+     - 0
+     - +0.030
+     - 
+     - 0
+     - 
+     - release_3_0.rst
+   * - F21
+     - 315200e
+     - clean make signoff, seed 8: standard grade SIGNOFF PASS (29 passed), fast grade at 10.8507 ns SIGNOFF PASS (29 passed), every project check passed at both grades; release bars SIGNOFF PASS on both (30 passed each); standard setup +2.725 ns, clock 4.055 to 4.393 ns, skew 0.338 ns
+     - +0.555 ns (sign-off)
+     - 0
+     - +0.030 ns (ff)
+     - 
+     - 0
+     - 623,211
+     - release_3_0.rst
