@@ -363,10 +363,12 @@ module block_sequencer #(
     end
   end
 
-  // Set the code of each pass before its first replica read. The scheduler reads pass_code only with
-  // pass_start, so the code needs no reset.
-  always_ff @(posedge clk) begin
-    if (entering_product) begin
+  // Set the code of each pass before its first replica read, and keep it to the pass's last read. The
+  // scheduler reads it in every cycle to reserve room for the pass's peak records, so it has a reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code <= '0;
+    end else if (entering_product) begin
       code <= first_code(codes_left[2:0]);
     end
   end

@@ -102,6 +102,7 @@ module ping_scheduler #(
   logic        op_lag_close;
   logic        op_end;
   logic        op_close;
+  logic        start_room;
   logic        remaining_start_close;
   logic        remaining_own;
   logic        remaining_lag_close;
@@ -134,7 +135,7 @@ module ping_scheduler #(
   logic [LAG_LATENCY-2:0] ready_history;
   logic [5:0]             reads_in_flight;
   logic [5:0]             queued_records;
-  logic [3:0]             closes_left;
+  logic [1:0]             closes_left;
   logic [5:0]             records_due;
 
   // Pair order index of codes i < j, as the snapshot numbers the pairs
@@ -273,8 +274,11 @@ module ping_scheduler #(
   // Queue the work of each event, head first. A lag that is neither owned nor closing a window
   // leaves no entry. The queue absorbs the extra cycle of every lag that gives two records.
   assign head_valid = queue_count != 3'd0;
+  // A pass's reads do not reserve room for the peak record of a window that ended before its first
+  // lag, so that record waits in the head entry until the result queue has a free entry
+  assign start_room = space > 5'(record_valid);
   assign op_start = head_valid & entry_start[0];
-  assign op_start_close = head_valid & ~entry_start[0] & entry_start_close[0];
+  assign op_start_close = head_valid & ~entry_start[0] & entry_start_close[0] & start_room;
   assign op_own = head_valid & ~entry_start[0] & ~entry_start_close[0] & entry_own[0];
   assign op_lag_close = head_valid & ~entry_start[0] & ~entry_start_close[0] & ~entry_own[0] & entry_lag_close[0];
   assign op_end = head_valid & ~entry_start[0] & ~entry_start_close[0] & ~entry_own[0] & ~entry_lag_close[0] &
@@ -457,9 +461,10 @@ module ping_scheduler #(
     end
   end
 
-  // Let a magnitude read go only if the result queue can take every record still to come:
+  // Let a magnitude read go only if the result queue can take every record still due in the pass:
   // the record being written, the queued work, the lag arriving now, one lag record for each read
-  // in flight, the new read, and a peak record for each of at most two windows that close in the pass
+  // in flight, the new read, and a peak record for each window of the pass's code that is still to
+  // close. The sequencer sets pass_code before the pass's first read and keeps it to its last.
   always_comb begin
     reads_in_flight = 6'(lag_ready);
     for (int i = 0; i < LAG_LATENCY - 1; i++) begin
@@ -469,12 +474,9 @@ module ping_scheduler #(
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       queued_records = queued_records + 6'(entry_start_close[i]) + 6'(entry_own[i]) + 6'(entry_lag_close[i]);
     end
-    closes_left = '0;
-    for (int s = 0; s < 8; s++) begin
-      closes_left = closes_left + 4'(window_close[s]);
-    end
+    closes_left = 2'(window_close[{pass_code, 1'b0}]) + 2'(window_close[{pass_code, 1'b1}]);
     records_due = 6'(record_valid) + queued_records + 6'(lag_valid) + reads_in_flight + 6'd1 +
-                  ((closes_left > 4'd2) ? 6'd2 : 6'(closes_left));
+                  6'(closes_left);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
