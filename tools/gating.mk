@@ -7,6 +7,7 @@ GATING_BAD_DIR   := $(BUILD)/gating_bad
 GATING_CASE      := tests/cases/gating_bad
 GATING_PATCH      = $(GATING_CASE)/$(shell sed -n 's/^patch *= *"\(.*\)"/\1/p' $(GATING_CASE)/case.toml)
 GATING_BAD_GATES  = $(shell sed -n 's/^gates *= *"\(.*\)"/\1/p' $(GATING_CASE)/case.toml)
+GATING_BAD_BY     = $(or $(shell sed -n 's/^caught_by *= *"\(.*\)"/\1/p' $(GATING_CASE)/case.toml),proof simulation)
 GATING_MACROS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("macros", [])))')
 GATING_RUNS       = $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace("test=", "") for p in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))') $(EXTRA_BENCH_RUNS)
 GATING_TB         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
@@ -50,13 +51,17 @@ test-gating-check:
 	fi
 	@grep -E "^gating: (proof|  |.*violations|.*FAIL|.*BENCH)|^gating-check" $(GATING_BAD_DIR)/check.log
 	@missing=""; for gate in $(GATING_BAD_GATES); do \
-	  grep -qF "gating: proof $$gate on " $(GATING_BAD_DIR)/check.log && \
+	  if echo " $(GATING_BAD_BY) " | grep -q " proof "; then \
 	    grep -F "gating: proof $$gate on " $(GATING_BAD_DIR)/check.log | grep -q ": FAILED (" || missing="$$missing $$gate(proof)"; \
-	  grep -qF "gating: $$gate: " $(GATING_BAD_DIR)/check.log && \
-	    grep -F "gating:   $$gate: " $(GATING_BAD_DIR)/check.log | grep -qv " 0 violations;" || missing="$$missing $$gate(simulation)"; \
+	  fi; \
+	  count=$$(grep -F "gating:   $$gate: " $(GATING_BAD_DIR)/check.log | sed -n 's/.* \([0-9][0-9]*\) violations.*/\1/p'); \
+	  if [ -z "$$count" ]; then missing="$$missing $$gate(no simulation count)"; \
+	  else echo "test-gating-check: $$gate: $$count violations in simulation"; fi; \
+	  if echo " $(GATING_BAD_BY) " | grep -q " simulation " && [ "$${count:-0}" -eq 0 ]; then \
+	    missing="$$missing $$gate(simulation)"; fi; \
 	done; \
 	others=$$(grep -E "^gating: [^ ]+: [0-9]+ violations in simulation|^gating: [^ ]+: proof (FAILED|UNDECIDED|ERROR|MISSING)" \
 	  $(GATING_BAD_DIR)/check.log | sed 's/^gating: \([^ ]*\): .*/\1/' | sort -u | grep -vxF -e "$$(echo $(GATING_BAD_GATES) | tr ' ' '\n')"); \
 	if [ -n "$$missing" ] || [ -n "$$others" ]; then \
 	  echo "test-gating-check: not caught:$$missing; other gates failed: $${others:-none}: FAIL"; exit 1; fi
-	@echo "test-gating-check: $(GATING_BAD_GATES) rejected by simulation and proof: PASS"
+	@echo "test-gating-check: $(GATING_BAD_GATES) rejected by: $(GATING_BAD_BY): PASS"
