@@ -295,14 +295,15 @@ commit b8b7fbf), the release run of release 2.0.
      - medium
      - A gating check that cannot fail, such as one whose monitor reads an empty register list or
        whose transparent cell is not used, passes every design.
-     - tests/cases/gating_bad drops ``sum_valid`` from the product lane's enable, and ``make
-       test-gating-check`` passes only if the check fails on both lane gates and no other, in the
-       simulation and in the proof. The gating check runs in ``make test`` and ``make signoff``.
+     - tests/cases/gating_bad drops ``operand_valid`` from the product lane's enable, and ``make
+       test-gating-check`` passes only if the check fails on both lane gates and no other, by the
+       means that the case names (the proof for this patch). The gating check runs in ``make
+       test`` and ``make signoff``.
      - ``make gating-check`` and ``make test-gating-check`` in ``make test``; ``make
        gating-check`` in ``make signoff``.
-     - pass on commit 0f3f2f6's RTL: 539 violations on each lane gate in the simulation and a
-       counterexample three steps from reset in the proof; the gating check passed in run F12's
-       ``make signoff``
+     - pass on commit 86b6e7e: a counterexample in base case 2 on each lane gate in the
+       proof (the simulation counts 0 violations, because no run gives a lane an isolated product);
+       the gating check passed on the same commit
    * - E1
      - high
      - A stage that routes once and then repairs slew and hold, repairs antennas and refills leaves

@@ -328,18 +328,21 @@ simulations.
 ``result_q``, ``product``) have no load condition: they load on every edge
 of ``lane_clk`` and carry a value only while their valid bit travels with
 them. The hold property is false for them: the proof finds a lane input that
-changes while ``in_valid`` is low, and in the twelve runs a lane register took
-a new value with its gate closed in 18 and 17 cycles of the two lanes (the
-transparent gate lets it; the real gate holds it, and nothing uses it).
+changes while the valid bits are low, and in the sixteen runs of the table
+below a lane register took a new value with its gate closed in 359,988 and
+359,202 cycles of the two lanes (the transparent gate lets it, the real gate
+holds it, and nothing uses it).
 tests/gating/qualifiers.json therefore gives each such register the valid bit
-under which it must load (``in_valid`` for ``sum_q`` and ``carry_q``,
-``tree_valid`` for ``result_q``, ``sum_valid`` for ``product``), and for those
+of the cycle at whose end it loads (``operand_valid`` for ``sum_q`` and
+``carry_q``, which load behind the registered operands, ``tree_valid`` for
+``result_q``, ``sum_valid`` for ``product``), and for those
 registers the check, in simulation and in the proof, is that the enable is
 high in every cycle in which the valid bit is. A rule that matches no register
 fails the check. The qualifiers are written by hand; the register list they
 apply to is not.
 
-Results over the twelve runs on the RTL of commit 0f3f2f6:
+Results over the sixteen runs at 13.0208 ns on the RTL and qualifiers of
+commit 86b6e7e:
 
 .. list-table::
    :header-rows: 1
@@ -353,45 +356,44 @@ Results over the twelve runs on the RTL of commit 0f3f2f6:
      - Proof
    * - ``u_ping_scheduler.u_snapshot.u_slot_clock_gate``
      - 1,776 held
-     - 1,548,123
-     - 1,548,076
+     - 2,120,666
+     - 2,120,600
      - 0
      - closed at 1
    * - ``u_ping_scheduler.u_peak_clock_gate``
      - 1,440 held
-     - 1,548,123
-     - 1,333,586
+     - 2,120,666
+     - 1,836,598
      - 0
      - closed at 1
    * - ``gen_lane[0].u_product_lane.u_clock_gate``
      - 228 qualified
-     - 1,548,123
-     - 1,478,053
+     - 2,120,666
+     - 2,030,117
      - 0
      - closed at 1
    * - ``gen_lane[1].u_product_lane.u_clock_gate``
      - 228 qualified
-     - 1,548,123
-     - 1,478,053
+     - 2,120,666
+     - 2,030,117
      - 0
      - closed at 1
 
-On release 1.4's patched RTL, which rtl/ now equals, the fourteen runs gave no
-violation and every proof closed.
-
 *Failing case.* tests/cases/gating_bad/ holds a patch that drops
-``sum_valid`` from the product lane's enable, so ``product`` misses its load
-in the cycle after the last product of a run enters the lane. ``make
+``operand_valid`` from the product lane's enable, so ``sum_q`` and ``carry_q``
+miss their load for a product that enters the lane alone. ``make
 test-gating-check`` applies it to a copy of rtl/ in ``build/gating_bad/``,
-runs the check and passes only if the check fails and names both lane gates,
-in the simulation and in the proof, and no other gate. Both catch it: on
-commit 0f3f2f6 the simulation found 539 violations on each lane over the
-twelve runs (every run ends in ``BENCH PASS``, since the transparent gate hides
-the fault from the testbench), and the proof a counterexample three steps from
-reset.
+runs the check and passes only if the check fails on both lane gates and no
+other, by each means that the case's ``caught_by`` names, and it reads the
+simulation's violation count of each lane gate in any case. For this patch
+``caught_by`` names the proof alone. On commit 86b6e7e the proof found a
+counterexample in base case 2 on each lane, and the simulation counted 0
+violations, because the sequencer issues a pass's products to a lane in one
+unbroken run, so ``in_valid`` or ``tree_valid`` is high whenever
+``operand_valid`` is.
 
-*Run time.* About 20 s on the build machine for either target (the proofs
-take 2 to 12 s each in parallel, the twelve runs about 15 s in a row).
+*Run time.* About 30 s on the build machine for either target (the proofs
+take 2 to 18 s each in parallel beside the runs of the testbench).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -404,14 +406,18 @@ Known weaknesses
   (``u_peak_clock_gate`` enable ``running`` stuck at 1) and the product-lane
   gate (enable ``in_valid | operand_valid | tree_valid | sum_valid`` stuck at 1), whose
   registers then take values nothing uses.
-- The simulation covers only the trajectories of the fourteen runs; the proof
+- The simulation covers only the trajectories of the testbench's runs; the proof
   covers every state of each unit, with its inputs free.
 - The proof takes each unit with its default parameters, as the top
   instantiates them today; a top that overrides a unit's parameters would be
   simulated with them but proved without them.
 - The product-lane check rests on the hand-written qualifiers; it proves that
   each pipeline register is clocked whenever its valid bit says it must load,
-  not that the valid bits follow the data.
+  not that the valid bits follow the data. A qualifier that names the valid
+  bit of the wrong cycle can hold by construction of the enable and never
+  fail.
+- No run of the testbench gives a lane an isolated product, so a lane enable
+  that misses ``operand_valid`` is seen only by the proof.
 - The macro gates are not checked here: they clock no register. Each SRAM
   wrapper forms its gate's enable from the same selects that drive the
   macro's chip selects.
