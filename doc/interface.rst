@@ -291,13 +291,17 @@ stays on the port unchanged.
      - ``magnitude``
      - Bits [30:3] of the squared magnitude of the lag, or of the peak
 
-Behind the output register the result queue holds 16 records. The magnitude
-unit reads a lag only while the queue has room for every record that the lags
-already read can still give, for this lag's record, and for one peak record
-for each window still to close in the block, counting at most two. While
-``res_tready`` is low, the block therefore goes on until the queue is full
-less that reserve, and then waits in its magnitude phase. Nothing is lost or
-reordered, and the block ends later by the time it waited.
+Behind the output register the result queue holds 16 records, and no record
+is formed without room in it. The magnitude unit reads a lag only while the
+queue has room for every record that the lags already read can still give,
+for this lag's record, and for one peak record for each window of the pass's
+code still to close in the block. The peak record of a window that ended
+before the block's t0 comes at the start of its code's pass, and it waits
+until the queue has a free entry. While ``res_tready`` is low, the block
+therefore goes on until the queue is full less the pass's reserve, or full at
+the start of a pass that begins with such a peak record, and then waits.
+Nothing is lost or reordered, and the block ends later by the time it
+waited.
 
 Record order
 ~~~~~~~~~~~~

@@ -352,14 +352,22 @@ Result queue
 ~~~~~~~~~~~~
 
 Records wait for the result stream in a queue of 16 entries behind the output
-register. The magnitude unit reads a lag from its work bank only while the
-queue has room for every record still due: one for each lag read and not yet
-judged, one for the new lag, the records already formed or queued in the
-scheduler, and one peak record for each window still to close in the block,
-counting at most two. A record therefore never waits for room once it is
-formed, and a held result stream stops the magnitude phase with the queue
-full less that reserve. The blocks behind the stalled one wait in the block
-queue, and the hold rule stops the sample link.
+register. No record is formed without a free entry for it. The magnitude unit
+reads a lag from its work bank only while the queue has room for every record
+still due in the pass: one for each lag read and not yet judged, one for the
+new lag, the records already formed or queued in the scheduler, and one peak
+record for each window of the pass's code still to close in the block (at
+most two, since a code has two slots). The block sequencer sets the pass's
+code before its first read, so the first read counts them too.
+
+A window that ended before t0 closes at the start of the pass of its code,
+before any lag, and no read reserves room for its peak record. That record
+waits in the head of the scheduler's queue until the result queue has a free
+entry, and the pass's first read waits behind it, since the reserve counts
+the queued record. A held result stream therefore stops the magnitude phase
+with the queue full less the pass's reserve, or stops a pass that begins with
+a peak record at its start with the queue full. The blocks behind the stalled
+one wait in the block queue, and the hold rule stops the sample link.
 
 Pass pipeline
 ~~~~~~~~~~~~~
