@@ -318,35 +318,47 @@ in different banks and in different replica macros.
    * - Phase of a block
      - One lane
      - Two lanes
+   * - leaving the block queue, in the cycle after the newest sample's write
+     - 1
+     - 1
    * - load of 256 samples, four a cycle, and drain
      - 72
      - 72
-   * - forward transform, four passes of 74 cycles
-     - 296
-     - 296
+   * - forward transform, its start cycle and four passes of 74 cycles
+     - 297
+     - 297
    * - each code: product of 256 bins, and drain
      - 265
      - 137
-   * - each code: inverse transform
-     - 296
-     - 296
+   * - each code: inverse transform, its start cycle and four passes
+     - 297
+     - 297
    * - each code: magnitude of 128 lags
      - 128
      - 128
-   * - block total with four codes
-     - 3,124
-     - 2,612
+   * - last lag through the bank read and the magnitude unit
+     - 6
+     - 6
+   * - block with n codes, n from 1 to 4
+     - 376 + 690 n
+     - 376 + 562 n
+   * - block with four codes
+     - 3,136
+     - 2,624
 
-The phases run one after the other. A block's cycle count runs from the cycle
-in which its newest sample is written to the cycle in which its last lag has
-been judged. ``BLOCK_CYCLES`` holds the last block's count modulo 2\ :sup:`16`,
-and it must not exceed 3,600 with four codes while the result stream takes
-every record at once. A back-pressured result stream stretches the magnitude
-phase, and a sample write stretches the load by one cycle.
+The phases run one after the other. A transform phase spends its first cycle on
+the engine's start and ends with the last cycle of pass 3, so it is one cycle
+longer than its four passes. The lags of every code but the last drain from the
+magnitude unit during the next code's product phase, so only the last code's
+drain adds to the block.
 
-The table gives the phases of release 3.0's RTL. It will change with the RTL
-wherever the timing work of the fast grade adds a pipeline stage to a phase
-(section *Fast grade (release 3.0)*).
+A block's cycle count runs from the cycle in which its newest sample is written
+to the cycle in which its last lag has been judged. ``BLOCK_CYCLES`` holds the
+last block's count modulo 2\ :sup:`16`, and it must not exceed 3,600 with four
+codes while the result stream takes every record at once. The table gives the
+count when, in addition, no sample is written during the load. A back-pressured
+result stream stretches the magnitude phase, and every sample write during the
+load stretches the load by one cycle.
 
 Result queue
 ~~~~~~~~~~~~
