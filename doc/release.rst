@@ -48,8 +48,11 @@ walk decodes its slot a cycle ahead, the result egress forms its next counts ahe
 and registers that no control output reads before they are loaded lose their reset. Synthesis then
 derates late delays by 1.20 instead of 1.10, which keeps the gained time instead of spending it on
 area. The placement draw is seed 8 of a new sweep, and the ``clk`` tree keeps the structure of
-releases 2.0 and 2.1, budgeted again on the new sinks. The ECO stage aims setup 0.6 ns above the
-fast grade's period and hold 0.08 ns, then adds one hold round aimed at 0.14 ns.
+releases 2.0 and 2.1, budgeted again on the new sinks. The ECO stage balances it in release 2.1's
+clock rounds: after a first measurement it runs up to five, and stops once no clock pin is over 0.21
+ns and the span is within 0.33 ns or shrinks by less than 5 ps, once a round changes nothing, or
+after the fifth (*Correlator specification*, section Clock tree). The stage then aims setup 0.6 ns
+above the fast grade's period and hold 0.08 ns, and adds one hold round aimed at 0.14 ns.
 
 The patched copy, the metal-only stage, the mask comparison and release 2.2's sign-off
 configuration leave the build (*Verification plan*, section Speed grades). Commit a4f1b42 rebuilds

@@ -903,29 +903,37 @@ its edge exceeds the 0.21 ns aim.
 
 The estimate reads long clock edges about a fifth short of the extraction, so
 the ECO stage (``eco/clock_balance.tcl``, ``eco/clock_slew.tcl``) balances the
-tree again on its own extraction at ss, in at most three rounds before the
-repair of setup and hold. Each round first holds back the early branches inside
-each tap and macro gate: a level or leaf whose latest sink comes more than
-30 ps before its latest sibling's takes the next smaller inverter or buffer, one
-size at a time, while its edge stays under 0.18 ns and its latest sink no later
-than that sibling's. The round then measures every tap and macro gate and moves
-each towards the smallest span by whole pads, added or taken out, and by the
-size of its outer pad (``clkbuf_4`` or ``clkbuf_2`` where its edge stays under
-0.19 ns, offsets of about 0.01 to 0.045 ns). Sizes are judged by the timer on
-the stage's own extraction, the cell swapped in place and back. A pad is too
-coarse a step for the skew target, so a few taps (eight at most in a round) are
-also fed one stage earlier, from the input of the inverter above them, through
-an inverter of their own (``clkinv_8``, ``clkinv_4`` or ``clkinv_2``). That
-gives offsets of about -0.07 to +0.08 ns around each count of pads. A round
-whose choice shrinks the measured span by less than 10 ps moves nothing, since
-each move disturbs its neighbours by more than the choice knows. The round then
-gives every clock driver whose net still leaves a pin over 0.21 ns a
-copy for the farther half of its loads, or a buffer halfway where it drives one
-pin, counts the inversions to every clock pin, routes the changes and extracts
-again. The rounds stop once no clock pin is over 0.21 ns and the span shrinks
-by less than 5 ps. After the third round the stage stops in any case and logs
-the clock pins still over 0.21 ns. The stage's log gives each round's insertion (min, mean and
-max), skew, clock pins over 0.21 ns and nets rerouted.
+tree again on its own extraction at ss, in up to five rounds before the repair
+of limits, setup and hold. The stage first measures the tree as the finish stage
+left it, with the change scripts applied. Each round then holds back the early
+branches inside each tap and macro gate: a level or leaf whose latest sink comes
+more than 30 ps before its latest sibling's takes the next smaller inverter or
+buffer, one size at a time, while its edge stays under 0.18 ns and its latest
+sink no later than that sibling's. The round then measures every tap and macro
+gate and moves each towards the smallest span by whole pads, added or taken out,
+and by the size of its outer pad (``clkbuf_4`` or ``clkbuf_2`` where its edge
+stays under 0.19 ns, offsets of about 0.01 to 0.045 ns). Sizes are judged by the
+timer on the stage's own extraction, the cell swapped in place and back. A pad
+is too coarse a step for the skew target, so a few taps (eight at most in a
+round) are also fed one stage earlier, from the input of the inverter above
+them, through an inverter of their own (``clkinv_8``, ``clkinv_4`` or
+``clkinv_2``). That gives offsets of about -0.07 to +0.08 ns around each count
+of pads. A round whose choice shrinks the measured span by less than 10 ps moves
+nothing, since each move disturbs its neighbours by more than the choice knows.
+The round then gives every clock driver whose net still leaves a pin over 0.21
+ns a copy for the farther half of its loads, or a buffer halfway where it drives
+one pin, counts the inversions to every clock pin, routes the changes, extracts
+again and measures the tree. The rounds stop at the first of these:
+
+* A measurement finds no clock pin over 0.21 ns, and a span within 0.33 ns
+  (20 ps under the skew target) or less than 5 ps smaller than the previous
+  measurement's.
+* A round changes no cell, which ends the loop before its routing.
+* The fifth round has been measured.
+
+The stage then logs the clock pins still over 0.21 ns, if any. Its log gives
+each measurement's insertion (min, mean and max), skew, clock pins over
+0.21 ns and nets rerouted.
 
 .. list-table::
    :header-rows: 1
