@@ -591,9 +591,10 @@ each. The result of every row is that of run F20.
        for 160 ns, a correct design reads 0x10, so the planned run fails.
        Passing it would need a new reset crossing.
      - ``rst_n`` alone clears both bits and ``presetn`` alone keeps them.
-       ``irq`` is low while ``presetn`` is low and returns two ``pclk`` edges
-       after it. A refused access that the core performed before ``presetn``
-       cut the pclk side sets bit 4, although the master sees no ``pready``.
+       ``irq`` is low while ``presetn`` is low and returns at the fourth
+       ``pclk`` edge after it. A refused access that the core performed
+       before ``presetn`` cut the pclk side sets bit 4, although the master
+       sees no ``pready``.
      - Runs of the patched bench with bit 4 set under each reset alone, and
        with a refused access cut by ``presetn``.
      - pass in run F20: ``access_error_resets`` passes (``rst_n`` alone

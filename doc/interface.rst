@@ -219,14 +219,23 @@ Ping events
 A ping event carries the code in [31:30] and the transmit time in [29:0], in
 sample times of the block's own time base. The link holds up to three events:
 two in the buffer at the west pins and one on its way to, or waiting at, the
-ping scheduler at the east end. The scheduler takes an event four cycles after
-the edge that accepts it, unless it is busy. It is busy from the start of a
-block until that block's window snapshot is done, about 95 cycles, and while
-an earlier event waits for a slot. When the scheduler takes events at once,
-back-to-back events are accepted at edges 0, 1, 3, 8, 13 and then every five
-cycles. While the scheduler holds an event back, the link takes two more and
-then keeps ``tx_ready`` low until the scheduler takes one. While the link holds
-no event, ``tx_ready`` is high in every cycle.
+ping scheduler at the east end. The link brings the scheduler one event at a
+time, so the scheduler takes an event four cycles after the edge that accepts
+it or five cycles after it took the event before, whichever is later, unless it
+is busy. When the scheduler takes events at once, back-to-back events are
+accepted at edges 0, 1, 3, 8, 13 and then every five cycles. While the
+scheduler holds an event back, the link takes two more and then keeps
+``tx_ready`` low until the scheduler takes one. While the link holds no event,
+``tx_ready`` is high in every cycle.
+
+The scheduler is busy while a block's window snapshot runs and while an earlier
+event waits for a slot. The snapshot takes the 92 edges after the edge at which
+the block starts, so the first event after it is taken at the 93rd edge. It
+begins only once the scheduler has written the records of the block before. A
+block that starts in the cycle after the previous block ends therefore waits up
+to two cycles more when that block's last lags close windows. A block that
+starts during the snapshot of a block without codes waits for that snapshot to
+end before its own begins.
 
 The scheduler judges an event against ``CODE_ENABLE`` as it stands in the
 cycle it takes the event. An event of a disabled code is discarded and sets
@@ -319,11 +328,15 @@ no other block runs, and otherwise in the cycle after the previous block ends.
 Blocks start in the order of their boundaries, and the queue holds at most one
 waiting block of each channel. At its start a block takes ``CODE_ENABLE``,
 ``PRODUCT_SHIFT`` and the windows of the ping slots, and it keeps them to its
-end. ``STATUS.BUSY`` is high from its start to its end.
+end. ``STATUS.BUSY`` is high from its start to its end. In the cycle in which
+a block leaves the queue, ``BUSY`` still reads 0 and ``BLOCK_CHANNEL`` still
+shows the previous block, so between back-to-back blocks ``BUSY`` is low for
+one cycle.
 
 A block computes every code enabled at its start, whether or not the code has
 a window. A block that starts with no code enabled only releases every ping
-slot and ends at once. Every block, with or without codes, sets
+slot and ends at once, but its snapshot keeps the ping scheduler busy as for
+any block (see *Ping events*). Every block, with or without codes, sets
 ``IRQ_STATUS.BLOCK_DONE`` when it ends and loads ``BLOCK_CYCLES``. The count
 runs from the ring write of the newest sample, three cycles after the edge
 that accepts it when the beat is written at once, to the cycle in which the
@@ -374,7 +387,9 @@ Register map
      - ``SAMPLE_COUNT``
      - RO
      - 0
-     - [29:0] samples accepted on channel 0 since the time base started
+     - [29:0] samples of channel 0 that have left the input buffer since the
+       time base started. A beat in the pin register or the buffer, held or
+       not, is not yet counted
    * - 0x00C
      - ``STATUS``
      - RO
@@ -428,7 +443,8 @@ All other word addresses below 0x1000 are holes. Unused bits read as zero.
      - Content
    * - [0]
      - ``BUSY``
-     - A block is running
+     - A block is running (see *Blocks* for the cycle between back-to-back
+       blocks)
    * - [1]
      - ``STARTED``
      - The time base has started
@@ -539,7 +555,12 @@ order.
    * - ``rst_n`` low
      - No link takes or gives a beat. Every APB access that starts completes
        with ``pslverr`` high, ``prdata`` zero and no effect, and sets no
-       ``ACCESS_ERROR``. ``irq`` falls within two ``pclk`` edges.
+       ``ACCESS_ERROR``. ``irq`` falls within two ``pclk`` edges. After a
+       ``presetn`` release, though, the slave takes an access only from the
+       third ``pclk`` edge and judges the core's reset state at that edge. An
+       access whose setup phase began earlier, while ``rst_n`` was low, is
+       therefore performed normally if the core has left reset by then, three
+       ``clk`` edges after ``rst_n`` rises.
    * - ``rst_n`` rises
      - ``tx_ready`` and ``dp_ready`` rise at the third edge after it,
        ``smp_tready`` at the fourth. An APB access whose setup phase begins
@@ -551,10 +572,11 @@ order.
        dropped without ``pready``. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep
        their bits.
    * - ``presetn`` rises
-     - The slave takes accesses again once its synchronizer releases, two
-       ``pclk`` edges later. While the core is out of reset, the first access
-       after it completes normally. ``irq`` shows the interrupt again two
-       ``pclk`` edges after the release.
+     - The slave takes accesses again from the third ``pclk`` edge after the
+       release, once its synchronizer has released. While the core is out of
+       reset, the first access after it completes normally. ``irq`` shows the
+       interrupt again at the fourth ``pclk`` edge after the release, because
+       its synchronizer is reset by the synchronized ``presetn``.
 
 What each reset clears inside the block, and why the replicas are left
 undefined, is given under *What each reset does* in the specification.
@@ -635,11 +657,13 @@ Ping scheduler and configuration
      - The older window ends at the earlier of its own end and the new
        window's start, on every channel.
    * - Write of ``CODE_ENABLE`` or ``PRODUCT_SHIFT`` and a block start
-     - The block takes the value that stands at its start. A write whose
-       ``pready`` comes before the edge that accepts the block's newest sample
-       reaches it. A write whose setup phase begins after the block starts
-       reaches the next block only. Between the two, either outcome can
-       occur.
+     - The block takes the value that stands at its start, and a block that
+       waits in the queue starts in the cycle after the previous block ends
+       (see *Blocks*). A write whose ``pready`` comes before the block starts
+       reaches it, as does every write whose ``pready`` comes before the edge
+       that accepts the block's newest sample. A write whose setup phase
+       begins after the block starts reaches the next block only. Between the
+       two, either outcome can occur.
    * - Write of ``CODE_LEAD[k]`` or ``CODE_LENGTH[k]`` and a ping of code k
      - The ping keeps the values that stand when the scheduler takes it.
        Windows that exist never change.
@@ -728,8 +752,8 @@ Resets
        ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep every bit, ``WINDOW_PEAK``,
        ``ACCESS_ERROR`` and their enables among them, and peak records
        transferred meanwhile still set ``WINDOW_PEAK``. ``irq`` is low while
-       ``presetn`` is low and shows the interrupt again two ``pclk`` edges
-       after its release.
+       ``presetn`` is low and shows the interrupt again at the fourth ``pclk``
+       edge after its release.
    * - ``presetn`` alone during an APB access
      - The master sees no ``pready``. The access takes effect once or not at
        all, including a replica access that waits behind the lanes, and never

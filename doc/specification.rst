@@ -115,9 +115,11 @@ refused replica write, changes no register and no replica word. Up to release
 Time base, history and blocks
 -----------------------------
 
-Each channel counts its accepted samples in a 30-bit sample time, which starts
-at 0 with the first beat of channel 0 after ``rst_n``; beats before it are
-accepted and discarded. ``SAMPLE_COUNT`` reads channel 0's count. Every time
+Each channel counts its samples in a 30-bit sample time, which starts at 0 with
+the first beat of channel 0 after ``rst_n``; beats before it are accepted and
+discarded. A sample is counted when it leaves the input buffer to be written,
+so a beat that waits in the pin register or the buffer, held or not, is not yet
+counted. ``SAMPLE_COUNT`` reads channel 0's count. Every time
 that this block compares is a sample time, modulo 2\ :sup:`30`, and a
 difference of two times is taken as a signed 30-bit number.
 
@@ -266,8 +268,9 @@ from S_c = B + D_c up to, not including, E_c = S_c + L. Later predictions and
 register writes apply only to later pings.
 
 When both slots of a code are in use, the older window ends on each channel at
-the earlier of its own E_c and the newer window's S_c; this is its effective
-end. Windows of one code therefore never share a lag.
+the earlier of its own E_c and the newer window's S_c, each taken relative to
+the block's t0 (section *Block snapshot*); this is its effective end. Windows
+of one code therefore never share a lag.
 
 Owners
 ~~~~~~
@@ -292,6 +295,12 @@ running peak is cleared.
 A slot is released once its window has closed on all eight channels. A code's
 slots are also released, and its running peaks cleared without a record, at
 the start of the first block after the code's enable bit was found clear.
+
+Every channel must keep sending samples while any code is enabled. A window
+closes on a channel only in that channel's blocks, so a channel that stops
+keeps in use every slot whose window it has not closed. The third ping of such
+a code then waits at the scheduler and stops the ping link for every code until
+the code is disabled and a block of another channel has started.
 
 Block snapshot
 ~~~~~~~~~~~~~~
