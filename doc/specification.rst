@@ -115,9 +115,11 @@ refused replica write, changes no register and no replica word. Up to release
 Time base, history and blocks
 -----------------------------
 
-Each channel counts its accepted samples in a 30-bit sample time, which starts
-at 0 with the first beat of channel 0 after ``rst_n``; beats before it are
-accepted and discarded. ``SAMPLE_COUNT`` reads channel 0's count. Every time
+Each channel counts its samples in a 30-bit sample time, which starts at 0 with
+the first beat of channel 0 after ``rst_n``; beats before it are accepted and
+discarded. A sample is counted when it leaves the input buffer to be written,
+so a beat that waits in the pin register or the buffer, held or not, is not yet
+counted. ``SAMPLE_COUNT`` reads channel 0's count. Every time
 that this block compares is a sample time, modulo 2\ :sup:`30`, and a
 difference of two times is taken as a signed 30-bit number.
 
@@ -266,8 +268,9 @@ from S_c = B + D_c up to, not including, E_c = S_c + L. Later predictions and
 register writes apply only to later pings.
 
 When both slots of a code are in use, the older window ends on each channel at
-the earlier of its own E_c and the newer window's S_c; this is its effective
-end. Windows of one code therefore never share a lag.
+the earlier of its own E_c and the newer window's S_c, each taken relative to
+the block's t0 (section *Block snapshot*); this is its effective end. Windows
+of one code therefore never share a lag.
 
 Owners
 ~~~~~~
@@ -292,6 +295,12 @@ running peak is cleared.
 A slot is released once its window has closed on all eight channels. A code's
 slots are also released, and its running peaks cleared without a record, at
 the start of the first block after the code's enable bit was found clear.
+
+Every channel must keep sending samples while any code is enabled. A window
+closes on a channel only in that channel's blocks, so a channel that stops
+keeps in use every slot whose window it has not closed. The third ping of such
+a code then waits at the scheduler and stops the ping link for every code until
+the code is disabled and a block of another channel has started.
 
 Block snapshot
 ~~~~~~~~~~~~~~
@@ -318,35 +327,47 @@ in different banks and in different replica macros.
    * - Phase of a block
      - One lane
      - Two lanes
+   * - leaving the block queue, in the cycle after the newest sample's write
+     - 1
+     - 1
    * - load of 256 samples, four a cycle, and drain
      - 72
      - 72
-   * - forward transform, four passes of 74 cycles
-     - 296
-     - 296
+   * - forward transform, its start cycle and four passes of 74 cycles
+     - 297
+     - 297
    * - each code: product of 256 bins, and drain
      - 265
      - 137
-   * - each code: inverse transform
-     - 296
-     - 296
+   * - each code: inverse transform, its start cycle and four passes
+     - 297
+     - 297
    * - each code: magnitude of 128 lags
      - 128
      - 128
-   * - block total with four codes
-     - 3,124
-     - 2,612
+   * - last lag through the bank read and the magnitude unit
+     - 6
+     - 6
+   * - block with n codes, n from 1 to 4
+     - 376 + 690 n
+     - 376 + 562 n
+   * - block with four codes
+     - 3,136
+     - 2,624
 
-The phases run one after the other. A block's cycle count runs from the cycle
-in which its newest sample is written to the cycle in which its last lag has
-been judged. ``BLOCK_CYCLES`` holds the last block's count modulo 2\ :sup:`16`,
-and it must not exceed 3,600 with four codes while the result stream takes
-every record at once. A back-pressured result stream stretches the magnitude
-phase, and a sample write stretches the load by one cycle.
+The phases run one after the other. A transform phase spends its first cycle on
+the engine's start and ends with the last cycle of pass 3, so it is one cycle
+longer than its four passes. The lags of every code but the last drain from the
+magnitude unit during the next code's product phase, so only the last code's
+drain adds to the block.
 
-The table gives the phases of release 3.0's RTL. It will change with the RTL
-wherever the timing work of the fast grade adds a pipeline stage to a phase
-(section *Fast grade (release 3.0)*).
+A block's cycle count runs from the cycle in which its newest sample is written
+to the cycle in which its last lag has been judged. ``BLOCK_CYCLES`` holds the
+last block's count modulo 2\ :sup:`16`, and it must not exceed 3,600 with four
+codes while the result stream takes every record at once. The table gives the
+count when, in addition, no sample is written during the load. A back-pressured
+result stream stretches the magnitude phase, and every sample write during the
+load stretches the load by one cycle.
 
 Result queue
 ~~~~~~~~~~~~
@@ -899,29 +920,37 @@ its edge exceeds the 0.21 ns aim.
 
 The estimate reads long clock edges about a fifth short of the extraction, so
 the ECO stage (``eco/clock_balance.tcl``, ``eco/clock_slew.tcl``) balances the
-tree again on its own extraction at ss, in at most three rounds before the
-repair of setup and hold. Each round first holds back the early branches inside
-each tap and macro gate: a level or leaf whose latest sink comes more than
-30 ps before its latest sibling's takes the next smaller inverter or buffer, one
-size at a time, while its edge stays under 0.18 ns and its latest sink no later
-than that sibling's. The round then measures every tap and macro gate and moves
-each towards the smallest span by whole pads, added or taken out, and by the
-size of its outer pad (``clkbuf_4`` or ``clkbuf_2`` where its edge stays under
-0.19 ns, offsets of about 0.01 to 0.045 ns). Sizes are judged by the timer on
-the stage's own extraction, the cell swapped in place and back. A pad is too
-coarse a step for the skew target, so a few taps (eight at most in a round) are
-also fed one stage earlier, from the input of the inverter above them, through
-an inverter of their own (``clkinv_8``, ``clkinv_4`` or ``clkinv_2``). That
-gives offsets of about -0.07 to +0.08 ns around each count of pads. A round
-whose choice shrinks the measured span by less than 10 ps moves nothing, since
-each move disturbs its neighbours by more than the choice knows. The round then
-gives every clock driver whose net still leaves a pin over 0.21 ns a
-copy for the farther half of its loads, or a buffer halfway where it drives one
-pin, counts the inversions to every clock pin, routes the changes and extracts
-again. The rounds stop once no clock pin is over 0.21 ns and the span shrinks
-by less than 5 ps. After the third round the stage stops in any case and logs
-the clock pins still over 0.21 ns. The stage's log gives each round's insertion (min, mean and
-max), skew, clock pins over 0.21 ns and nets rerouted.
+tree again on its own extraction at ss, in up to five rounds before the repair
+of limits, setup and hold. The stage first measures the tree as the finish stage
+left it, with the change scripts applied. Each round then holds back the early
+branches inside each tap and macro gate: a level or leaf whose latest sink comes
+more than 30 ps before its latest sibling's takes the next smaller inverter or
+buffer, one size at a time, while its edge stays under 0.18 ns and its latest
+sink no later than that sibling's. The round then measures every tap and macro
+gate and moves each towards the smallest span by whole pads, added or taken out,
+and by the size of its outer pad (``clkbuf_4`` or ``clkbuf_2`` where its edge
+stays under 0.19 ns, offsets of about 0.01 to 0.045 ns). Sizes are judged by the
+timer on the stage's own extraction, the cell swapped in place and back. A pad
+is too coarse a step for the skew target, so a few taps (eight at most in a
+round) are also fed one stage earlier, from the input of the inverter above
+them, through an inverter of their own (``clkinv_8``, ``clkinv_4`` or
+``clkinv_2``). That gives offsets of about -0.07 to +0.08 ns around each count
+of pads. A round whose choice shrinks the measured span by less than 10 ps moves
+nothing, since each move disturbs its neighbours by more than the choice knows.
+The round then gives every clock driver whose net still leaves a pin over 0.21
+ns a copy for the farther half of its loads, or a buffer halfway where it drives
+one pin, counts the inversions to every clock pin, routes the changes, extracts
+again and measures the tree. The rounds stop at the first of these:
+
+* A measurement finds no clock pin over 0.21 ns, and a span within 0.33 ns
+  (20 ps under the skew target) or less than 5 ps smaller than the previous
+  measurement's.
+* A round changes no cell, which ends the loop before its routing.
+* The fifth round has been measured.
+
+The stage then logs the clock pins still over 0.21 ns, if any. Its log gives
+each measurement's insertion (min, mean and max), skew, clock pins over
+0.21 ns and nets rerouted.
 
 .. list-table::
    :header-rows: 1
