@@ -846,7 +846,8 @@ def check_case(folder, backpressure=False):
 
 
 RUNS = ["workload", "reset_core", "reset_apb", "reset_both", "registers", "replica_load",
-        "window_edges", "window_overlap", "streams", "stale_ping", "meetings", "result_stall"]
+        "window_edges", "window_overlap", "streams", "stale_ping", "meetings", "result_stall",
+        "result_reserve"]
 BACKPRESSURE_RUNS = {"streams"}
 
 

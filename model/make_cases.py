@@ -865,6 +865,98 @@ def case_result_stall():
     return stim
 
 
+def send_samples(stim, channel, count):
+    for _ in range(count):
+        stim.next_sample(channel)
+        stim.wait(FAST_GAP - 1)
+
+
+def case_result_reserve():
+    stim = Stimulus("result_reserve")
+    far = 5000
+    hold = 3800
+
+    # Run codes 0 and 1 on channel 0 alone
+    scene = Scene(seed=141, length=600)
+    scene.echo(1, [236] + [None] * (CHANNELS - 1), [3000.0] + [0.0] * (CHANNELS - 1))
+    scene.echo(0, [372] + [None] * (CHANNELS - 1), [2500.0] + [0.0] * (CHANNELS - 1))
+    stim.new_epoch(scene)
+    stim.depths([0] + [far] * (CHANNELS - 1))
+    for code in (0, 1):
+        stim.load_replica(code)
+        stim.configure_code(code, 0, 200)
+    stim.set_shift()
+    enable_codes(stim, [0, 1])
+    stim.wait(100)
+    send_samples(stim, 0, 3 * model.LAGS - 1)
+
+    # Open windows 228 to 427 of code 1 and 369 to 568 of code 0
+    stim.quiet()
+    stim.ping(1, 228)
+    stim.ping(0, 369)
+    stim.wait(300)
+    send_samples(stim, 0, 1)
+    stim.quiet()
+
+    # End both windows with short ones: code 0's at 383, code 1's at 246, before the next block
+    stim.write(length_address(0), 1, error=0)
+    stim.ping(0, 383)
+    stim.wait(100)
+    stim.write(length_address(1), 10, error=0)
+    stim.ping(1, 246)
+    stim.wait(100)
+    for code in (0, 1):
+        stim.write(length_address(code), 200, error=0)
+    stim.wait(300)
+
+    # Hold the stream while code 0's pass fills the queue and code 1's pass starts with a peak record
+    stim.result_ready(hold)
+    stim.burst_until_boundary(0, FAST_GAP)
+    block = stim.model.blocks[-1]
+    kinds = [word >> 63 for word in block["records"]]
+    assert block["first"] == 256 and kinds == [0] * 14 + [1, 0, 1, 1], kinds
+    assert model.decode_record(block["records"][-1])["code"] == 1
+    stim.quiet()
+
+    # Run code 0 alone on channels 6 and 7 in a new time base
+    stim.core_reset()
+    scene = Scene(seed=142, length=600)
+    scene.echo(0, [None] * 6 + [340, 220], [0.0] * 6 + [3000.0, 3000.0])
+    stim.new_epoch(scene)
+    stim.depths([far] * 6 + [123, 0])
+    stim.load_replica(0)
+    stim.configure_code(0, 0, 200)
+    stim.set_shift()
+    enable_codes(stim, [0])
+    stim.wait(100)
+    send_samples(stim, 0, 1)
+    stim.burst_until_boundary(6, FAST_GAP)
+    send_samples(stim, 7, 3 * model.LAGS - 17)
+
+    # Open windows 212 to 411 on channel 7 and 335 to 534 on channel 6
+    stim.quiet()
+    stim.ping(0, 212)
+    stim.wait(300)
+    send_samples(stim, 7, 1)
+    stim.quiet()
+
+    # End them at 240 on channel 7 and at 440 on channel 6 with a newer window
+    stim.depth(6, 200)
+    stim.wait(100)
+    stim.ping(0, 240)
+    stim.wait(300)
+
+    # Hold the stream while channel 6 fills the queue and channel 7's block starts with a peak record
+    stim.result_ready(hold)
+    stim.burst_until_boundary(6, FAST_GAP)
+    stim.burst_until_boundary(7, FAST_GAP)
+    filling, starting = stim.model.blocks[-2:]
+    assert filling["first"] == 224 and len(filling["records"]) == model.RESULT_QUEUE + 1
+    assert not any(word >> 63 for word in filling["records"])
+    assert starting["first"] == 240 and starting["records"][0] >> 63 == 1
+    return stim
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "reset_core": case_reset_core,
@@ -878,6 +970,7 @@ CASE_BUILDERS = {
     "stale_ping": case_stale_ping,
     "meetings": case_meetings,
     "result_stall": case_result_stall,
+    "result_reserve": case_result_reserve,
 }
 
 
