@@ -31,8 +31,8 @@ export TOP BUILD PDK_ROOT PDK THREADS
 unexport CLK_PERIOD_NS
 
 # Runs of the testbench beyond the design description's twelve (the window peak and access error
-# interrupts), which the sign-off configuration lists under extra_bench; the four-state and gating runs
-# take them too
+# interrupts, the result queue's reserve), which the sign-off configuration lists under extra_bench; the
+# four-state and gating runs take them too
 EXTRA_BENCH_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(p.lstrip("+").replace("test=", "") \
   for bench in tomllib.load(open("$(CONFIG)", "rb")).get("extra_bench", []) for p in bench["plusargs"]))')
 

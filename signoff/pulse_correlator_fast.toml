@@ -30,13 +30,14 @@ max = 20.4
 figure = "power_mw"
 max = 143.5
 
-# The window peak and access error interrupts' runs, beside the design description's twelve (it takes at
-# most twelve)
+# Runs beside the design description's twelve (it takes at most twelve): the window peak and access error
+# interrupts, and the result queue's reserve under a held stream
 [[extra_bench]]
 top = "pulse_correlator_tb"
 files = ["tb/stream_monitor.sv", "tb/pulse_correlator_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=peak_irq", "+test=peak_irq_resets", "+test=access_error", "+test=access_error_resets"]
+plusargs = ["+test=peak_irq", "+test=peak_irq_resets", "+test=access_error", "+test=access_error_resets",
+            "+test=result_reserve"]
 
 # Modes
 [[mode]]
