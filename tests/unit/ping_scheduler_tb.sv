@@ -189,7 +189,9 @@ module ping_scheduler_tb;
   endtask
 
   // Emulate the block sequencer: a read goes out in every magnitude cycle with lag_ready high and
-  // returns as lag_valid six cycles later; block_start follows the previous block_end by a cycle
+  // returns as lag_valid six cycles later; block_start follows the previous block_end by a cycle.
+  // pass_code changes when the gap before a pass begins and holds through the pass, because the
+  // scheduler reserves room for the pass's peak records from it before the first read.
   assign lag_valid = returning[LAG_LATENCY-1];
   assign lag_magnitude = running_magnitudes[running_code][lag_offset];
 
@@ -223,6 +225,9 @@ module ping_scheduler_tb;
           codes_left <= request_codes;
           phase_count <= 0;
           phase <= (request_codes == 4'd0) ? EMPTY : LOAD;
+          if (request_codes != 4'd0) begin
+            pass_code <= lowest_code(request_codes);
+          end
         end
       end
       EMPTY: begin
@@ -234,7 +239,6 @@ module ping_scheduler_tb;
         if (phase_count >= ((phase == LOAD) ? load_gap : code_gap)) begin
           phase <= MAGNITUDE_PHASE;
           pass_start <= 1'b1;
-          pass_code <= lowest_code(codes_left);
           running_code <= lowest_code(codes_left);
           codes_left[lowest_code(codes_left)] <= 1'b0;
           reads <= 0;
@@ -246,6 +250,9 @@ module ping_scheduler_tb;
           if (reads == 127) begin
             phase_count <= 0;
             phase <= (codes_left != 4'd0) ? BETWEEN : FINISH;
+            if (codes_left != 4'd0) begin
+              pass_code <= lowest_code(codes_left);
+            end
           end
         end
       end
@@ -256,6 +263,9 @@ module ping_scheduler_tb;
         end
       end
     endcase
+    if (!rst_n) begin
+      pass_code <= '0;
+    end
   end
 
   // Ping and depth drivers, one beat at a time in order
