@@ -617,6 +617,59 @@ def case_long_window():
     case.write()
 
 
+def case_result_reserve():
+    """A held result stream meets a pass that starts with a peak record behind a full queue, after a
+    pass of the same block and after a block of another channel."""
+    case = Case("result_reserve", 16)
+    far = 5000
+    for code in (0, 1):
+        case.config(code, 0, 200)
+    case.enable(0b0011)
+    for channel in range(CHANNELS):
+        case.depth(channel, 0 if channel == 0 else far)
+
+    # Windows 228 to 427 of code 1 and 369 to 568 of code 0 on channel 0
+    case.ping(1, 228)
+    case.ping(0, 369)
+    case.block(channel=0, first=128)
+
+    # Newer windows end them at 383 and 246, so the block at 256 closes three
+    case.config(0, 0, 1)
+    case.ping(0, 383)
+    case.config(1, 0, 10)
+    case.ping(1, 246)
+    for code in (0, 1):
+        case.config(code, 0, 200)
+
+    # Hold the stream over 17 records of code 0 and the peak record that starts code 1's pass. A block
+    # action returns once its block starts, so the hold waits for the last block to end.
+    case.wait(2000)
+    case.drain(0)
+    case.block(channel=0, first=256)
+    case.wait(3000)
+    case.drain(65536)
+
+    # Code 0 alone on channels 6 and 7 after a reset
+    case.reset(13)
+    case.config(0, 0, 200)
+    case.enable(0b0001)
+    for channel in range(CHANNELS):
+        case.depth(channel, {6: 123, 7: 0}.get(channel, far))
+    case.ping(0, 212)
+    case.block(channel=7, first=112)
+    case.depth(6, 200)
+    case.ping(0, 240)
+
+    # Hold the stream over 17 lag records of channel 6 and channel 7's block, which starts with a peak
+    case.wait(2000)
+    case.drain(0)
+    case.block(channel=6, first=224)
+    case.block(channel=7, first=240)
+    case.wait(3000)
+    case.drain(65536)
+    case.write()
+
+
 def main():
     print("ping_scheduler_cases: writing cases in tests/cases/unit_ping_scheduler")
     case_window_edges()
@@ -624,6 +677,7 @@ def main():
     case_slots()
     case_pressure()
     case_long_window()
+    case_result_reserve()
     case_random(101, 400)
     case_random(102, 250)
     return 0

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 build=build/unit_ping_scheduler
-cases="window_edges window_overlap slots pressure long_window random_101 random_102"
+cases="window_edges window_overlap slots pressure long_window result_reserve random_101 random_102"
 sources="rtl/ping_scheduler.sv rtl/ping_intake.sv rtl/window_snapshot.sv rtl/clock_gate.sv"
 # The clock gates are cells of the kit, read as models
 cells="${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
