@@ -149,10 +149,14 @@ These are the twelve locked runs of the design description. Two more,
 ``peak_irq`` and ``peak_irq_resets``, check the window peak interrupt (section
 *Window peak interrupt* below), and two, ``access_error`` and
 ``access_error_resets``, check the access-error interrupt (section
-*Access-error interrupt*). From release 3.0 on, the bench is the sixteen runs
-together, in both grades (section *Speed grades*). Up to release 2.1 it was the
-first fourteen, and in release 2.2 the access-error runs ran on the patched
-copy only.
+*Access-error interrupt*). In ``result_reserve`` the result stream is held low
+while the queue is full less its reserve and the next pass starts with a peak
+record, once after 17 records of a pass of the same block and once after a
+block of 17 lag records on another channel, and every record must arrive in
+order. The bench is these seventeen runs together, in both grades (section
+*Speed grades*). Release 3.0 ran the first sixteen, release 2.1 and earlier
+the first fourteen, and in release 2.2 the access-error runs ran on the
+patched copy only.
 
 Surviving mutants
 -----------------
