@@ -311,7 +311,7 @@ every rising edge of ``clk``, compares each gated register with its value at
 the previous edge; a register that changed across an edge at which its gate's
 enable (sampled at that edge, the value the latch passes) was low is a
 violation. Cycles in which the unit's ``rst_n`` was low at any time are left
-out. All sixteen runs, the twelve of design.json and the four under
+out. All seventeen runs, the twelve of design.json and the five under
 ``extra_bench``, run in the simulator with ``+period_ns`` at the simulation
 period (``SIM_PERIOD_NS``, the standard grade's 13.0208 ns unless set), and the
 check fails on any violation, on a run that does not end in ``BENCH PASS`` and
@@ -492,7 +492,7 @@ below).
      - signoff/pulse_correlator.toml, design.json
      - signoff/pulse_correlator_fast.toml, design_fast.json
      - ``make signoff``
-   * - Bench of sixteen runs, coverage, mutants, gate simulation
+   * - Bench of seventeen runs, coverage, mutants, gate simulation
      - in the standard sign-off run, at 13.0208 ns
      - in the fast sign-off run, at 10.8507 ns
      - ``make signoff``; the lock, design and bench groups in ``make test``
@@ -501,15 +501,15 @@ below).
      - clock power 17 mW, total 131.6 mW
      - ``period_ns`` 10.8507, clock power 20.4 mW, total 143.5 mW
      - ``make signoff``
-   * - Four-state bench, sixteen runs
+   * - Four-state bench, seventeen runs
      - at 13.0208 ns
      - at 10.8507 ns (``SIM_PERIOD_NS=10.8507``)
      - ``make test`` at the standard period; the fast period by hand, not in ``make signoff``
-   * - One-lane bench, sixteen runs
+   * - One-lane bench, seventeen runs
      - ``make bench-one-lane``
      - ``make bench-one-lane-fast``
      - ``make signoff``
-   * - Gating check, sixteen runs and the proofs
+   * - Gating check, seventeen runs and the proofs
      - ``make gating-check``
      - ``make gating-check-fast``
      - ``make signoff``
@@ -557,7 +557,7 @@ and still runs every one of them.
    * - ``eco-check-cells``, ``eco-reset-x-check``, ``eco-bench-four-state``,
        ``eco-gating-check``
      - Retired. ``check-cells``, ``reset-x-check``, ``bench-four-state`` and
-       ``gating-check`` run on rtl/ with the sixteen runs.
+       ``gating-check`` run on rtl/ with every run of the bench.
    * - ``eco-layout``, ``eco-views``, ``eco-signoff-run``, ``eco-checks``,
        ``eco-paths``
      - Retired with the metal-only stage and release 2.2's sign-off
@@ -834,11 +834,14 @@ Runs outside the design description
 The sign-off command takes at most twelve runs in a design description, and
 design.json holds the twelve locked runs. The two window peak runs therefore
 stand under ``[[extra_bench]]`` in signoff/pulse_correlator.toml, and from
-release 3.0 on the two access-error runs stand beside them, in the standard
-and the fast configuration alike. Make reads them from there for ``make
+release 3.0 on the two access-error runs stand beside them, with
+``result_reserve`` from release 3.1 on, in the standard and the fast
+configuration alike. Make reads them from there for ``make
 bench-four-state``, ``make bench-one-lane`` and ``make gating-check``, which
-run all sixteen. In a normal sign-off run they
-count for the bench and coverage checks. At the release bars they do not count,
+run all seventeen. In a normal sign-off run the command's bench check runs
+the twelve of the design description only, and the extra runs count for its
+coverage and mutant checks, which fail if one of them does not end in
+``BENCH PASS``. At the release bars they do not count,
 so there they rest on ``make bench-four-state`` in ``make test`` and on ``make
 bench-one-lane`` and ``make gating-check``, which ``make signoff`` runs.
 
