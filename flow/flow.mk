@@ -33,7 +33,7 @@ eco: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.gds $(LAYOUT_DIR)/6_eco.png
 $(LAYOUT_DIR)/1_floorplan.sum: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
 $(LAYOUT_DIR)/2_place.sum: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
-  flow/place.tcl
+  flow/place.tcl $(wildcard flow/guide/*.txt)
 $(LAYOUT_DIR)/3_cts.sum: $(LAYOUT_DIR)/2_place.def $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \
   flow/cts.tcl flow/clock_structure.tcl flow/clock_taps.tcl flow/clock_balance.tcl scripts/clock_inversions.py
 $(LAYOUT_DIR)/4_route.sum: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_SDC) $(FLOW_PERIOD_FILE) $(LAYOUT_SETUP) $(LAYOUT_VIEWS) \

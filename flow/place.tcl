@@ -25,7 +25,37 @@ puts [format "place: cells fill %.1f %% of the rows, density target %.2f" \
 # Place globally with timing weights
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 pad_cells
+
+# Hold the registers where the guide places them while the logic is placed round them
+set guided {}
+if {$place_guide ne ""} {
+  set missing 0
+  set file [open $place_guide]
+  while {[gets $file line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line] name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      incr missing
+      continue
+    }
+    $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend guided $inst
+  }
+  close $file
+  puts "place: [llength $guided] registers held where [file tail $place_guide] places them, $missing of its lines not used"
+}
 global_placement -timing_driven -density $density -random_seed $place_seed
+foreach inst $guided {
+  $inst setPlacementStatus PLACED
+}
 
 # Drop the channel density limits, which steer the global placer only
 # The legalizer would report every tap under such a blockage as a fault.

@@ -97,6 +97,16 @@ if {[info exists ::env(PLACE_SEED)]} {
   set place_seed $::env(PLACE_SEED)
 }
 
+# Register placement guide
+# Global placement holds every register listed here at its place and puts the logic round it. The
+# guide is the register placement of release 3.0 (run F21), so that a small change of function keeps
+# the draw that routed clean and whose clock tree closed, where new draws of release 3.1's netlist did
+# neither (run record Release 3.1 runs). An empty value places freely.
+set place_guide [file join [file dirname [info script]] guide registers_f21.txt]
+if {[info exists ::env(PLACE_GUIDE)]} {
+  set place_guide $::env(PLACE_GUIDE)
+}
+
 # Cells whose nitride poly cut stops short of the cell edge in a notch
 # Abutted to a cell whose cut reaches that edge, they leave a gap under the kit's npc.2 spacing, so
 # every legalization keeps one free site on each side of them.
