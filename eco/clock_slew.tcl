@@ -10,6 +10,24 @@ proc clock_pin_slew {iterm} {
   return [expr {[llength $pin] ? [get_property $pin slew_max] : 0.0}]
 }
 
+# Sizes a clock driver may grow through, to drive 8 at most since drive 16 is banned
+set eco_clock_size_ladders {
+  {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
+  {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+}
+
+# Find the next larger clock inverter or buffer of a cell, or none past the largest
+proc larger_clock_master {cell} {
+  set name [[$cell getMaster] getName]
+  foreach ladder $::eco_clock_size_ladders {
+    set index [lsearch -exact $ladder $name]
+    if {$index >= 0 && $index + 1 < [llength $ladder]} {
+      return [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+    }
+  }
+  return ""
+}
+
 proc held_connect {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
@@ -56,6 +74,7 @@ proc copy_slow_clock_drivers {block aim} {
 
   set copies 0
   set repeaters 0
+  set upsized 0
   foreach {driver worst} $slow_drivers {
     set driver_output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set driver_input [$driver findITerm A]
@@ -86,6 +105,23 @@ proc copy_slow_clock_drivers {block aim} {
       puts [format "eco: %s drives one clock pin at %.3f ns, a repeater %s halfway" [$driver getName] $worst $name]
       continue
     }
+
+    # Size up a driver whose loads are one tap and its copies, rather than part them
+    # The balance measures a tap with the copies that share its input net. A copy of the tap's pad that
+    # took the tap's split copy put that copy's sinks outside the window the balance measured, and they
+    # ended 0.09 ns after every window.
+    set bases [lsort -unique [lmap load $loads {regsub {(_split|_eco)*$} [[$load getInst] getName] ""}]]
+    if {[llength $bases] == 1 && [regexp {^clk_tap_\d+$} [lindex $bases 0]]} {
+      set larger [larger_clock_master $driver]
+      if {$larger ne ""} {
+        swap_held $driver $larger
+        incr upsized
+        puts [format "eco: %s at %.3f ns drives %s and its copies, sized up to %s" [$driver getName] $worst \
+          [lindex $bases 0] [$larger getName]]
+        continue
+      }
+    }
+
     set loads [lsort -real -index 0 [lmap load $loads {
       lassign [$load getAvgXY] found x y
       list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load $x $y
@@ -119,6 +155,6 @@ proc copy_slow_clock_drivers {block aim} {
       [llength $taken] [llength $loads] $name]
   }
   global_connect
-  puts "eco: $copies clock drivers copied and $repeaters repeaters put in for slew over $aim ns"
-  return [expr {$copies + $repeaters}]
+  puts "eco: $copies clock drivers copied, $upsized sized up and $repeaters repeaters put in for slew over $aim ns"
+  return [expr {$copies + $upsized + $repeaters}]
 }
