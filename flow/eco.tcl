@@ -255,6 +255,67 @@ if {$own_loop} {
   puts "$output: [check_antennas] antenna faults after the repair on extracted wires"
 }
 
+# Buffer the test mode nets halfway to their far loads
+# Both modes hold test_mode constant, so the timer gives its nets no slew and no repair sees them, while
+# the sign-off command judges their pins. A repair buffer at the test_mode port drove 550 um of wire to
+# the reset synchronizers' multiplexers, whose select pins the sign-off read at a 1.21 ns edge.
+set test_mode_port test_mode
+set test_mode_buffer sky130_fd_sc_hd__buf_4
+set test_mode_reach_um 200
+set cells_before [cell_states $block]
+set pins_before [net_pins $block]
+global_route -start_incremental
+set nets [list [[$block findBTerm $test_mode_port] getNet]]
+set buffered 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [$net getFirstDriverInst]
+  if {$driver ne "NULL"} {
+    lassign [$driver getLocation] from_x from_y
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set from_x [$box xMin]
+    set from_y [$box yMin]
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match *__buf_* [[$inst getMaster] getName]]} {
+      foreach buffer_pin [$inst getITerms] {
+        if {[$buffer_pin isOutputSignal] && [$buffer_pin getNet] ne "NULL"} {
+          lappend nets [$buffer_pin getNet]
+        }
+      }
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $from_x) + abs($y - $from_y) > [dbu $test_mode_reach_um]} {
+      lappend far $iterm $x $y
+    }
+  }
+  if {[llength $far] == 0} continue
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach {iterm x y} $far {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {[llength $far] / 3}]
+  set middle_x [expr {($from_x + $sum_x / $count) / 2}]
+  set middle_y [expr {($from_y + $sum_y / $count) / 2}]
+  insert_buffer -buffer_cell $test_mode_buffer -load_pins $pins -buffer_name test_mode_buffer \
+    -location [list [micron $middle_x] [micron $middle_y]]
+  incr buffered
+  puts [format "eco: %s buffered halfway to its %d loads beyond %d um, at %.1f %.1f um" [$net getName] $count \
+    $test_mode_reach_um [micron $middle_x] [micron $middle_y]]
+}
+puts "eco: $buffered test mode nets buffered halfway to their far loads"
+route_changes $block $cells_before $pins_before $output
+
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
