@@ -5,6 +5,63 @@ Release notes
 Each release below names the run that it comes from and the commit that rebuilds it. The newest comes
 first.
 
+Release 3.1
+-----------
+
+Release 3.1 mends the result queue, which could overwrite records while the result stream was held,
+and lays the changed netlist out again in both grades. It comes from run F22: ``make signoff
+THREADS=4 SIGNOFF_FLAGS=--record`` on a clean clone of commit ea46cb5 with an empty build folder,
+followed by ``signoff run --release`` on both configurations on the same build. Both grades are
+judged on the ECO stage ``6_eco``. Release 3.1 is **signed off** in both grades. The standard grade
+gave SIGNOFF PASS (29 checks passed) and SIGNOFF PASS on its release bars (30, the record among
+them), and the fast grade gave SIGNOFF PASS (29 checks passed) and SIGNOFF PASS on its release bars
+(30, the record among them). Every project check passed at both periods.
+
+What 3.1 changes
+~~~~~~~~~~~~~~~~
+
+No record is formed without room in the result queue (*Correlator interface*, section Results). A
+pass's reads reserve room for the peak records of the pass's own code, and the peak record of a
+window that ended before the block's t0 waits at its pass's start for a free entry. Before, the
+reserve counted at most two closes of the running block, so a block whose passes closed three
+windows, or a block that began with such a peak record behind a full queue, overwrote queued
+records while ``res_tready`` was low. The block sequencer's pass code register took a reset. With
+the stream ready, the block count is unchanged. The case ``result_reserve`` joins both sign-off
+configurations' extra runs, and the scheduler's unit bench has a case of the same name.
+
+The gating check qualifies the product lane's carry-save words with ``operand_valid``, and its
+failing case drops ``operand_valid`` from the lane enable, which only the proof can see
+(*Verification plan*, section Gating check).
+
+The interface and the specification were corrected where they disagreed with the RTL: the phase
+table (376 + 562 n cycles with two lanes), ``irq`` after ``presetn``, accesses during ``rst_n``
+just after ``presetn``, the ECO's clock loop, and a set of timing details of the ping link, the
+snapshot, ``SAMPLE_COUNT``, queued blocks and ``BUSY``.
+
+Layout: global placement holds every register at its place in release 3.0's placement (run F21)
+and places the logic round it, since free draws of the new netlist did not both route and close
+the clock tree (*Correlator specification*, section Floorplan, and the run record *Release 3.1
+runs*). The ECO stage's slew repair sizes up a tap's pad instead of parting the tap from its split
+copy, and the ECO buffers the test mode net halfway to loads beyond 200 um, since both modes hold
+it constant and no timing repair sees it.
+
+What was left as it is
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The ``clk`` skew is 0.350 ns at ss against the 0.35 ns target: it passes at the three decimals
+  that the check prints, with no margin. The earliest sink is bank 1's ``clk1`` pin (4.032 ns), the
+  latest a register of the scheduler's running peaks (4.383 ns). The sign-off command's own
+  ``clock_skew_ns``, which no limit judges, reads 0.564 ns.
+- The worst clock-network slew is 0.227 ns against 0.23 ns, and hold is +0.050 ns at ff.
+- The SRAMs have typical views only, so SRAM paths and the macro power are estimates.
+- ``make signoff`` does not run the four-state bench. It passed at 13.0208 ns in ``make test`` and
+  at 10.8507 ns by hand on the release's RTL.
+- The hand-off views are written once, with the fast grade's period.
+- The register guide is release 3.0's placement; a later netlist whose registers move or are renamed
+  in large numbers would need a guide of its own or a new sweep of draws.
+- Three mutants survive as before, and the reference model's block bounds rest on the old phase sum
+  (run record *Release 3.1 runs*).
+
 Release 3.0
 -----------
 

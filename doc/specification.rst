@@ -729,6 +729,17 @@ macro's output drives the wire to it alone and has half a period to do so.
 Signals route on met1 to met4. The power grid has met1 rails, met4 straps and
 met5 straps, with the block's supply pins on met5.
 
+From release 3.1 on, global placement holds every register at its place in
+release 3.0's placement stage (run F21) and places the logic round it. The
+guide, flow/guide/registers_f21.txt, is written by scripts/place_guide.py from
+that stage, which ``make place`` on commit 315200e rebuilds exactly. Free draws
+of release 3.1's netlist either failed to route or left the clock tree 0.7 to
+1.6 ns wide, because a lane's gated tap had registers placed far from it, while
+the guided draw routed clean and its tree closed (run record *Release 3.1
+runs*). Registers that the guide does not list are placed freely. In release
+3.1 these are the two bits of the block sequencer's pass code, which took a
+reset.
+
 Timing exceptions
 -----------------
 
@@ -939,8 +950,11 @@ of pads. A round whose choice shrinks the measured span by less than 10 ps moves
 nothing, since each move disturbs its neighbours by more than the choice knows.
 The round then gives every clock driver whose net still leaves a pin over 0.21
 ns a copy for the farther half of its loads, or a buffer halfway where it drives
-one pin, counts the inversions to every clock pin, routes the changes, extracts
-again and measures the tree. The rounds stop at the first of these:
+one pin. A driver whose loads are one tap and its copies (a tap's pad) takes
+the next larger size instead, up to drive 8, so that the tap and its copies
+stay on one net, where the balance measures them together. The round then
+counts the inversions to every clock pin, routes the changes, extracts again
+and measures the tree. The rounds stop at the first of these:
 
 * A measurement finds no clock pin over 0.21 ns, and a span within 0.33 ns
   (20 ps under the skew target) or less than 5 ps smaller than the previous
@@ -1300,12 +1314,17 @@ trial netlist passes its gate only with a placed worst slack of at least
 clocks before routing. The margin covers the 0.56 to 0.78 ns that earlier
 releases lost from placement to sign-off.
 
-The placement draw is chosen by a seed sweep (``make draw-sweep``), by the
-gcell edges short at placement and at the first global route. The clock tree
+The placement draw of release 3.0 was chosen by a seed sweep (``make
+draw-sweep``), by the gcell edges short at placement and at the first global
+route, and from release 3.1 on its registers guide the placement (section
+*Floorplan*). The clock tree
 keeps the structure of releases 2.0 and 2.1 (section *Clock tree*), budgeted
 again on the new sinks with ``make clock-budget``. The flow's ECO stage closes
-setup at 10.8507 ns and hold at ff. ``make signoff`` builds the one database
-and runs both configurations and every project check on it.
+setup at 10.8507 ns and hold at ff. It also buffers the ``test_mode`` nets
+halfway to any load beyond 200 um, because both modes hold ``test_mode``
+constant, so the timer gives those nets no slew and no repair sees them, while
+the sign-off command judges their pins. ``make signoff`` builds the one
+database and runs both configurations and every project check on it.
 
 ``make path-probe`` classes the setup endpoints of a placed or clock tree
 stage by unit and pipeline stage, and scripts/path_classes.tcl does the same

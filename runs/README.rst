@@ -37,6 +37,11 @@ alone, or one more repair loop, on L5's or L7's finish stage, with the change of
 hand); what was kept landed in commits af0c974, e2a1c93, ab0ccc6 and 315200e, which row F21 ran as
 committed. Their figures are at 10.8507 ns; rows marked *sign-off* come from the sign-off command's
 slack and electrical checks of the fast configuration.
+Rows L8 to L14, S5 to S7, E9 and G1 to G4 ran the flow of the commit they name in build folders of
+their own, with the change of their row applied by hand where the commit reads *+ change* (E9 the
+ECO stage alone on L12's and L14's finish stages, G2 to G4 the ECO stage alone on G1's); what was
+kept landed in commits a79f531, 1b8cf4e and ea46cb5, which row F22 ran as committed. Their figures
+are at 10.8507 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1342,3 +1347,143 @@ slack and electrical checks of the fast configuration.
      - 0
      - 623,211
      - release_3_0.rst
+   * - L8
+     - 3e797bd
+     - release 3.1's netlist, release 3.0's flow and seed 8: routing did not close (2,315 violations after seven rounds)
+     - 
+     - 
+     - 
+     - 4,183 (repairs)
+     - 2,315
+     - 
+     - release_3_1.rst
+   * - S5
+     - 3e797bd
+     - draw sweep, seeds 1 to 14: 1,336 to 7,230 edges after the repairs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_3_1.rst
+   * - L9
+     - 3e797bd
+     - seed 2: clean route, clock skew 1.110 ns before the ECO's rounds and 0.971 ns after; a register moved 510 um by the legalizer after the tree stage's repair
+     - +0.85 (ECO)
+     - 0
+     - 
+     - 1,336 (repairs)
+     - 0
+     - 
+     - release_3_1.rst
+   * - L10
+     - 3e797bd + change
+     - seed 2, registers held at size in the tree stage's repair: skew 0.739 ns before the rounds, 1.239 ns after
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_3_1.rst
+   * - L11
+     - 3e797bd
+     - seed 14: routing did not close (3,311 violations after seven rounds)
+     - 
+     - 
+     - 
+     - 2,273 (repairs)
+     - 3,311
+     - 
+     - release_3_1.rst
+   * - S6
+     - 3e797bd + change
+     - seeds 1 to 12, end channels of the bank row at 30% density: 2,839 to 6,864 edges after the repairs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_3_1.rst
+   * - S7
+     - 3e797bd + change
+     - seeds 13 to 36, end channels at 30%, registers held at size: 258 to 8,189 edges; seed 35's tree stage stopped (ODB-0372)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_3_1.rst
+   * - L12 to L14
+     - 3e797bd + change
+     - seeds 34, 18 and 33: clean routes; clock rounds diverged to 1.1, 1.6 and 0.89 ns
+     - 
+     - 
+     - 
+     - 258, 1,554, 1,631 (repairs)
+     - 0
+     - 
+     - release_3_1.rst
+   * - E9
+     - L12, L14 + change
+     - single far clock pins: driver sized up or moved halfway instead of a buffer; rounds still ended at 1.03 and 0.89 ns
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_3_1.rst
+   * - G1
+     - a79f531
+     - register placement guide from F21: 1,357 edges at placement, clean route in three rounds, clock skew 0.423 ns after the rounds
+     - +0.633 (ECO)
+     - 0
+     - +0.082 (ECO)
+     - 1,357 (placement)
+     - 0
+     - 
+     - release_3_1.rst
+   * - G2
+     - 1b8cf4e
+     - a tap's pad sized up instead of copied: skew 0.341 ns after the rounds, 0.350 ns on the views; sign-off slack passed, electrical failed on 3 test_mode pins (1.209 ns)
+     - +0.773 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 
+     - 0
+     - 
+     - release_3_1.rst
+   * - G3
+     - 1b8cf4e + change
+     - repair_design over the whole design without the test_mode case: 969 routing violations after three rounds, stopped
+     - 
+     - 
+     - 
+     - 
+     - 969
+     - 
+     - release_3_1.rst
+   * - G4
+     - ea46cb5
+     - test_mode nets buffered halfway to far loads: sign-off slack and electrical passed at 10.8507 ns
+     - +0.773 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 
+     - 0
+     - 
+     - release_3_1.rst
+   * - F22
+     - ea46cb5
+     - clean make signoff, register guide: standard grade SIGNOFF PASS (29 passed), fast grade at 10.8507 ns SIGNOFF PASS (29 passed), every project check passed at both grades; release bars SIGNOFF PASS on both (30 passed each); standard setup +2.943 ns, clock 4.032 to 4.383 ns, skew 0.350 ns
+     - +0.773 ns (sign-off)
+     - 0
+     - +0.050 ns (ff)
+     - 
+     - 0
+     - 629,367
+     - release_3_1.rst

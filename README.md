@@ -12,44 +12,48 @@ ten SRAM macros and 464 spare cells. One layout is signed off in two grades:
 the standard grade at 76.8 MHz for a 200 kS/s front end, and the fast grade
 at 92.16 MHz for a 240 kS/s front end, both at 384 cycles a sample.
 
-<img src="doc/images/layout.png" width="400" alt="Routed block of release 3.0 (run F21): three history rings on the north row, four work banks in the centre, a ring and two replica macros on the south row">
+<img src="doc/images/layout.png" width="400" alt="Routed block of release 3.1 (run F22): three history rings on the north row, four work banks in the centre, a ring and two replica macros on the south row">
 
 ## Status
 
-Release 3.0 is **signed off** in both grades. It comes from run F21, `make signoff
-THREADS=4 SIGNOFF_FLAGS=--record` on a clean clone of commit 315200e with an
+Release 3.1 is **signed off** in both grades. It comes from run F22, `make signoff
+THREADS=4 SIGNOFF_FLAGS=--record` on a clean clone of commit ea46cb5 with an
 empty build folder, which builds one database and signs it off in both grades,
 then `signoff run --release` on both configurations on the same build. Each
 grade gave SIGNOFF PASS (29 checks passed) and SIGNOFF PASS on its release
 bars (30, the record among them), and every project check passed at both
-periods. Nothing is open: signoff/pending is empty. The release notes in doc/
-list what was left as it is (the trial gate missed by 0.10 ns at the clock
-tree stage, the unjudged skew figure of the sign-off command, typical-only
-SRAM views) and give every earlier release with the commit that rebuilds it.
-Release 2.2 (run F20 on commit 6fc7981) is the last release before it.
+periods. Nothing is open: signoff/pending is empty. Release 3.1 mends the
+result queue, which could overwrite records while the result stream was held,
+and places the changed netlist round release 3.0's register placement. Its
+`clk` skew equals the 0.35 ns target at the check's three decimals, so that
+target has no margin left. The release notes in doc/ list what was left as it
+is (the skew margin, the unjudged skew figure of the sign-off command,
+typical-only SRAM views) and give every earlier release with the commit that
+rebuilds it. Release 3.0 (run F21 on commit 315200e) is the last release
+before it.
 
 ## Targets and results
 
 SRAM paths and the macro power rest on the SRAMs' typical-only views and are
 estimates.
 
-| Target | Specification | Fast grade, 92.16 MHz (run F21, commit 315200e) | Standard grade, 76.8 MHz (run F21, commit 315200e) | Release 2.2, 76.8 MHz (run F20, commit 6fc7981) |
+| Target | Specification | Fast grade, 92.16 MHz (run F22, commit ea46cb5) | Standard grade, 76.8 MHz (run F22, commit ea46cb5) | Release 3.0 fast grade (run F21, commit 315200e) |
 |---|---|---|---|---|
-| Setup in `func`, ss 1.60 V 100 C, 5% OCV | closed at the grade's `clk` period | +0.555 ns | +2.725 ns | +0.420 ns |
-| Setup in `shift`, 50 ns | closed | +22.52 ns | +22.52 ns | +22.73 ns |
-| Hold at ss, tt and ff | closed in both modes | +0.030 ns (ff) | +0.030 ns (ff) | +0.033 ns (ff) |
-| `clk` insertion delay at ss, every sink | at most 4.5 ns | 4.055 to 4.393 ns | 4.055 to 4.393 ns | 3.799 to 4.120 ns |
-| `clk` skew at ss, macro pins and spare registers included | at most 0.35 ns | 0.338 ns | 0.338 ns | 0.321 ns |
-| Clock-network slew, every pin, corner and mode | at most 0.23 ns | 0.229 ns worst (ss) | 0.229 ns worst (ss) | 0.221 ns |
-| Clock inversions | an even count at every clock pin | 9,489 clock pins, none odd | 9,489 clock pins, none odd | 9,532 clock pins, none odd |
-| Clock power | at most 20.4 mW (fast), 17 mW (standard) | 19.27 mW | 16.08 mW | 15.10 mW |
-| Total power | at most 143.5 mW (fast), 131.6 mW (standard) | 125.67 mW | 116.89 mW | 115.19 mW |
+| Setup in `func`, ss 1.60 V 100 C, 5% OCV | closed at the grade's `clk` period | +0.773 ns | +2.943 ns | +0.555 ns |
+| Setup in `shift`, 50 ns | closed | +22.82 ns | +22.82 ns | +22.52 ns |
+| Hold at ss, tt and ff | closed in both modes | +0.050 ns (ff) | +0.050 ns (ff) | +0.030 ns (ff) |
+| `clk` insertion delay at ss, every sink | at most 4.5 ns | 4.032 to 4.383 ns | 4.032 to 4.383 ns | 4.055 to 4.393 ns |
+| `clk` skew at ss, macro pins and spare registers included | at most 0.35 ns | 0.350 ns | 0.350 ns | 0.338 ns |
+| Clock-network slew, every pin, corner and mode | at most 0.23 ns | 0.227 ns worst (ss) | 0.227 ns worst (ss) | 0.229 ns worst (ss) |
+| Clock inversions | an even count at every clock pin | 9,489 clock pins, none odd | 9,489 clock pins, none odd | 9,489 clock pins, none odd |
+| Clock power | at most 20.4 mW (fast), 17 mW (standard) | 19.73 mW | 16.47 mW | 19.27 mW |
+| Total power | at most 143.5 mW (fast), 131.6 mW (standard) | 126.36 mW | 117.47 mW | 125.67 mW |
 | Four-code block | at most 3,600 cycles | 2,625 cycles | 2,625 cycles | 2,625 cycles |
-| Static IR drop, 8 mW per 512x32 and 6 mW per 256x32 macro | at most 3% per rail | 0.27% | 0.24% | 0.25% |
-| Hold buffers | under 8% of cell area | 1.92% | 1.92% | 0.74% |
-| Starting utilization, spares included | 47.5% to 48.5% | 48.28% | 48.28% | 48.40% |
+| Static IR drop, 8 mW per 512x32 and 6 mW per 256x32 macro | at most 3% per rail | 0.28% | 0.24% | 0.27% |
+| Hold buffers | under 8% of cell area | 1.59% | 1.59% | 1.92% |
+| Starting utilization, spares included | 47.5% to 48.5% | 48.30% | 48.30% | 48.28% |
 | Die area, outline of release 2.1 (2,178.56 by 1,653.76 um) | at most 3,602,816 um2 | 3,602,815 um2 | 3,602,815 um2 | 3,602,815 um2 |
-| Standard cells after synthesis | about 37,000 | 36,601 and 464 spares | 36,601 and 464 spares | 35,389 and 464 spares |
+| Standard cells after synthesis | about 37,000 | 36,523 and 464 spares | 36,523 and 464 spares | 36,601 and 464 spares |
 | Coverage and mutants | 90% lines and branches | 99.9% lines, 99.0% branches, mutants 96.7% and 90% caught | 99.9% lines, 99.0% branches, mutants 96.7% and 90% caught | 99.9% lines, 99.0% branches, mutants 96.7% and 90% caught |
 | DRC, LVS, routing, antennas, slew and capacitance, equivalence, banned masters, scan, gating, spare cells | clean | all passed | all passed | all passed |
 
